@@ -1,0 +1,538 @@
+==========================================
+Tulameen-LSS light-steering phase solver
+==========================================
+
+1. Overview
+===========
+
+Tulameen-LSS computes the drive of the two modulators of one colour channel of
+an HDR dual-modulation projector. For each 64 x 64-pixel tile of target light
+it warps a 32 x 32-vertex mesh so that the area of every warped cell follows
+the light of that cell, integrates the mesh displacement into a wrapped phase
+pattern for the phase modulator, simulates the blurred field that the phase
+modulator produces, and sends min(1, target/field) to the amplitude modulator.
+
+The block is one flat hard macro, ``tulameen_lss``, on ASAP7. It runs at
+1.0625 GHz (``clk``, 941 ps) with a register interface on ``axil_clk``
+(531.25 MHz, divided by two from ``clk`` in the chip). The chip places three
+copies, one per primary colour.
+
+The following table lists the main figures.
+
+============================  ==========================================
+Item                          Value
+============================  ==========================================
+Tile                          64 x 64 pixels, 16-bit unsigned
+Mesh                          32 x 32 vertices, dx and dy each
+Relaxation lanes              ``LANES`` = 4 (legal values 2 and 4)
+Iterations per tile           16
+Cycles per iteration          at most 1024 / LANES + 48 (304 at 4 lanes)
+Target stream                 AXI4-Stream, 128 bit, 512 beats a tile
+Phase stream                  AXI4-Stream, 64 bit, 256 beats a tile
+Amplitude stream              AXI4-Stream, 64 bit, 1024 beats a tile
+Registers                     AXI4-Lite, 32 bit, 8-bit address
+Memories                      ten single-port SRAM macros
+============================  ==========================================
+
+Ports, framing, registers and reset behaviour are specified in the interface
+datasheet (Tulameen-LSS interface, all sections). This document specifies the
+arithmetic, the tile schedule, the floorplan and the clocking.
+
+2. Number formats
+=================
+
+All arithmetic is in two's complement or unsigned integers. A real value is
+held with a fixed number of fraction bits, written Qn for n fraction bits.
+
+======================  ========  ========  ===============================
+Quantity                Width     Format    Range
+======================  ========  ========  ===============================
+Pixel, flux, field      16        unsigned  0 to 65535
+Displacement dx, dy     16        Q10       -32 to +32 pixels, saturating
+Cell area, cell error   16        Q8        -128 to +128 square pixels
+Target share            21        Q8        0 to 8192 square pixels
+Phase                   16        unsigned  one turn full scale, wrapping
+Amplitude               12        unsigned  4095 is full transmission
+======================  ========  ========  ===============================
+
+Rounding. Every product and every quotient that drops bits is rounded to
+nearest, ties to even. For a non-negative or signed integer x and a shift
+s >= 1, rne(x / 2^s) is floor(x / 2^s) plus one when the dropped bits exceed
+half of 2^s, or equal half of 2^s with the kept value odd. Rounding of signed
+values follows the same rule on the two's complement value (so -1.5 rounds to
+-2 and -2.5 rounds to -2). A right shift written ``>>>`` is arithmetic and
+rounds towards minus infinity. It is used only in the lane loop (section 5.4).
+
+Saturation. sat_s(x, n) limits x to the n-bit signed range and sat_u(x, n) to
+the n-bit unsigned range.
+
+3. Data layout
+==============
+
+Pixel (y, x) covers the unit square from x to x + 1 and from y to y + 1, with
+y the row from the top and x the column from the left. Cell (r, c), for r and
+c from 0 to 31, covers pixels 2r and 2r + 1 of rows and 2c and 2c + 1 of
+columns. Vertex (r, c) is the top-left corner of cell (r, c). Its undisplaced
+position is (2c, 2r) pixels and its displaced position is
+
+    X(r, c) = 2048 c + dx(r, c),   Y(r, c) = 2048 r + dy(r, c)
+
+in Q10 pixels. The vertices of row 32 and of column 32 lie on the fixed bottom
+and right edges. They are not stored and their displacement is zero.
+
+The memories hold the following words.
+
+==================  ============  ==========================================
+Memory              Address       Word contents (lowest bits first)
+==================  ============  ==========================================
+Target, even rows   8 (y/2) + j   pixels (y, 8j) to (y, 8j+7), y even
+Target, odd rows    8 (y/2) + j   pixels (y, 8j) to (y, 8j+7), y odd
+Cell flux           8 r + j       flux of cells (r, 4j) to (r, 4j+3)
+Mesh bank k         see below     vertices (r, 2w) and (r, 2w+1)
+Phase tile          8 r + j       phases of vertices (r, 4j) to (r, 4j+3)
+Field, even rows    8 (y/2) + j   field pixels (y, 8j) to (y, 8j+7), y even
+Field, odd rows     8 (y/2) + j   field pixels (y, 8j) to (y, 8j+7), y odd
+==================  ============  ==========================================
+
+A mesh word holds two vertices as dx(r, 2w), dy(r, 2w), dx(r, 2w+1),
+dy(r, 2w+1) in bits 15:0, 31:16, 47:32 and 63:48. Lane k owns rows
+R k to R k + R - 1, with R = 32 / LANES rows per lane, and keeps row
+R k + i, word w at address 16 i + w of its bank.
+
+4. Loader and cell flux
+=======================
+
+Beat b of a tile (b from 0 to 511) carries pixels (y, 8j + i) for i from 0 to
+7 in bits 16i + 15 to 16i, with y = b / 8 and j = b mod 8. The loader writes
+the beat to the target memory of the parity of y.
+
+The loader keeps the even row in a line buffer. On each beat of an odd row it
+forms the flux of the four cells under the beat,
+
+    f(r, c) = rne((p(2r, 2c) + p(2r, 2c+1) + p(2r+1, 2c) + p(2r+1, 2c+1)) / 4)
+
+for c from 4j to 4j + 3 and r = (y - 1) / 2, and writes one flux word. The sum
+of the four pixels needs 18 bits and the mean fits 16 bits. The loader also
+accumulates the tile flux sum S of the 1024 cells, which needs 26 bits.
+
+While a tile loads, the loader writes zero to every word of the mesh banks, so
+every tile starts from an undisplaced mesh.
+
+5. Relaxation
+=============
+
+5.1 Target share
+----------------
+
+After the load the sequencer computes the reciprocal of S. For S > 0, let
+n = floor(log2 S), from 0 to 25, and
+
+    m = rne(2^(n + 17) / S)
+
+which lies from 2^16 to 2^17 and needs 18 bits. The target share of cell
+(r, c), in Q8 square pixels, is
+
+    T(r, c) = sat_u(rne(f(r, c) m / 2^(n - 3)), 21)     for n >= 3
+    T(r, c) = sat_u(f(r, c) m 2^(3 - n), 21)             for n < 3
+
+so the target shares of a tile add up to about 4096 square pixels, the area
+of the tile. For S = 0 (a black tile) every target share is 1024, the area of
+an undisplaced cell, so the mesh stays at rest.
+
+5.2 Cell error
+--------------
+
+With a = vertex (r, c), b = vertex (r, c+1), d = vertex (r+1, c) and
+e = vertex (r+1, c+1), the diagonals of cell (r, c) in Q10 pixels are
+
+    d1x = 2048 + dx(e) - dx(a)      d1y = 2048 + dy(e) - dy(a)
+    d2x = -2048 + dx(d) - dx(b)     d2y = 2048 + dy(d) - dy(b)
+
+Each needs 18 bits. The warped area in Q8 square pixels and the cell error
+are
+
+    A(r, c) = rne((d1x d2y - d1y d2x) / 2^13)
+    E(r, c) = sat_s(T(r, c) - A(r, c), 16)
+
+The cross product needs 36 bits. An undisplaced cell has A = 1024. A folded
+cell has a negative area and so a large positive error, which unfolds it.
+
+5.3 Vertex update
+-----------------
+
+The vertex update moves each vertex away from the cells that need more area.
+For vertex (r, c) the forces, in Q8 square pixels, are
+
+    Fx = E(r-1, c-1) + E(r, c-1) - E(r-1, c) - E(r, c)
+    Fy = E(r-1, c-1) + E(r-1, c) - E(r, c-1) - E(r, c)
+
+where a cell outside the tile (row or column -1) has zero error. Each force
+needs 18 bits. With the relaxation gain G (register ``RELAX_GAIN``, 8 bits,
+Q8) the partial sum of dx is
+
+    Px = rne((64 (R + B + U) + G Fx) / 256)
+
+with R = dx(r, c+1), B = dx(r+1, c) and U = dx(r-1, c), and Py is formed
+alike from dy and Fy. A neighbour outside the tile (row or column -1, row or
+column 32) has zero displacement. The numerator needs 27 bits and P needs 19.
+
+5.4 Lane loop
+-------------
+
+The new displacement is
+
+    new(r, c) = clamp(P(r, c) + (new(r, c-1) >>> 2), lo, hi)
+
+with new(r, -1) = 0, for dx and dy alike. The bounds keep each vertex inside
+the tile and within the 16-bit range, and hold the top row and left column on
+their edges.
+
+==========  ======================  ==========================================
+Dimension   Index                   Bounds
+==========  ======================  ==========================================
+dx          c = 0                   lo = hi = 0
+dx          c >= 1                  lo = max(-32768, -2048 c),
+                                    hi = min(32767, 2048 (32 - c))
+dy          r = 0                   lo = hi = 0
+dy          r >= 1                  lo = max(-32768, -2048 r),
+                                    hi = min(32767, 2048 (32 - r))
+==========  ======================  ==========================================
+
+The loop register, its adder and its clamp form a one-cycle loop, because
+vertex c + 1 uses the new value of vertex c in the next cycle. The sum needs
+20 bits. No timing exception covers the loop.
+
+5.5 Update order
+----------------
+
+Each of the 16 iterations is one pass of every lane over its R rows, from top
+to bottom, each row from left to right. The lanes run in lockstep: pass p of
+every lane happens at the same time, and lane k updates row R k + p in it.
+Within a pass, each vertex uses the values that the memories and buffers hold
+when it is updated, so the order of the whole iteration is equal to a serial
+Gauss-Seidel sweep over the rows in the order
+
+    for p in 0 .. R-1:  for k in 0 .. LANES-1:  row R k + p, columns 0 .. 31
+
+on one mesh array that is updated in place. In that order each read sees:
+
+* L, the left neighbour, after its update in this pass;
+* R, the right neighbour, before its update in this iteration;
+* U, the row above, after its update in this iteration for p > 0, and for the
+  first row of lane k > 0 the last row of lane k - 1 as the previous iteration
+  left it;
+* B, the row below, before its update in this iteration, except that the last
+  row of lane k < LANES - 1 sees the first row of lane k + 1 after its update
+  in this iteration.
+
+The cell errors E(r, c) of row r are computed in the pass over row r, before
+vertex (r, c) is updated, from the values above. Each is used in that pass and
+kept for the pass over row r + 1. The first row of lane k > 0 uses the errors
+of row R k - 1 that lane k - 1 computed in its last pass of the previous
+iteration. For the first iteration there is no previous one, so a prologue
+computes the errors of the undisplaced cells of the last row of every lane but
+the last, E = sat_s(T - 1024, 16), and the first row of lane k > 0 uses those.
+The first row of lane 0 sees row -1, which is outside the tile.
+
+The reference model runs exactly this order and is bit-exact for both legal
+values of ``LANES``.
+
+5.6 Lane data flow
+------------------
+
+Each lane holds three row buffers in flip-flops: the current row before its
+update, the row above after its update (which is also the row being written
+back) and the cell errors of the row above. During a pass the bank port
+alternates between reading a word of the next row and writing a word of the
+row above, so it is busy in every cycle. The first pass of an iteration writes
+the last row of the previous iteration, and the first write slot of the first
+iteration is suppressed. After the last iteration a drain writes the last row.
+
+The lanes exchange rows over neighbour links. Lane k reads the last row and
+its cell errors from the buffers of lane k - 1 during its first pass, and the
+first row of lane k + 1 from that lane's bank read data during its last pass,
+when lane k + 1 reads its first row ahead for the next iteration.
+
+The flux memory is read round robin by the lanes, one lane a cycle, slot k in
+cycles where the relaxation cycle count modulo LANES is k. Each lane fetches
+the flux of the next four cells of its row one group ahead in its own slot
+into a 64-bit holding register. The prologue reads the flux of the last row of
+every lane but the last (24 words at 4 lanes) before the first pass.
+
+5.7 Iteration length
+--------------------
+
+An iteration has 32 R update cycles. The first iteration also holds the
+prologue and the pipeline fill, and the last the drain. The length of
+iteration i is counted from the end of iteration i - 1 (for i = 0, the first
+cycle of relaxation) to the cycle of the last loop update of iteration i (for
+the last iteration, to the last bank write). Each must be at most
+1024 / LANES + 48 cycles. The sequencer keeps the longest in ``ITER_CYCLES``
+and the whole relaxation in ``RELAX_CYCLES``.
+
+6. Phase integration
+====================
+
+With the phase gain PG (register ``PHASE_GAIN``, 16 bits, in phase units per
+pixel, 65536 phase units to the turn) the phase step of a displacement d is
+
+    q(d) = rne(d PG / 2^10) mod 2^16
+
+The phase of vertex (r, c) is the column-0 sum down the rows followed by the
+row sum along the row, both modulo 2^16:
+
+    col(r)       = q(dy(0, 0)) + q(dy(1, 0)) + ... + q(dy(r, 0))
+    phase(r, c)  = col(r) + q(dx(r, 1)) + q(dx(r, 2)) + ... + q(dx(r, c))
+
+The integrator reads the final mesh one word a cycle in raster order, writes
+the phase memory, and then streams it as 256 beats, beat b holding word b.
+
+7. Forward model
+================
+
+7.1 Splat
+---------
+
+Each cell deposits its light, four times its flux, at its warped centre. The
+centre of cell (r, c) in Q12 pixels, less half a pixel, is
+
+    u = X(r, c) + X(r, c+1) + X(r+1, c) + X(r+1, c+1) - 2048
+    v = Y(r, c) + Y(r, c+1) + Y(r+1, c) + Y(r+1, c+1) - 2048
+
+The footprint starts at column x0 = floor(u / 4096) and row
+y0 = floor(v / 4096), both from -1 to 63, with fractions
+fx = (u mod 4096) / 16 and fy = (v mod 4096) / 16 (floor, 8 bits). The
+weights, in Q16, are
+
+    w(0, 0) = (256 - fy) (256 - fx)      w(0, 1) = (256 - fy) fx
+    w(1, 0) = fy (256 - fx)              w(1, 1) = fy fx
+
+and the contribution of the cell to field pixel (y0 + i, x0 + j) is
+
+    s(i, j) = rne(f(r, c) w(i, j) / 2^14)
+
+so the four contributions add up to about 4 f(r, c), the light of the cell.
+Each field pixel inside the tile becomes min(65535, field + s). A contribution
+to a pixel outside the tile is dropped. Because every contribution is
+non-negative, the result does not depend on the order of the cells. The field
+is cleared to zero before the splat.
+
+An undisplaced cell has fx = fy = 128 and gives each of its own four pixels
+exactly f(r, c), so a uniform undisplaced tile gives a field equal to its
+target.
+
+7.2 Blur
+--------
+
+The blur is a symmetric separable 5-tap filter with the coefficients K0, K1
+and K2 (registers ``BLUR_C0`` to ``BLUR_C2``, 12 bits, Q12). The horizontal
+pass forms
+
+    h(y, x) = sat_u(rne((K0 F(y, x) + K1 (F(y, x-1) + F(y, x+1))
+                         + K2 (F(y, x-2) + F(y, x+2))) / 4096), 16)
+
+and the vertical pass forms the final field from h alike along y. A pixel
+index outside 0 to 63 is replaced by the nearest edge pixel. The defaults
+(1536, 1024 and 256) are the binomial filter and have unit gain.
+
+8. Division
+===========
+
+For target pixel t and field pixel g the amplitude is
+
+    a = 4095                     for t >= g (this includes g = 0)
+    a = rne(4095 t / g)          otherwise
+
+Beat b of the amplitude stream (b from 0 to 1023) holds the amplitudes of
+pixels (y, 4j) to (y, 4j + 3), with y = b / 16 and j = b mod 16, each
+zero-extended to 16 bits, lowest column in bits 15:0.
+
+9. Tile schedule
+================
+
+A tile passes through the steps below in order. The loader accepts the next
+tile once the divider has finished with the target memories of the previous
+one.
+
+==========================  =============================  =================
+Step                        Unit                           Cycles, 4 lanes
+==========================  =============================  =================
+Load, 512 beats             ``lss_loader``                 512
+Reciprocal of S             ``lss_sequencer``              about 20
+Relaxation, 16 iterations   ``lss_lane`` x LANES           at most 4864
+Integration                 ``lss_integrator``             about 512
+Splat                       ``lss_forward``                about 2300
+Blur, two passes            ``lss_forward``                about 2048
+Division and amplitudes     ``lss_divider``                about 1024
+==========================  =============================  =================
+
+The field memories are cleared during relaxation. The phase stream is sent
+from the phase memory while the forward model and the divider run. The
+sequencer starts the integration of a tile only after the last beat of the
+previous phase tile has been accepted, so a stalled phase stream holds the
+finished mesh in the banks and, behind it, the loader. The configuration
+registers are captured when the first beat of a tile is accepted, and the tile
+uses that copy throughout.
+
+10. Clocks and resets
+=====================
+
+``clk`` clocks the whole core. ``axil_clk`` clocks the register file and its
+port registers. It is divided by two from ``clk`` in the chip clock
+generator, so each of its rising edges coincides with a rising edge of
+``clk`` at the block pins, and the two are timed together as synchronous
+clocks. No synchronizer stands between them. Control words written over
+AXI4-Lite are held in ``axil_clk`` registers and read by the core as ordinary
+timed paths. The one request from the register file to the core, the clear of
+status bits, is sent as a toggle, so that the core sees it once although it
+spans two core cycles.
+
+Each reset input passes through its own two-stage synchronizer
+(``lss_reset_sync``). Assertion and release are both synchronized, so every
+register of a domain enters and leaves reset at the same clock edge, and no
+reset input reaches logic asynchronously. All other registers take the
+synchronized reset synchronously, or have no reset where the data is always
+written before it is read. A domain is in reset while its synchronized reset
+is asserted. The ready and valid outputs of a domain are gated after their
+port registers by its synchronized reset, so no transfer completes at the
+first clock edge of the reset. Every clock gate is enabled while the core is in
+reset, so that the registers behind it take the reset.
+
+Each unit of the core has its own clock gate (``lss_clock_gate``, an ICG
+cell), one per lane and one for each of the loader, integrator, forward model
+and divider. The sequencer enables a gate in the same cycle as it starts the
+unit and keeps it enabled until the unit reports done. The port registers,
+the sequencer, the register file and the synchronizers are on ungated clocks.
+The SRAM macros are clocked by the ungated ``clk`` and use their chip enable.
+In ``shift`` mode ``scan_en`` forces every clock gate on through its test
+enable.
+
+11. Unit interfaces
+===================
+
+11.1 Conventions
+----------------
+
+Every core unit has ``clk`` (ungated, for port registers), ``gclk`` (its
+gated clock, for everything else) and ``rst`` (the synchronized core reset,
+active high). Units without port registers have only ``gclk`` and ``rst``.
+A ``*_start`` or ``*_done`` signal is a one-cycle pulse from a register. An
+SRAM port has ``ce``, ``we``, ``addr``, ``wdata`` and ``rdata``, and read data
+is valid in the cycle after a read (``ce`` high, ``we`` low). Read data is
+undefined in any other cycle.
+
+The mesh read port, used by the integrator and the forward model, carries a
+global word address ``16 r + w`` (9 bits) for row r and word w. The top
+registers the request, decodes the bank (``r / R``) and the bank address, and
+registers the read data, so data returns exactly three cycles after the
+request. Requests may be issued in every cycle.
+
+The flux read port of the lanes is shared round robin. Lane k drives
+``flux_req`` and ``flux_addr`` only in its own slot, the top ORs the requests
+of all lanes, and the read data is broadcast to every lane in the next cycle.
+
+11.2 Sequencer
+--------------
+
+The sequencer (``lss_sequencer``) runs the tile schedule of section 9. Its
+states are load, reciprocal, relaxation, wait for the phase stream,
+integration, splat and blur, and division. It gives the memories to their
+owner by state (signals ``own_*``), starts each unit, captures the
+configuration and the tile number at the first beat of a tile, keeps the
+status bits and counters, and takes the status clear request from the
+register file.
+
+================================  ====  ========================================
+Signal                            Dir   Meaning
+================================  ====  ========================================
+``ld_enable``                     out   loader may accept a tile (load state)
+``ld_tile_start``                 in    first beat of a tile accepted
+``ld_tile_tag[7:0]``              in    its tile number, with ``ld_tile_start``
+``ld_tile_done``                  in    a whole tile stored, flux sum valid
+``ld_flux_sum[25:0]``             in    S, valid at ``ld_tile_done``
+``ld_frame_err``                  in    a malformed tile was discarded
+``relax_start``                   out   start of relaxation
+``recip_m[17:0]``, ``recip_n[4:0]`` out reciprocal of S, held through relaxation
+``flux_zero``                     out   S is zero, held through relaxation
+``relax_iter_done``               in    last loop update of iterations 0 to 14 (lane 0)
+``relax_done``                    in    last bank write of the relaxation (lane 0)
+``integ_start``                   out   start of integration
+``integ_done``                    in    phase memory written
+``phase_stream_done``             in    last phase beat accepted
+``fwd_clear_start``               out   start of the field clear (with ``relax_start``)
+``fwd_clear_done``                in    field memories cleared
+``fwd_splat_start``               out   start of splat and blur
+``fwd_done``                      in    blur finished
+``div_start``                     out   start of division
+``div_done``                      in    last amplitude beat accepted
+``cfg_relax_gain[7:0]``           out   captured ``RELAX_GAIN``
+``cfg_phase_gain[15:0]``          out   captured ``PHASE_GAIN``
+``cfg_blur_c0..c2[11:0]``         out   captured ``BLUR_C0`` to ``BLUR_C2``
+``tile_tag[7:0]``                 out   captured tile number
+``own_load``, ``own_relax``,      out   memory owner by state
+``own_integ``, ``own_forward``,
+``own_divide``
+``cg_en_loader``, ``cg_en_lanes``, out  clock gate enables
+``cg_en_integrator``,
+``cg_en_forward``, ``cg_en_divider``
+``clr_toggle``, ``clr_mask[1:0]`` in    status clear request (``axil_clk`` domain)
+``axil_rst``                      in    synchronized AXI4-Lite reset
+``st_*``, ``cnt_*``               out   status and counters (interface datasheet)
+================================  ====  ========================================
+
+The loader runs continuously while ``ld_enable`` is high and is started by
+no pulse. The integrator streams the phase memory on its own after
+``integ_done``, and its clock gate stays enabled until ``phase_stream_done``.
+``div_done`` ends the tile, increments ``TILE_COUNT`` and sets ``TILE_DONE``.
+
+11.3 Loader
+-----------
+
+``lss_loader`` has the target stream pins, ``ld_enable`` and the loader
+signals above, the write ports of both target memories and of the flux
+memory, and the mesh clear port ``mesh_clr_we`` and ``mesh_clr_addr`` (7 bits
+at 4 lanes, 8 at 2), which the top applies to every bank at once.
+
+11.4 Lanes
+----------
+
+``lss_lane`` has parameters ``LANE`` (its index) and ``LANES``. It has
+``gclk`` and ``rst``, ``relax_start``, ``recip_m``, ``recip_n``,
+``flux_zero`` and ``cfg_relax_gain``, its bank port, ``flux_req``,
+``flux_addr[7:0]`` and ``flux_rdata[63:0]``, ``relax_iter_done`` and
+``relax_done``, and the neighbour links (``link_*``), which connect lane k to
+lanes k - 1 and k + 1 and are tied off at the first and last lane. Every lane
+counts its own cycles from ``relax_start``, so the lanes stay in lockstep
+without a shared counter. ``lss_lane_update`` holds the loop of section 5.4
+for dx and dy, with its registers named ``loop_*``.
+
+11.5 Integrator
+---------------
+
+``lss_integrator`` has the phase stream pins, ``integ_start``,
+``cfg_phase_gain`` and ``tile_tag``, ``integ_done`` and
+``phase_stream_done``, the mesh read port and the phase memory port. It keeps
+its own copy of the tile number for the stream.
+
+11.6 Forward model
+------------------
+
+``lss_forward`` has ``fwd_clear_start``, ``fwd_clear_done``,
+``fwd_splat_start``, ``fwd_done``, the blur coefficients, the mesh read port,
+a flux read port (``flux_rd_en``, ``flux_rd_addr``, ``flux_rd_data``, one
+cycle) and the ports of both field memories.
+
+11.7 Divider
+------------
+
+``lss_divider`` has the amplitude stream pins, ``div_start``, ``tile_tag``
+and ``div_done``, and read ports on both target and both field memories. It
+keeps its own copy of the tile number for the stream.
+
+11.8 Register file
+------------------
+
+``lss_axil_regs`` runs on ``axil_clk`` with ``axil_rst``. It has the AXI4-Lite
+pins and ``irq``, the configuration registers (``cfg_*`` outputs, before
+capture), ``clr_toggle`` and ``clr_mask``, and reads the status and counters
+of the sequencer as timed paths.
