@@ -115,7 +115,7 @@ Offset   Name              Access  Reset        Contents
 0x04     ``STATUS``        W1C     0            bit 0 ``TILE_DONE``, bit 1 ``FRAME_ERR``
                            RO                   bit 8 ``BUSY``
 0x08     ``IRQ_ENABLE``    RW      0            bits 1:0, one per status bit 1:0
-0x0C     ``RELAX_GAIN``    RW      0x80         bits 7:0, Q8
+0x0C     ``RELAX_GAIN``    RW      0x40         bits 7:0, Q8
 0x10     ``PHASE_GAIN``    RW      0x0800       bits 15:0, phase units per pixel
 0x14     ``BLUR_C0``       RW      0x600        bits 11:0, Q12
 0x18     ``BLUR_C1``       RW      0x400        bits 11:0, Q12

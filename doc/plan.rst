@@ -49,8 +49,9 @@ Quantity                Width     Format    Range
 ======================  ========  ========  ===============================
 Pixel, flux, field      16        unsigned  0 to 65535
 Displacement dx, dy     16        Q10       -32 to +32 pixels, saturating
-Cell area, cell error   16        Q8        -128 to +128 square pixels
-Target share            21        Q8        0 to 8192 square pixels
+Cell area               22        Q8        -8192 to +8192 square pixels
+Cell error              16        Q8        -128 to +128 square pixels
+Target share            21        Q8        0 to 4096 square pixels
 Phase                   16        unsigned  one turn full scale, wrapping
 Amplitude               12        unsigned  4095 is full transmission
 ======================  ========  ========  ===============================
@@ -136,7 +137,7 @@ which lies from 2^16 to 2^17 and needs 18 bits. The target share of cell
     T(r, c) = sat_u(f(r, c) m 2^(3 - n), 21)             for n < 3
 
 so the target shares of a tile add up to about 4096 square pixels, the area
-of the tile. For S = 0 (a black tile) every target share is 1024, the area of
+of the tile. T never exceeds 2^20 + 7, so the saturation does not act. For S = 0 (a black tile) every target share is 1024, the area of
 an undisplaced cell, so the mesh stays at rest.
 
 5.2 Cell error
@@ -154,8 +155,10 @@ are
     A(r, c) = rne((d1x d2y - d1y d2x) / 2^13)
     E(r, c) = sat_s(T(r, c) - A(r, c), 16)
 
-The cross product needs 36 bits. An undisplaced cell has A = 1024. A folded
-cell has a negative area and so a large positive error, which unfolds it.
+The cross product needs 36 bits, A needs 22 bits and is not saturated, and
+T - A needs 23 bits before its saturation. An undisplaced cell has A = 1024.
+A folded cell has a negative area and so a large positive error, which
+unfolds it.
 
 5.3 Vertex update
 -----------------
@@ -173,7 +176,10 @@ Q8) the partial sum of dx is
     Px = rne((64 (R + B + U) + G Fx) / 256)
 
 with R = dx(r, c+1), B = dx(r+1, c) and U = dx(r-1, c), and Py is formed
-alike from dy and Fy. A neighbour outside the tile (row or column -1, row or
+alike from dy and Fy. The relaxation is stable for gains up to about 0x40,
+the reset value. A larger gain makes a displacement that alternates from
+column to column grow, and folds the mesh of a textured tile within 16
+iterations. A neighbour outside the tile (row or column -1, row or
 column 32) has zero displacement. The numerator needs 27 bits and P needs 19.
 
 5.4 Lane loop
@@ -312,6 +318,7 @@ and the contribution of the cell to field pixel (y0 + i, x0 + j) is
     s(i, j) = rne(f(r, c) w(i, j) / 2^14)
 
 so the four contributions add up to about 4 f(r, c), the light of the cell.
+u and v need 19 bits, a weight 17 bits and a contribution 18 bits.
 Each field pixel inside the tile becomes min(65535, field + s). A contribution
 to a pixel outside the tile is dropped. Because every contribution is
 non-negative, the result does not depend on the order of the cells. The field
@@ -333,7 +340,8 @@ pass forms
 
 and the vertical pass forms the final field from h alike along y. A pixel
 index outside 0 to 63 is replaced by the nearest edge pixel. The defaults
-(1536, 1024 and 256) are the binomial filter and have unit gain.
+(1536, 1024 and 256) are the binomial filter and have unit gain. The sum
+before rounding needs 31 bits.
 
 8. Division
 ===========

@@ -1,0 +1,162 @@
+==============================
+Tulameen-LSS design review
+==============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. A second review of the plan added DR-14 to
+DR-16. Each finding below was fixed in the plan or the specification as
+stated, and the last column names the test or run that covers it. A bench run
+is named as ``+test=NAME`` of the top-level testbench, and its result stands
+in section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - The status clear crosses as a toggle. After an odd number of clears, a
+       reset of the register domain alone clears the toggle and the core sees
+       a clear that was never written. A reset of the core alone clears the
+       core's copy and a clear fires after release.
+     - While either domain is in reset the core's copy follows the toggle
+       without acting. A clear written while the core is in reset is dropped.
+     - ``+test=reset_axil`` (each reset alone after odd and even numbers of
+       clears, then an access in the first cycle after release)
+   * - DR-2
+     - high
+     - With the phase stream stalled from the first beat of tile n, tile n+1
+       would reach integration and overwrite unsent words of the single-port
+       phase memory.
+     - Integration of a tile starts only after the last phase beat of the
+       previous tile has been accepted.
+     - ``+test=backpressure`` (``phase_tready`` low for 20,000 cycles with the
+       next tile queued, both tiles bit-exact)
+   * - DR-3
+     - high
+     - The lanes hold about three quarters of the cell area. Sharing the north
+       band with the integrator, phase memory and control put each strip near
+       64% before the clock tree and 70 to 80% after growth.
+     - The north band holds only the lanes, one placement region each. The
+       integrator and phase memory are at the east end of the south band.
+     - Floorplan check in CI on the placed database. Strip density after the
+       clock tree is not yet measured (no clock tree run).
+   * - DR-4
+     - medium
+     - ``rst_n`` falls shortly before a clock edge during a handshake. A port
+       register with a synchronous reset still shows ready at that edge, and
+       the beat is accepted and then dropped.
+     - Ready and valid outputs are gated after their port registers by the
+       synchronized reset, so no transfer completes once the domain is in
+       reset. Assertion is synchronized too (DR-15).
+     - ``+test=reset_core`` (reset at several offsets within a clock period
+       during a transfer)
+   * - DR-5
+     - medium
+     - ``rst_n`` pulses at beat 200. The source is not reset and sends beats
+       200 to 511, and every later tile would be shifted by 200 beats.
+     - ``target_tuser[0]`` marks the first beat. After a core reset the loader
+       discards beats up to the next first beat. A ``target_tlast`` off beat
+       511 is flagged and the tile discarded.
+     - ``+test=reset_core`` (beats 0, 200 and 511), ``+test=framing``
+   * - DR-6
+     - medium
+     - Back-to-back tiles: stale row buffers of tile t would feed the first
+       pass of tile t+1, and the first write slot would copy a stale row over
+       the cleared bank. The undisplaced errors for the upper links need flux
+       reads that the busy port cannot give during updates.
+     - Row buffers and links are cleared at relaxation start and the first
+       write slot is suppressed. A prologue reads the flux for the upper
+       links within the first iteration.
+     - ``+test=workload`` (different tiles back to back, bit-exact, iteration
+       figure covering the first iteration)
+   * - DR-7
+     - medium
+     - Port registers on unit clock gates spread over the die would differ by
+       about 40 ps at SS against the port-register window of 30 ps.
+     - Port registers sit on ungated clocks at one balanced level and use data
+       enables.
+     - Sign-off ``clocks`` after the clock tree. Not yet run.
+   * - DR-8
+     - medium
+     - The ``clk`` and ``axil_clk`` trees share no path, so crossings carry the
+       OCV of both trees, and the chip's pin-to-pin skew between the clocks is
+       budgeted nowhere.
+     - Both trees use the same cells and wiring rules. The skew is stated in
+       the integration notes and added to the inter-clock uncertainty.
+     - Sign-off ``slack`` in ``func`` at SS and FF. Placed timing only so far.
+   * - DR-9
+     - medium
+     - The estimate counted 3,000 buffers where the kit needs about 10,500 for
+       SRAM and scan hold, so a core sized at first placement would drift to
+       58 to 63% after routing.
+     - The core is sized with room for that growth and utilization is held on
+       the routed database.
+     - Cell counts at synthesis and placement in the run table. Routed
+       utilization not yet measured.
+   * - DR-10
+     - medium
+     - A 2 x 2 pixel sum needs 18 bits, a black tile has a flux sum of zero,
+       and one flux word per two beats gives 128 words where 256 are needed.
+     - Flux is the rounded 2 x 2 mean, one word per odd-row beat, and a zero
+       flux sum gives the undisplaced area as every target share.
+     - ``+test=extremes`` (bright, black and mixed tiles, bit-exact)
+   * - DR-11
+     - low
+     - Round-robin flux slots put lane k's four cells k cycles late.
+     - Each lane fetches one group ahead in its own slot into a holding
+       register.
+     - ``+test=workload`` (bit-exact)
+   * - DR-12
+     - low
+     - A splat footprint straddles two field words when x0 mod 8 = 7, which
+       takes four cycles, and a compressed mesh can make many cells straddle.
+     - The splat takes two or four cycles a cell and is sequenced by
+       completion.
+     - ``+test=config`` (the straddle tile, bit-exact)
+   * - DR-13
+     - low
+     - The amplitude pins sat behind the east target memory, so the amplitude
+       registers could not be behind their pins.
+     - The divider is at the east end of the south band beside the amplitude
+       pins, with cells between every macro and the east edge.
+     - Floorplan check in CI (pin sides, keep-outs)
+   * - DR-14
+     - high
+     - A cell of four pixels 800, 800, 800 and 400 has flux 700. A splat that
+       deposits the mean gives each pixel 175, a quarter of the true field,
+       so almost every amplitude saturates at 1. A model written from the
+       same rule agrees, so every vector test passes.
+     - The splat deposits four times the flux, the light of the whole cell,
+       and the field saturates at 65535.
+     - Model test of the uniform tile computed without the model's splat, and
+       ``+test=extremes`` (uniform tile, every amplitude 4095, checked by the
+       bench itself)
+   * - DR-15
+     - high
+     - An asynchronously asserted reset reaches running logic: registers of
+       one domain can see it at different edges, the core's mask can change
+       in mid-request, and ``target_tready`` falls in mid-cycle at a source
+       that is not reset.
+     - Assertion and release both pass the two-stage synchronizer, and only
+       its clocked output resets registers, gates ports and clock gates, and
+       masks the toggle. The minimum reset length includes those cycles.
+     - ``+test=reset_core``, ``+test=reset_axil``, ``+test=reset_both``, and
+       the ``crossings`` check of sign-off (not yet run)
+   * - DR-16
+     - medium
+     - A core reset after the phase tile of tile n was sent abandons its
+       amplitudes, so receivers that pair tiles by order combine the wrong
+       phase and amplitude from then on, and a fragment joins the next tile.
+     - ``target_tuser`` carries a tile number beside the first-beat mark, and
+       ``phase_tuser`` and ``amp_tuser`` return both on every beat.
+     - ``+test=reset_core`` (cut tiles, tile numbers after the reset),
+       ``+test=extremes`` (tile numbers)
