@@ -63,7 +63,7 @@ module lss_lane #(
     // flux slot of lane k must land one to four cycles ahead of the column
     // group, so lane 2 at four lanes reads straight from its holding
     // register and the others copy it into a group register first.
-    localparam int FETCH_PHASE = (LANE == 3) ? 0 : LANE + 1;
+    localparam int FETCH_PHASE  = (LANE == 3) ? 0 : LANE + 1;
     localparam bit FETCH_DIRECT = (LANE == 2);
 
     // ------------------------------------------------------------------------
@@ -194,10 +194,12 @@ module lss_lane #(
         end
     end
 
+    // The group register shifts one cell down every cycle, so the share
+    // multiplier takes its operand straight from a register.
+
     logic        flux_arrived;
-    logic [1:0]  cell_select;
     logic [63:0] flux_hold;
-    logic [63:0] flux_source;
+    logic [15:0] cell_flux;
 
     always_ff @(posedge gclk) begin
         if (rst) begin
@@ -205,40 +207,42 @@ module lss_lane #(
         end else begin
             flux_arrived <= flux_req;
         end
-        cell_select <= master_now.column[1:0] + 2'd3;
-    end
-
-    always_ff @(posedge gclk) begin
-        if (flux_arrived) begin
-            flux_hold <= flux_rdata;
-        end
     end
 
     generate
         if (FETCH_DIRECT) begin : g_direct
-            assign flux_source = flux_hold;
+            always_ff @(posedge gclk) begin
+                if (flux_arrived) begin
+                    flux_hold <= flux_rdata;
+                end else begin
+                    flux_hold <= {16'd0, flux_hold[63:16]};
+                end
+            end
+
+            assign cell_flux = flux_hold[15:0];
         end else begin : g_group
             logic        group_load;
             logic [63:0] flux_group;
 
             always_ff @(posedge gclk) begin
+                if (flux_arrived) begin
+                    flux_hold <= flux_rdata;
+                end
                 group_load <= master_now.column[1:0] == 2'd0;
                 if (group_load) begin
                     flux_group <= flux_hold;
+                end else begin
+                    flux_group <= {16'd0, flux_group[63:16]};
                 end
             end
 
-            assign flux_source = flux_group;
+            assign cell_flux = flux_group[15:0];
         end
     endgenerate
 
     // ------------------------------------------------------------------------
     // Target share
     // ------------------------------------------------------------------------
-
-    logic [15:0] cell_flux;
-
-    assign cell_flux   = flux_source[16 * cell_select +: 16];
 
     logic [24:0] share_low;
     logic [24:0] share_high;
@@ -251,7 +255,7 @@ module lss_lane #(
     logic [21:0] share_rounded;
     logic [20:0] share;
 
-    assign share_shifted = {share_product, 4'd0} >> recip_n_q;
+    assign share_shifted  = {share_product, 4'd0} >> recip_n_q;
     assign share_round_up = share_kept[0] & (share_sticky | share_kept[1]);
     assign share_rounded  = {1'b0, share_kept[21:1]} + 22'(share_round_up);
 
@@ -390,16 +394,16 @@ module lss_lane #(
     logic signed [17:0] diagonal_1y;
     logic signed [17:0] diagonal_2x;
     logic signed [17:0] diagonal_2y;
-    logic signed [16:0] right_below_x;
-    logic signed [16:0] right_below_y;
+    logic signed [16:0] right_below_sum_x;
+    logic signed [16:0] right_below_sum_y;
 
     always_ff @(posedge gclk) begin
         diagonal_1x   <= 18'sd2048 + 18'($signed(corner_e[15:0])) - 18'($signed(corner_a[15:0]));
         diagonal_1y   <= 18'sd2048 + 18'($signed(corner_e[31:16])) - 18'($signed(corner_a[31:16]));
         diagonal_2x   <= -18'sd2048 + 18'($signed(corner_d[15:0])) - 18'($signed(corner_b[15:0]));
         diagonal_2y   <= 18'sd2048 + 18'($signed(corner_d[31:16])) - 18'($signed(corner_b[31:16]));
-        right_below_x <= 17'($signed(corner_b[15:0])) + 17'($signed(corner_d[15:0]));
-        right_below_y <= 17'($signed(corner_b[31:16])) + 17'($signed(corner_d[31:16]));
+        right_below_sum_x <= 17'($signed(corner_b[15:0])) + 17'($signed(corner_d[15:0]));
+        right_below_sum_y <= 17'($signed(corner_b[31:16])) + 17'($signed(corner_d[31:16]));
     end
 
     logic signed [26:0] cross_1_low;
@@ -419,7 +423,7 @@ module lss_lane #(
     logic               area_round;
 
     assign cross_sum = (36'(cross_1_high) <<< 9) + 36'(cross_1_low)
-                   - (36'(cross_2_high) <<< 9) - 36'(cross_2_low);
+                       - (36'(cross_2_high) <<< 9) - 36'(cross_2_low);
 
     always_ff @(posedge gclk) begin
         area_floor <= cross_sum[35:13];
@@ -482,20 +486,20 @@ module lss_lane #(
     // Vertex update
     // ------------------------------------------------------------------------
 
-    logic [16:0] right_below_x_1;
-    logic [16:0] right_below_x_2;
-    logic [16:0] right_below_x_3;
-    logic [16:0] right_below_y_1;
-    logic [16:0] right_below_y_2;
-    logic [16:0] right_below_y_3;
+    logic signed [16:0] right_below_sum_x_1;
+    logic signed [16:0] right_below_sum_x_2;
+    logic signed [16:0] right_below_sum_x_3;
+    logic signed [16:0] right_below_sum_y_1;
+    logic signed [16:0] right_below_sum_y_2;
+    logic signed [16:0] right_below_sum_y_3;
 
     always_ff @(posedge gclk) begin
-        right_below_x_1 <= right_below_x;
-        right_below_x_2 <= right_below_x_1;
-        right_below_x_3 <= right_below_x_2;
-        right_below_y_1 <= right_below_y;
-        right_below_y_2 <= right_below_y_1;
-        right_below_y_3 <= right_below_y_2;
+        right_below_sum_x_1 <= right_below_sum_x;
+        right_below_sum_x_2 <= right_below_sum_x_1;
+        right_below_sum_x_3 <= right_below_sum_x_2;
+        right_below_sum_y_1 <= right_below_sum_y;
+        right_below_sum_y_2 <= right_below_sum_y_1;
+        right_below_sum_y_3 <= right_below_sum_y_2;
     end
 
     lss_lane_update u_update (
@@ -505,8 +509,8 @@ module lss_lane #(
         .error_left       (error_line[0]),
         .error_above      (error_line[31]),
         .error_above_left (error_line[32]),
-        .right_below_x    (right_below_x_3),
-        .right_below_y    (right_below_y_3),
+        .right_below_sum_x (right_below_sum_x_3),
+        .right_below_sum_y (right_below_sum_y_3),
         .above_x          (above_line[27][15:0]),
         .above_y          (above_line[27][31:16]),
         .column           (stage[11].column),

@@ -11,8 +11,8 @@ module lss_lane_update (
     input  logic signed [15:0] error_left,
     input  logic signed [15:0] error_above,
     input  logic signed [15:0] error_above_left,
-    input  logic signed [16:0] right_below_x,
-    input  logic signed [16:0] right_below_y,
+    input  logic signed [16:0] right_below_sum_x,
+    input  logic signed [16:0] right_below_sum_y,
     input  logic signed [15:0] above_x,
     input  logic signed [15:0] above_y,
     input  logic [4:0]         column,
@@ -48,6 +48,10 @@ module lss_lane_update (
         end
     endfunction
 
+    function automatic logic signed [17:0] bound_limit(input logic [4:0] index);
+        return 18'(bound_high(index)) + 18'sd1;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Forces and neighbour sums
     // ------------------------------------------------------------------------
@@ -64,20 +68,24 @@ module lss_lane_update (
     logic signed [17:0] neighbour_y;
     logic signed [16:0] low_x;
     logic signed [16:0] high_x;
+    logic signed [17:0] limit_x;
     logic signed [16:0] low_y;
     logic signed [16:0] high_y;
+    logic signed [17:0] limit_y;
     logic               first_f;
     logic               active_f;
 
     always_ff @(posedge gclk) begin
         force_x     <= 18'(upper_left) + 18'(lower_left) - 18'(error_above) - 18'(error);
         force_y     <= 18'(upper_left) + 18'(error_above) - 18'(lower_left) - 18'(error);
-        neighbour_x <= 18'(right_below_x) + 18'(above_x);
-        neighbour_y <= 18'(right_below_y) + 18'(above_y);
+        neighbour_x <= 18'(right_below_sum_x) + 18'(above_x);
+        neighbour_y <= 18'(right_below_sum_y) + 18'(above_y);
         low_x       <= bound_low(column);
         high_x      <= bound_high(column);
+        limit_x     <= bound_limit(column);
         low_y       <= bound_low(row);
         high_y      <= bound_high(row);
+        limit_y     <= bound_limit(row);
         first_f     <= first_column;
         active_f    <= active;
     end
@@ -92,30 +100,37 @@ module lss_lane_update (
     logic signed [22:0] gain_y_high;
     logic signed [17:0] neighbour_x_g;
     logic signed [17:0] neighbour_y_g;
-    logic signed [16:0] low_x_g;
-    logic signed [16:0] low_y_g;
-    logic signed [17:0] limit_x_g;
-    logic signed [17:0] limit_y_g;
+    logic signed [21:0] offset_low_x_g;
+    logic signed [21:0] offset_low_y_g;
+    logic signed [21:0] offset_high_x_g;
+    logic signed [21:0] offset_high_y_g;
+    logic signed [15:0] low_x_g;
+    logic signed [15:0] low_y_g;
     logic signed [15:0] high_x_g;
     logic signed [15:0] high_y_g;
     logic               first_g;
     logic               active_g;
 
+    // The bounds are taken off the neighbour term here, in units of 64, so
+    // that each numerator below is a sum of three terms.
+
     always_ff @(posedge gclk) begin
-        gain_x_low    <= 23'(force_x) * 23'($signed({1'b0, gain[3:0]}));
-        gain_x_high   <= 23'(force_x) * 23'($signed({1'b0, gain[7:4]}));
-        gain_y_low    <= 23'(force_y) * 23'($signed({1'b0, gain[3:0]}));
-        gain_y_high   <= 23'(force_y) * 23'($signed({1'b0, gain[7:4]}));
-        neighbour_x_g <= neighbour_x;
-        neighbour_y_g <= neighbour_y;
-        low_x_g       <= low_x;
-        low_y_g       <= low_y;
-        limit_x_g     <= 18'(high_x) + 18'sd1;
-        limit_y_g     <= 18'(high_y) + 18'sd1;
-        high_x_g      <= high_x[15:0];
-        high_y_g      <= high_y[15:0];
-        first_g       <= first_f;
-        active_g      <= active_f;
+        gain_x_low      <= 23'(force_x) * 23'($signed({1'b0, gain[3:0]}));
+        gain_x_high     <= 23'(force_x) * 23'($signed({1'b0, gain[7:4]}));
+        gain_y_low      <= 23'(force_y) * 23'($signed({1'b0, gain[3:0]}));
+        gain_y_high     <= 23'(force_y) * 23'($signed({1'b0, gain[7:4]}));
+        neighbour_x_g   <= neighbour_x;
+        neighbour_y_g   <= neighbour_y;
+        offset_low_x_g  <= 22'(neighbour_x) - (22'(low_x) <<< 2);
+        offset_low_y_g  <= 22'(neighbour_y) - (22'(low_y) <<< 2);
+        offset_high_x_g <= 22'(neighbour_x) - (22'(limit_x) <<< 2);
+        offset_high_y_g <= 22'(neighbour_y) - (22'(limit_y) <<< 2);
+        low_x_g         <= low_x[15:0];
+        low_y_g         <= low_y[15:0];
+        high_x_g        <= high_x[15:0];
+        high_y_g        <= high_y[15:0];
+        first_g         <= first_f;
+        active_g        <= active_f;
     end
 
     // ------------------------------------------------------------------------
@@ -123,8 +138,8 @@ module lss_lane_update (
     // ------------------------------------------------------------------------
 
     // The loop compares against lo and hi by the sign of P - lo + left and
-    // P - (hi + 1) + left. Both differences are formed here on the numerator,
-    // where the bound has no fraction bits, so the rounding of P is shared and
+    // P - (hi + 1) + left. Both differences are formed on the numerator, where
+    // the bound has no fraction bits, so the rounding of P is shared and
     // enters the loop adders as a carry.
 
     logic signed [27:0] numerator_x;
@@ -136,10 +151,10 @@ module lss_lane_update (
 
     assign numerator_x  = 28'(gain_x_low) + (28'(gain_x_high) <<< 4) + (28'(neighbour_x_g) <<< 6);
     assign numerator_y  = 28'(gain_y_low) + (28'(gain_y_high) <<< 4) + (28'(neighbour_y_g) <<< 6);
-    assign above_low_x  = numerator_x - (28'(low_x_g) <<< 8);
-    assign above_low_y  = numerator_y - (28'(low_y_g) <<< 8);
-    assign above_high_x = numerator_x - (28'(limit_x_g) <<< 8);
-    assign above_high_y = numerator_y - (28'(limit_y_g) <<< 8);
+    assign above_low_x  = 28'(gain_x_low) + (28'(gain_x_high) <<< 4) + (28'(offset_low_x_g) <<< 6);
+    assign above_low_y  = 28'(gain_y_low) + (28'(gain_y_high) <<< 4) + (28'(offset_low_y_g) <<< 6);
+    assign above_high_x = 28'(gain_x_low) + (28'(gain_x_high) <<< 4) + (28'(offset_high_x_g) <<< 6);
+    assign above_high_y = 28'(gain_y_low) + (28'(gain_y_high) <<< 4) + (28'(offset_high_y_g) <<< 6);
 
     logic        [15:0] base_x;
     logic        [15:0] base_y;
@@ -167,8 +182,8 @@ module lss_lane_update (
         margin_low_y  <= active_g ? above_low_y[27:8] : 20'sh80000;
         margin_high_x <= above_high_x[27:8];
         margin_high_y <= above_high_y[27:8];
-        clamp_low_x   <= active_g ? low_x_g[15:0] : 16'sd0;
-        clamp_low_y   <= active_g ? low_y_g[15:0] : 16'sd0;
+        clamp_low_x   <= active_g ? low_x_g : 16'sd0;
+        clamp_low_y   <= active_g ? low_y_g : 16'sd0;
         clamp_high_x  <= high_x_g;
         clamp_high_y  <= high_y_g;
         first_n       <= first_g;
