@@ -4,7 +4,7 @@
 // ============================================================================
 
 module tulameen_lss #(
-    parameter int LANES = 4
+    parameter int LANES = 2
 ) (
     input  logic         clk,
     input  logic         axil_clk,
