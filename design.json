@@ -29,7 +29,10 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2",
+                 "+test=regs +seed=1", "+test=reset_core +seed=1", "+test=reset_axil +seed=1",
+                 "+test=reset_both +seed=1", "+test=reset_both +seed=2", "+test=framing",
+                 "+test=extremes", "+test=config +seed=1"]
   },
   "spec": "doc/plan.rst",
   "model": "model/lss_model.py",

@@ -206,8 +206,10 @@ Reset               Effect
                     counters clear. The configuration registers keep their
                     values. After release the loader discards beats until one
                     arrives with ``target_tuser[0]`` set.
-``axil_rst_n``      Every register returns to its reset value and a transfer in
-alone               progress is dropped without a response. ``irq`` falls. The
+``axil_rst_n``      ``IRQ_ENABLE`` and the configuration registers return to
+alone               their reset values and a transfer in progress is dropped
+                    without a response. ``irq`` falls. The status bits and
+                    counters belong to the core and keep their values. The
                     core finishes the current tile with the configuration it
                     captured at the tile start.
 both                Both of the above.
