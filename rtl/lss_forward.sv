@@ -1,6 +1,6 @@
 // ============================================================================
 // lss_forward.sv
-// Forward model: field clear, splat and blur
+// Forward model with field clear, splat and blur
 // ============================================================================
 
 module lss_forward (
@@ -43,17 +43,20 @@ module lss_forward (
     // Carry-save reduction
     // ========================================================================
 
-    // Reduces up to 36 rows to a sum and a carry word with levels of 3:2
-    // compressors. Every product is split this way, the carry-propagate add
-    // follows in the next stage. Bits above 31 are dropped, which is exact
-    // because every final sum fits 32 bits.
-    function automatic logic [63:0] carry_save(input logic [31:0] rows [36], input int count);
+    // Reduces up to 36 rows to two or three words with levels of 3:2
+    // compressors. The carry-propagate add follows in the next stage. Bits
+    // above 31 are dropped, which is exact because every final sum fits
+    // 32 bits.
+    function automatic logic [95:0] carry_save(input logic [31:0] rows [36], input int count,
+                                               input int words);
         logic [31:0] current [36];
         logic [31:0] next    [36];
         int          remaining;
         current   = rows;
         remaining = count;
         for (int level = 0; level < 8; level++) begin
+            if (remaining <= words)
+                break;
             next = '{default: '0};
             for (int group = 0; group < 12; group++) begin
                 if (3 * group + 2 < remaining) begin
@@ -70,7 +73,7 @@ module lss_forward (
             remaining = 2 * (remaining / 3) + remaining % 3;
             current   = next;
         end
-        carry_save = {current[1], current[0]};
+        carry_save = {current[2], current[1], current[0]};
     endfunction
 
     // ========================================================================
@@ -151,7 +154,7 @@ module lss_forward (
     end
 
     // ========================================================================
-    // Splat: cell issue and mesh fetch
+    // Splat cell issue and mesh fetch
     // ========================================================================
 
     // Cell c reads mesh word (c + 1) / 2 of rows r and r + 1 when c is 0 or
@@ -232,7 +235,7 @@ module lss_forward (
         end
     end
 
-    // Mesh requests: row r in the grant cycle, row r + 1 in the next
+    // Mesh requests for row r, then row r + 1
     assign below_row  = token_row[0] + 5'd1;
     assign below_word = fetch_word(token_col[0]);
 
@@ -266,7 +269,7 @@ module lss_forward (
     end
 
     // ========================================================================
-    // Splat: cell centre
+    // Splat cell centre
     // ========================================================================
 
     logic [63:0] top_word;
@@ -320,8 +323,8 @@ module lss_forward (
     logic [16:0] left_dy;
     logic [16:0] right_dx;
     logic [16:0] right_dy;
-    logic [18:0] centre_x;
-    logic [18:0] centre_y;
+    logic [14:0] centre_x;
+    logic [14:0] centre_y;
 
     always_ff @(posedge gclk) begin
         if (rst)
@@ -371,27 +374,30 @@ module lss_forward (
         end
     end
 
-    // Centre less half a pixel, Q12
-    assign centre_x = {1'b0, cell_col, 13'd2048} + {{2{left_dx[16]}}, left_dx} + {{2{right_dx[16]}}, right_dx};
-    assign centre_y = {1'b0, cell_row, 13'd2048} + {{2{left_dy[16]}}, left_dy} + {{2{right_dy[16]}}, right_dy};
+    // Centre less half a pixel, Q8 with x0 above fx
+    assign centre_x = 15'(({1'b0, cell_col, 13'd2048} + {{2{left_dx[16]}}, left_dx}
+                           + {{2{right_dx[16]}}, right_dx}) >> 4);
+    assign centre_y = 15'(({1'b0, cell_row, 13'd2048} + {{2{left_dy[16]}}, left_dy}
+                           + {{2{right_dy[16]}}, right_dy}) >> 4);
 
     // ========================================================================
-    // Splat: cell FIFO
+    // Splat cell FIFO
     // ========================================================================
 
-    // Entry: x0, y0, fx, fy, flux
+    // Entry holds x0, y0, fx, fy and flux
     logic [45:0] fifo_entry [SPLAT_DEPTH];
     logic [2:0]  fifo_write_ptr;
     logic [2:0]  fifo_read_ptr;
     logic [45:0] head;
     logic [6:0]  head_x0;
     logic        head_straddle;
-    logic [1:0]  pop_wait;
+    logic        pop_parity;
+    logic        pop_skip;
 
     always_ff @(posedge gclk) begin
         if (cell_valid)
-            fifo_entry[fifo_write_ptr[1:0]] <= {centre_x[18:12], centre_y[18:12],
-                                                centre_x[11:4], centre_y[11:4], cell_flux};
+            fifo_entry[fifo_write_ptr[1:0]] <= {centre_x[14:8], centre_y[14:8],
+                                                centre_x[7:0], centre_y[7:0], cell_flux};
     end
 
     always_ff @(posedge gclk) begin
@@ -406,23 +412,30 @@ module lss_forward (
         end
     end
 
-    // Pop paced by the read-modify-write, two or four cycles a cell
+    // Pops fall on even cycles only, and a straddling cell skips the next
+    // even cycle. Every field read then lands on an even cycle and every
+    // write on an odd one, so the single-port banks never see both at once.
     assign head          = fifo_entry[fifo_read_ptr[1:0]];
     assign head_x0       = head[45:39];
     assign head_straddle = !head_x0[6] && (head_x0[2:0] == 3'd7) && (head_x0[5:3] != 3'd7);
-    assign pop           = (mode == MODE_SPLAT) && (fifo_write_ptr != fifo_read_ptr) && (pop_wait == 2'd0);
+    assign pop           = (mode == MODE_SPLAT) && (fifo_write_ptr != fifo_read_ptr)
+                        && !pop_parity && !pop_skip;
 
     always_ff @(posedge gclk) begin
-        if (rst || starting)
-            pop_wait <= 2'd0;
-        else if (pop)
-            pop_wait <= head_straddle ? 2'd3 : 2'd1;
-        else if (pop_wait != 2'd0)
-            pop_wait <= pop_wait - 2'd1;
+        if (rst || starting) begin
+            pop_parity <= 1'b0;
+            pop_skip   <= 1'b0;
+        end else begin
+            pop_parity <= !pop_parity;
+            if (pop)
+                pop_skip <= head_straddle;
+            else if (!pop_parity)
+                pop_skip <= 1'b0;
+        end
     end
 
     // ========================================================================
-    // Splat: weights and contributions
+    // Splat weights and contributions
     // ========================================================================
 
     // With a = f (256 - fy) and b = f fy, the four products f w(i, j) are
@@ -506,9 +519,8 @@ module lss_forward (
     logic        weighted_valid;
     logic [6:0]  weighted_x0;
     logic [6:0]  weighted_y0;
-    logic [31:0] weighted_sum   [4];
-    logic [31:0] weighted_carry [4];
-    logic [63:0] share_product  [4];
+    logic [63:0] weighted       [4];
+    logic [95:0] share_product  [4];
 
     always_comb begin
         logic [31:0] rows [4][36];
@@ -522,7 +534,7 @@ module lss_forward (
             rows[3][bit_index] = share_fx[bit_index] ? (32'(share_lower) << bit_index) : 32'd0;
         end
         for (int index = 0; index < 4; index++)
-            share_product[index] = carry_save(rows[index], 9);
+            share_product[index] = carry_save(rows[index], 9, 2);
     end
 
     always_ff @(posedge gclk) begin
@@ -536,10 +548,8 @@ module lss_forward (
         if (share_valid) begin
             weighted_x0 <= share_x0;
             weighted_y0 <= share_y0;
-            for (int index = 0; index < 4; index++) begin
-                weighted_sum[index]   <= share_product[index][31:0];
-                weighted_carry[index] <= share_product[index][63:32];
-            end
+            for (int index = 0; index < 4; index++)
+                weighted[index] <= share_product[index][63:0];
         end
     end
 
@@ -563,10 +573,10 @@ module lss_forward (
         if (weighted_valid) begin
             product_x0 <= weighted_x0;
             product_y0 <= weighted_y0;
-            product_00 <= weighted_sum[0] + weighted_carry[0];
-            product_01 <= weighted_sum[1] + weighted_carry[1];
-            product_10 <= weighted_sum[2] + weighted_carry[2];
-            product_11 <= weighted_sum[3] + weighted_carry[3];
+            product_00 <= weighted[0][31:0] + weighted[0][63:32];
+            product_01 <= weighted[1][31:0] + weighted[1][63:32];
+            product_10 <= weighted[2][31:0] + weighted[2][63:32];
+            product_11 <= weighted[3][31:0] + weighted[3][63:32];
         end
     end
 
@@ -594,7 +604,7 @@ module lss_forward (
     assign contribution_11 = splat_round(product_11);
 
     // ========================================================================
-    // Splat: read-modify-write
+    // Splat read-modify-write
     // ========================================================================
 
     // Footprint decode. Rows y0 and y0 + 1 lie in different banks. A pixel
@@ -617,13 +627,18 @@ module lss_forward (
     assign first_lane_left  = left_inside ? (8'd1 << product_x0[2:0]) : 8'd0;
     assign first_lane_right = (right_inside && !straddle) ? (8'd1 << right_x[2:0]) : 8'd0;
 
+    // Each word is read, registered, and written three cycles after its
+    // read. The next word is read one cycle before that write, so when both
+    // address the same word the registered data is taken from the write.
     typedef enum logic [1:0] {
         RMW_IDLE,
         RMW_READ,
-        RMW_WRITE
+        RMW_GAP
     } rmw_state_t;
 
-    rmw_state_t  rmw_state;
+    rmw_state_t   rmw_state;
+    logic [127:0] splat_even_data;
+    logic [127:0] splat_odd_data;
     logic        rmw_straddle;
     logic        rmw_even_enable;
     logic        rmw_odd_enable;
@@ -636,19 +651,16 @@ module lss_forward (
     logic [15:0] rmw_even_right;
     logic [15:0] rmw_odd_left;
     logic [15:0] rmw_odd_right;
-    logic        cell_finished;
-    logic [9:0]  cells_done;
 
-    // The next cell arrives exactly when the current one has written its last
-    // word, because the pop is paced by the same two or four cycles.
+    // Read
     always_ff @(posedge gclk) begin
         if (rst)
             rmw_state <= RMW_IDLE;
         else if (product_valid)
             rmw_state <= RMW_READ;
         else if (rmw_state == RMW_READ)
-            rmw_state <= RMW_WRITE;
-        else if (rmw_state == RMW_WRITE && rmw_straddle)
+            rmw_state <= RMW_GAP;
+        else if (rmw_state == RMW_GAP && rmw_straddle)
             rmw_state <= RMW_READ;
         else
             rmw_state <= RMW_IDLE;
@@ -668,7 +680,7 @@ module lss_forward (
             rmw_even_right  <= product_y0[0] ? contribution_11 : contribution_01;
             rmw_odd_left    <= product_y0[0] ? contribution_00 : contribution_10;
             rmw_odd_right   <= product_y0[0] ? contribution_01 : contribution_11;
-        end else if (rmw_state == RMW_WRITE && rmw_straddle) begin
+        end else if (rmw_state == RMW_GAP && rmw_straddle) begin
             rmw_straddle   <= 1'b0;
             rmw_word       <= rmw_word + 3'd1;
             rmw_lane_left  <= 8'd0;
@@ -676,40 +688,92 @@ module lss_forward (
         end
     end
 
-    assign cell_finished  = (rmw_state == RMW_WRITE) && !rmw_straddle;
-    assign splat_finished = cell_finished && (cells_done == 10'd1023);
+    // Write side, loaded as the read data returns
+    logic        write_wait;
+    logic        write_now;
+    logic        write_last;
+    logic        write_even_enable;
+    logic        write_odd_enable;
+    logic [7:0]  write_even_addr;
+    logic [7:0]  write_odd_addr;
+    logic [7:0]  write_lane_left;
+    logic [7:0]  write_lane_right;
+    logic [15:0] write_even_left;
+    logic [15:0] write_even_right;
+    logic [15:0] write_odd_left;
+    logic [15:0] write_odd_right;
+    logic [127:0] even_word;
+    logic [127:0] odd_word;
+    logic         forward_even;
+    logic         forward_odd;
+    logic [9:0]   cells_done;
 
     always_ff @(posedge gclk) begin
-        if (starting)
-            cells_done <= 10'd0;
-        else if (cell_finished)
-            cells_done <= cells_done + 10'd1;
+        if (rst) begin
+            write_wait <= 1'b0;
+            write_now  <= 1'b0;
+        end else begin
+            write_wait <= (rmw_state == RMW_GAP);
+            write_now  <= write_wait;
+        end
     end
 
-    // Saturating add on the read data. This is the one path that starts at
-    // the SRAM output, the add is kept to a 16-bit carry and a mux.
-    logic [127:0] splat_even_data;
-    logic [127:0] splat_odd_data;
+    always_ff @(posedge gclk) begin
+        if (rmw_state == RMW_GAP) begin
+            write_last        <= !rmw_straddle;
+            write_even_enable <= rmw_even_enable;
+            write_odd_enable  <= rmw_odd_enable;
+            write_even_addr   <= {rmw_even_pair, rmw_word};
+            write_odd_addr    <= {rmw_odd_pair, rmw_word};
+            write_lane_left   <= rmw_lane_left;
+            write_lane_right  <= rmw_lane_right;
+            write_even_left   <= rmw_even_left;
+            write_even_right  <= rmw_even_right;
+            write_odd_left    <= rmw_odd_left;
+            write_odd_right   <= rmw_odd_right;
+        end
+    end
 
+    // Read data, or the word being written to the same address
+    assign forward_even = write_now && write_even_enable && (write_even_addr == {rmw_even_pair, rmw_word});
+    assign forward_odd  = write_now && write_odd_enable && (write_odd_addr == {rmw_odd_pair, rmw_word});
+
+    always_ff @(posedge gclk) begin
+        if (rmw_state == RMW_GAP) begin
+            even_word <= forward_even ? splat_even_data : field_even_rdata;
+            odd_word  <= forward_odd ? splat_odd_data : field_odd_rdata;
+        end
+    end
+
+    // Saturating add
     always_comb begin
         for (int lane = 0; lane < 8; lane++) begin
             logic [15:0] even_addend;
             logic [15:0] odd_addend;
             logic [16:0] even_sum;
             logic [16:0] odd_sum;
-            even_addend = ({16{rmw_lane_left[lane]}} & rmw_even_left)
-                        | ({16{rmw_lane_right[lane]}} & rmw_even_right);
-            odd_addend  = ({16{rmw_lane_left[lane]}} & rmw_odd_left)
-                        | ({16{rmw_lane_right[lane]}} & rmw_odd_right);
-            even_sum    = {1'b0, field_even_rdata[16 * lane +: 16]} + {1'b0, even_addend};
-            odd_sum     = {1'b0, field_odd_rdata[16 * lane +: 16]} + {1'b0, odd_addend};
+            even_addend = ({16{write_lane_left[lane]}} & write_even_left)
+                        | ({16{write_lane_right[lane]}} & write_even_right);
+            odd_addend  = ({16{write_lane_left[lane]}} & write_odd_left)
+                        | ({16{write_lane_right[lane]}} & write_odd_right);
+            even_sum    = {1'b0, even_word[16 * lane +: 16]} + {1'b0, even_addend};
+            odd_sum     = {1'b0, odd_word[16 * lane +: 16]} + {1'b0, odd_addend};
             splat_even_data[16 * lane +: 16] = even_sum[16] ? 16'hFFFF : even_sum[15:0];
             splat_odd_data[16 * lane +: 16]  = odd_sum[16] ? 16'hFFFF : odd_sum[15:0];
         end
     end
 
+    assign splat_finished = write_now && write_last && (cells_done == 10'd1023);
+
+    always_ff @(posedge gclk) begin
+        if (starting)
+            cells_done <= 10'd0;
+        else if (write_now && write_last)
+            cells_done <= cells_done + 10'd1;
+    end
+
     // ========================================================================
-    // Blur: step sequence
+    // Blur step sequence
     // ========================================================================
 
     // Steps 0 to 511 read the rows for the horizontal pass, steps 512 to
@@ -765,7 +829,7 @@ module lss_forward (
     end
 
     // ========================================================================
-    // Blur: window
+    // Blur window
     // ========================================================================
 
     // The window holds the last five words read, newest in slot 0. The
@@ -779,6 +843,12 @@ module lss_forward (
     logic         window_last;
     logic [5:0]   window_row;
     logic [2:0]   window_word;
+    logic         edge_first_row;
+    logic         edge_second_row;
+    logic         edge_next_last_row;
+    logic         edge_last_row;
+    logic         edge_first_word;
+    logic         edge_last_word;
     logic [8:0]   horizontal_index;
     logic [8:0]   vertical_index;
     logic         horizontal_output;
@@ -821,8 +891,20 @@ module lss_forward (
         end
     end
 
+    // Edge flags, decoded ahead of the tap muxes
+    always_ff @(posedge gclk) begin
+        if (window_shift) begin
+            edge_first_row     <= (vertical_index[5:0] == 6'd0);
+            edge_second_row    <= (vertical_index[5:0] == 6'd1);
+            edge_next_last_row <= (vertical_index[5:0] == 6'd62);
+            edge_last_row      <= (vertical_index[5:0] == 6'd63);
+            edge_first_word    <= (horizontal_index[2:0] == 3'd0);
+            edge_last_word     <= (horizontal_index[2:0] == 3'd7);
+        end
+    end
+
     // ========================================================================
-    // Blur: taps
+    // Blur taps
     // ========================================================================
 
     function automatic logic [15:0] pixel(input logic [127:0] word, input int index);
@@ -841,24 +923,24 @@ module lss_forward (
     logic [15:0]  tap_near_right[4];
     logic [15:0]  tap_far_right [4];
 
-    // Horizontal: pixels x - 2 to x + 9 of the word, edges replicated
+    // Horizontal taps, pixels x - 2 to x + 9 of the word
     always_comb begin
-        row_taps[0]  = (window_word == 3'd0) ? pixel(slot[1], 0) : pixel(slot[2], 6);
-        row_taps[1]  = (window_word == 3'd0) ? pixel(slot[1], 0) : pixel(slot[2], 7);
+        row_taps[0]  = edge_first_word ? pixel(slot[1], 0) : pixel(slot[2], 6);
+        row_taps[1]  = edge_first_word ? pixel(slot[1], 0) : pixel(slot[2], 7);
         for (int index = 0; index < 8; index++)
             row_taps[2 + index] = pixel(slot[1], index);
-        row_taps[10] = (window_word == 3'd7) ? pixel(slot[1], 7) : pixel(slot[0], 0);
-        row_taps[11] = (window_word == 3'd7) ? pixel(slot[1], 7) : pixel(slot[0], 1);
+        row_taps[10] = edge_last_word ? pixel(slot[1], 7) : pixel(slot[0], 0);
+        row_taps[11] = edge_last_word ? pixel(slot[1], 7) : pixel(slot[0], 1);
     end
 
-    // Vertical: rows y - 2 to y + 2 of the half word, edges replicated
+    // Vertical taps, rows y - 2 to y + 2 of the half word
     always_comb begin
         for (int row = 0; row < 5; row++)
             column_half[row] = blur_phase ? slot[row][127:64] : slot[row][63:0];
-        above_near = (window_row == 6'd0) ? column_half[2] : column_half[3];
-        above_far  = (window_row == 6'd0) ? column_half[2] : (window_row == 6'd1) ? column_half[3] : column_half[4];
-        below_near = (window_row == 6'd63) ? column_half[2] : column_half[1];
-        below_far  = (window_row == 6'd63) ? column_half[2] : (window_row == 6'd62) ? column_half[1] : column_half[0];
+        above_near = edge_first_row ? column_half[2] : column_half[3];
+        above_far  = edge_first_row ? column_half[2] : edge_second_row ? column_half[3] : column_half[4];
+        below_near = edge_last_row ? column_half[2] : column_half[1];
+        below_far  = edge_last_row ? column_half[2] : edge_next_last_row ? column_half[1] : column_half[0];
     end
 
     // Four pixels of the half word
@@ -883,7 +965,7 @@ module lss_forward (
     end
 
     // ========================================================================
-    // Blur: filter pipeline
+    // Blur filter pipeline
     // ========================================================================
 
     // Tag carried with each half word
@@ -925,9 +1007,8 @@ module lss_forward (
     // Filter products in carry-save form, 36 rows
     logic        part_valid;
     blur_tag_t   part_tag;
-    logic [31:0] part_sum   [4];
-    logic [31:0] part_carry [4];
-    logic [63:0] pair_product [4];
+    logic [95:0] part         [4];
+    logic [95:0] pair_product [4];
 
     always_comb begin
         for (int index = 0; index < 4; index++) begin
@@ -937,7 +1018,7 @@ module lss_forward (
                 rows[12 + bit_index] = blur_c1[bit_index] ? (32'(pair_near[index]) << bit_index) : 32'd0;
                 rows[24 + bit_index] = blur_c2[bit_index] ? (32'(pair_far[index]) << bit_index) : 32'd0;
             end
-            pair_product[index] = carry_save(rows, 36);
+            pair_product[index] = carry_save(rows, 36, 3);
         end
     end
 
@@ -951,10 +1032,8 @@ module lss_forward (
     always_ff @(posedge gclk) begin
         if (pair_valid) begin
             part_tag <= pair_tag;
-            for (int index = 0; index < 4; index++) begin
-                part_sum[index]   <= pair_product[index][31:0];
-                part_carry[index] <= pair_product[index][63:32];
-            end
+            for (int index = 0; index < 4; index++)
+                part[index] <= pair_product[index];
         end
     end
 
@@ -974,7 +1053,7 @@ module lss_forward (
         if (part_valid) begin
             sum_tag <= part_tag;
             for (int index = 0; index < 4; index++)
-                sum_total[index] <= 31'(part_sum[index] + part_carry[index]);
+                sum_total[index] <= 31'(part[index][31:0] + part[index][63:32] + part[index][95:64]);
         end
     end
 
@@ -1028,16 +1107,14 @@ module lss_forward (
     // Field memory ports
     // ========================================================================
 
-    logic        rmw_active;
-    logic        rmw_write;
+    logic        rmw_read;
     logic [7:0]  blur_read_addr;
     logic        blur_read_even;
     logic        blur_read_odd;
     logic        blur_write_even;
     logic        blur_write_odd;
 
-    assign rmw_active      = (rmw_state != RMW_IDLE);
-    assign rmw_write       = (rmw_state == RMW_WRITE);
+    assign rmw_read        = (rmw_state == RMW_READ);
     assign blur_read_addr  = {read_row[5:1], read_word};
     assign blur_read_even  = blur_read && !read_row[0];
     assign blur_read_odd   = blur_read && read_row[0];
@@ -1057,13 +1134,13 @@ module lss_forward (
                 field_odd_wdata  = 128'd0;
             end
             MODE_SPLAT: begin
-                field_even_ce    = rmw_active && rmw_even_enable;
-                field_even_we    = rmw_write;
-                field_even_addr  = {rmw_even_pair, rmw_word};
+                field_even_ce    = (rmw_read && rmw_even_enable) || (write_now && write_even_enable);
+                field_even_we    = write_now;
+                field_even_addr  = write_now ? write_even_addr : {rmw_even_pair, rmw_word};
                 field_even_wdata = splat_even_data;
-                field_odd_ce     = rmw_active && rmw_odd_enable;
-                field_odd_we     = rmw_write;
-                field_odd_addr   = {rmw_odd_pair, rmw_word};
+                field_odd_ce     = (rmw_read && rmw_odd_enable) || (write_now && write_odd_enable);
+                field_odd_we     = write_now;
+                field_odd_addr   = write_now ? write_odd_addr : {rmw_odd_pair, rmw_word};
                 field_odd_wdata  = splat_odd_data;
             end
             MODE_BLUR: begin
