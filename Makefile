@@ -1,0 +1,107 @@
+# ============================================================================
+# Makefile
+# Tulameen-LSS build entry points
+# ============================================================================
+
+WORK      ?= build/flow
+NUM_CORES ?= 8
+
+RESULTS  = $(WORK)/results/asap7/tulameen_lss/base
+REPORTS  = $(WORK)/reports/asap7/tulameen_lss/base
+LOGS     = $(WORK)/logs/asap7/tulameen_lss/base
+FLOORPLAN_DIR = $(WORK)/floorplan
+
+# ----------------------------------------------------------------------------
+# Cell choice by stage
+# ----------------------------------------------------------------------------
+
+# The platform's own list is replaced on the command line. DFFHQx4 has no scan
+# twin, and RVT cells other than the RTL's clock gates are barred. Synthesis
+# maps to LVT only, so SLVT enters through timing repair alone.
+DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+SYNTH_DONT_USE = $(DONT_USE) SDF* *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+	FLOORPLAN_DIR=$(FLOORPLAN_DIR) $(if $(RTL_FILES),RTL_FILES="$(RTL_FILES)")
+
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: synth floorplan place ci-place check-floorplan check-placed loop-slack early clean-flow
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth:
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	@grep -E "Number of cells|Chip area" $(REPORTS)/synth_stat.txt | tail -2
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid and placement
+# ----------------------------------------------------------------------------
+
+$(FLOORPLAN_DIR)/floorplan.mk: $(RESULTS)/1_synth.odb flow/floorplan.py
+	mkdir -p $(FLOORPLAN_DIR)
+	openroad -no_init -no_splash -exit -python flow/floorplan.py \
+		--odb $(RESULTS)/1_synth.odb --out $(FLOORPLAN_DIR) \
+		2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log
+
+floorplan: synth $(FLOORPLAN_DIR)/floorplan.mk
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" floorplan
+
+place: floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" place
+
+# CI stops after global placement, with the chains stitched, and holds the
+# result to the constraints and the floorplan.
+ci-place: floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" 3_3_place_gp
+	$(MAKE) --no-print-directory check-placed check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb
+
+# ----------------------------------------------------------------------------
+# Checks on a placed database
+# ----------------------------------------------------------------------------
+
+PLACED ?= $(RESULTS)/3_place.odb
+
+check-placed:
+	CHECK_ODB=$(PLACED) CHECK_SDC=constraints/func.sdc $(OPENROAD) scripts/check_placed.tcl
+
+check-floorplan:
+	$(OPENROAD) -python scripts/check_floorplan.py --odb $(PLACED) --config flow/config.mk $(CHECK_ARGS)
+
+loop-slack:
+	$(OPENROAD) -python scripts/loop_slack.py --odb $(PLACED) --sdc constraints/func.sdc
+
+early:
+	signoff run signoff/tulameen_lss.toml --early $(PLACED)
+
+clean-flow:
+	rm -rf $(WORK)
+
+# ----------------------------------------------------------------------------
+# Model, vectors and bench
+# ----------------------------------------------------------------------------
+
+.PHONY: vectors test-model bench mutants ci
+
+vectors:
+	python3 model/gen_cases.py
+
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+# The sign-off command runs the bench on the RTL, and its mutants.
+bench:
+	signoff run signoff/tulameen_lss.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/bench
+
+mutants:
+	signoff run signoff/tulameen_lss.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/function
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: test-model mutants ci-place
+	signoff run signoff/tulameen_lss.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/early

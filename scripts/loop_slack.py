@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+# ============================================================================
+# loop_slack.py
+# Worst setup slack into each lane's loop registers
+# ============================================================================
+
+# python3 scripts/loop_slack.py --odb DB [--sdc constraints/func.sdc] [--spef CORNER=FILE ...]
+# Without parasitics files the wires are estimated from placement.
+
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
+CORNERS = {"slow": "SS", "fast": "FF"}
+RAMS = ("fakeram7_128x64", "fakeram_256x64", "fakeram_256x128")
+LEFS = ("asap7_tech_1x_201209", "asap7sc7p5t_28_L_1x_220121a", "asap7sc7p5t_28_SL_1x_220121a",
+        "asap7sc7p5t_28_R_1x_220121a") + RAMS
+
+
+def corner_libs(stem):
+    libs = []
+    for flavour in ("LVT", "SLVT", "RVT"):
+        libs += sorted(glob.glob(f"{PLATFORM}/lib/NLDM/asap7sc7p5t_*_{flavour}_{stem}_nldm_2*.lib*"))
+    return libs + [f"{PLATFORM}/lib/NLDM/{ram}.lib" for ram in RAMS]
+
+
+def script(odb, sdc, spef, corner):
+    lines = [f"read_lef {PLATFORM}/lef/{name}.lef" for name in LEFS]
+    lines += [f"read_liberty {lib}" for lib in corner_libs(CORNERS[corner])]
+    lines += [f"read_db {odb}", "set ::env(SIGNOFF_MODE) func", f"read_sdc {sdc}",
+              "set_case_analysis 0 [get_ports scan_en]", f"source {PLATFORM}/setRC.tcl"]
+    lines.append(f"read_spef {spef}" if spef else "estimate_parasitics -placement")
+
+    # Flattening escapes the brackets of g_lane[k], so lanes are found by glob.
+    lines.append("""
+set lane 0
+while {1} {
+    set cells [get_cells -quiet "g_lane*${lane}*.u_lane.u_update.loop_*"]
+    if {[llength $cells] == 0} { break }
+    set path [lindex [find_timing_paths -to $cells -path_delay max -group_path_count 1] 0]
+    set worst [get_property $path slack]
+    puts "LOOP lane $lane registers [llength $cells] slack $worst"
+    incr lane
+}
+puts "LOOP lanes $lane"
+""")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--sdc", default="constraints/func.sdc")
+    parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE")
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+    spefs = dict(item.split("=", 1) for item in args.spef)
+
+    failed = False
+    for corner in CORNERS:
+        with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as file:
+            file.write(script(args.odb, args.sdc, spefs.get(corner), corner))
+        run = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
+                              file.name], capture_output=True, text=True)
+        os.unlink(file.name)
+        found = re.findall(r"^LOOP lane (\d+) registers (\d+) slack (\S+)$", run.stdout, re.M)
+        lanes = re.search(r"^LOOP lanes (\d+)$", run.stdout, re.M)
+        if run.returncode != 0 or lanes is None or int(lanes.group(1)) == 0:
+            print(f"loop_slack: {corner}: no lane loop registers read (openroad exit {run.returncode})")
+            print(run.stdout[-2000:] + run.stderr[-2000:])
+            failed = True
+            continue
+        for lane, registers, slack in found:
+            value = float(slack)
+            state = "met" if value >= 0 else "VIOLATED"
+            print(f"{corner:5s} lane {lane}  {registers:>3s} loop registers  worst setup slack {value:8.2f} ps  {state}")
+            failed |= value < 0
+    sys.exit(1 if failed else 0)
+
+
+main()
