@@ -72,7 +72,7 @@ check-floorplan:
 	$(OPENROAD) -python scripts/check_floorplan.py --odb $(PLACED) --config flow/config.mk $(CHECK_ARGS)
 
 loop-slack:
-	$(OPENROAD) -python scripts/loop_slack.py --odb $(PLACED) --sdc constraints/func.sdc
+	python3 scripts/loop_slack.py --odb $(PLACED) --sdc constraints/func.sdc --threads $(NUM_CORES)
 
 early:
 	signoff run signoff/tulameen_lss.toml --early $(PLACED)
@@ -105,3 +105,14 @@ mutants:
 
 ci: test-model mutants ci-place
 	signoff run signoff/tulameen_lss.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# Placed timing, after a repair pass on a copy
+# ----------------------------------------------------------------------------
+
+.PHONY: placed-timing
+
+placed-timing:
+	PLACED_ODB=$(PLACED) PLACED_OUT=$(REPORTS)/placed_repaired \
+		$(OPENROAD) -log $(REPORTS)/placed_timing.log scripts/placed_timing.tcl
+	python3 scripts/loop_slack.py --odb $(REPORTS)/placed_repaired.odb --threads $(NUM_CORES)

@@ -160,3 +160,38 @@ in section 2.
        ``phase_tuser`` and ``amp_tuser`` return both on every beat.
      - ``+test=reset_core`` (cut tiles, tile numbers after the reset),
        ``+test=extremes`` (tile numbers)
+
+2. Results
+==========
+
+The bench runs below were made with ``signoff run --only lock,design,bench``
+on the RTL at ``LANES`` = 2, and all passed. The mutant check of the same
+command passed as well.
+
+=======================  ======  =============================================
+Run                      Result  Findings covered
+=======================  ======  =============================================
+``+test=workload``       pass    DR-6, DR-11 (longest iteration 556 cycles)
+``+test=backpressure``   pass    DR-2 (two seeds)
+``+test=regs``           pass    register map, W1C, SLVERR, ``irq``
+``+test=reset_core``     pass    DR-4, DR-5, DR-15, DR-16
+``+test=reset_axil``     pass    DR-1, DR-4, DR-15
+``+test=reset_both``     pass    DR-15 (two seeds, minimum length)
+``+test=framing``        pass    DR-5
+``+test=extremes``       pass    DR-10, DR-14, DR-16
+``+test=config``         pass    DR-12
+=======================  ======  =============================================
+
+The model tests (``tests/test_model.py``) also pass, among them the uniform
+tile whose field is computed without the model's splat (DR-14). The
+floorplan check passed on the placed database of run place-b (DR-3 strip
+placement, DR-13 pin sides and keep-outs). Not yet run: strip density after
+the clock tree (DR-3), the sign-off ``clocks`` check (DR-7), timing with
+propagated clocks at SS and FF (DR-8), the routed utilisation (DR-9) and the
+``crossings`` check on the final netlist (DR-15).
+
+Two weaknesses of the bench are known. A core reset clears every status bit,
+so a spurious clear of DR-1 on the core side cannot be seen at the ports, and
+the run performs the sequence without proving the fix. The bench requires a
+domain to be in reset from the second edge after its reset input falls,
+which a simulation without metastability always gives.

@@ -406,6 +406,13 @@ port registers by its synchronized reset, so no transfer completes at the
 first clock edge of the reset. Every clock gate is enabled while the core is in
 reset, so that the registers behind it take the reset.
 
+Each reset must be held for at least four cycles of its own clock (4 ns for
+``rst_n``, 7.6 ns for ``axil_rst_n``). Two cycles pass the synchronizer, one
+is the edge at which every register of the domain takes the reset, and one
+covers the uncertain first sample of the synchronizer. Every pipeline of the
+core is either reset in that edge or, where it holds only data, flushed
+before use, so no longer reset is needed to clear it.
+
 Each unit of the core has its own clock gate (``lss_clock_gate``, an ICG
 cell), one per lane and one for each of the loader, integrator, forward model
 and divider. The sequencer enables a gate in the same cycle as it starts the
@@ -544,3 +551,94 @@ keeps its own copy of the tile number for the stream.
 pins and ``irq``, the configuration registers (``cfg_*`` outputs, before
 capture), ``clr_toggle`` and ``clr_mask``, and reads the status and counters
 of the sequencer as timed paths.
+
+12. Size and lane count
+=======================
+
+The first synthesis of the full RTL was run at both legal lane counts with
+the flow's synthesis settings of the time (LVT cells, slow corner). Both
+counts exceed the estimate of about 50,000 cells, and ``LANES`` = 2 is nearer
+to it, so the block is built with two lanes. The run record
+``runs/2026-12-22-synth-lanes.rst`` holds the details.
+
+============================  ============  ============
+Figure                        LANES = 4     LANES = 2
+============================  ============  ============
+Cells                         133,882       96,712
+Flip-flops                    23,205        15,337
+Area with macros (um2)        26,292        21,130
+============================  ============  ============
+
+A lane holds about 4,000 flip-flops, most of them in its three row buffers.
+The forward model (about 33,000 cells) and the divider (about 15,000) are the
+largest units after the lanes, because both process four pixels a cycle.
+Synthesis now maps for delay (``ABC_AREA``), which gives 124,191 cells at two
+lanes.
+
+13. Floorplan
+=============
+
+The core is sized from the synthesised netlist by ``flow/floorplan.py``. The
+cell area is counted with every flip-flop as its scan twin, the taps are
+added (1.2% of the core), and the macros are added. The core is the total at
+50% utilisation, 1.3 times as wide as it is tall. For the build of section
+12 the figures are as follows.
+
+==============================  ======================
+Item                            Value
+==============================  ======================
+Cells, as scan netlist          16,282 um2
+Macros (eight)                  8,427 um2
+Core                            254.9 x 196.0 um
+First placement                 49.9%
+South band                      85.1 um (84 um macros and halo)
+Lane strip (each of two)        64.8 x 107.5 um, 55% dense
+Register strip                  2.16 um under the north pins
+Macro halo                      2.16 um (eight sites)
+Channel between facing macros   12 um
+Columns at the west and east    14 um
+==============================  ======================
+
+The south band holds, from west to east, the loader with the flux memory, the
+forward model, the two field memories facing each other across a channel, the
+two target memories likewise, and at the east end the divider beside the
+amplitude pins with the phase memory and the integrator above it beside the
+phase pins. The north band holds the lane strips from the west edge, in lane
+order, each with its mesh bank at the south end and the bank's pins facing
+the lane logic. Each lane is held in its strip by a placement region through
+global placement. At two lanes the strips fill half of the north band, and
+the forward model and the divider spread into the rest of it, so the band
+densities stay near the strip density.
+
+The routed utilisation must reach 56%. The clock tree, timing repair and hold
+repair at the SRAM inputs and scan paths add cells after placement. If they
+add 12% to the cell area, as the estimate of the plan assumed, the routed
+utilisation is about 54%, so the first-placement target of 50% will have to
+rise to about 52% once the growth has been measured on a routed database.
+
+14. Power grid
+==============
+
+The grid uses M1 and M2 rails under the cell rows, M5 and M6 straps at 5.4 um
+over the cells and across the macros' M4 supply pins, M7 straps at 10.8 um,
+and M8 and M9 meshes at 21.6 um with the block supply pins on M9. The strap
+pitch is derived from the static IR limit of 3% a rail (21 mV at 0.7 V), of
+which the block keeps 1% for itself because the chip grid above M9 adds to
+it. The densest load is a 256x128 macro (6 mW over 16.72 x 84 um, about
+6 uA/um2). A strip of width b fed from straps at pitch p, carrying current
+density J, drops J b r p^2 / 8 between feeds, where r is the strap
+resistance per micron.
+
+==============  ========  ===========  ========  ==============
+Level           b (um)    r (ohm/um)   p (um)    Drop at 6 uA/um2
+==============  ========  ===========  ========  ==============
+M1 and M2       0.54      15.2         5.4       0.18 mV
+M5, 0.12 um     5.4       3.80         5.4       0.45 mV
+M6, 0.288 um    5.4       1.32         10.8      0.62 mV
+M7, 0.544 um    10.8      0.74         21.6      2.78 mV
+M8, 1.6 um      21.6      0.21         21.6      1.58 mV
+==============  ========  ===========  ========  ==============
+
+The sum is 5.6 mV (0.8%), which leaves room for the vias within the block's
+share. These figures rest on the macro powers of the specification, which
+come from the SRAM abstracts, so they are estimates.
