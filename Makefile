@@ -110,9 +110,13 @@ ci: test-model mutants ci-place
 # Placed timing, after a repair pass on a copy
 # ----------------------------------------------------------------------------
 
-.PHONY: placed-timing
+.PHONY: placed-timing picture
 
 placed-timing:
 	PLACED_ODB=$(PLACED) PLACED_OUT=$(REPORTS)/placed_repaired \
 		$(OPENROAD) -log $(REPORTS)/placed_timing.log scripts/placed_timing.tcl
 	python3 scripts/loop_slack.py --odb $(REPORTS)/placed_repaired.odb --threads $(NUM_CORES)
+
+# The README's picture, a generated file that is committed
+picture:
+	$(OPENROAD) -python scripts/layout_picture.py --odb $(PLACED) --png doc/figures/placed.png

@@ -79,8 +79,20 @@ a lane) were read by hand on the repaired database, because the loop-slack
 script crashed in OpenROAD's Python session on it (signal 11). The worst
 setup slack into them at SS is +180 ps in lane 0 and +178 ps in lane 1.
 
-Not checked in these runs: hold (no clock tree), routing congestion and the
-loop slack at FF. The placed-design check also
+The committed flow (``make place`` at commit ``f4f4a70``) releases the
+regions just before detailed placement instead of holding them through it,
+and reproduces place-b's cell count, utilisation and repaired slack
+exactly. ``make placed-timing`` gives the loop slack at FF as +511 ps in lane
+0 and +495 ps in lane 1.
+
+The picture shows a weakness of the floorplan at two lanes: the forward
+model's logic splits between the loader's corner in the south-west and the
+open part of the north band, away from the field memories in the middle of
+the south band. No timing path shows it yet, because the repair pass closes
+setup, but the clock tree and routing runs will show whether those wires
+cost slack or congestion.
+
+Not checked in these runs: hold (no clock tree) and routing congestion. The placed-design check also
 found 8,006 supply pins of buffers added during placement that were not
 connected to the supply nets, and two synchroniser inputs reported as
 unconstrained by ``check_setup``. Both stand open.

@@ -11,7 +11,7 @@ amplitude modulator. It is one flat hard macro, `tulameen_lss`, on ASAP7 at
 ![Placed block, run place-b](doc/figures/placed.png)
 
 The picture shows run place-b after detailed placement (254.9 x 196.0 um
-core). Lane 0 is blue and lane 1 green, each in its strip with its mesh bank
+core), drawn by `make picture`. Lane 0 is blue and lane 1 green, each in its strip with its mesh bank
 at the south end. The forward model is orange, the divider red, the
 integrator purple, the loader brown and the control yellow. Grey cells are
 logic that synthesis left without a unit name. The dark boxes are the SRAM
@@ -25,13 +25,15 @@ met at SS after a repair pass. No clock tree, routing, GDS or complete
 `signoff` run exists yet.
 
 The following table gives the targets of the specification against what was
-measured. Every figure comes from commit `HEAD` of this README's commit
-unless the run says otherwise.
+measured. The bench and mutant figures come from the `signoff` runs at commit
+`a9c352c` and later, and the placement figures from run place-b, which
+`make place placed-timing` at commit `f4f4a70` reproduces exactly.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps at SS, 5% OCV | setup WNS +0.19 ps, TNS 0 after repair on the placed database | place-b |
-| Lane loop, every lane | met, no exception | +180 ps (lane 0), +178 ps (lane 1) at SS, placed | place-b |
+| Core clock | 941 ps at SS, 5% OCV | setup WNS +0.19 ps, TNS 0 after a repair pass on the placed database, ideal clocks | place-b |
+| Lane loop, every lane | met, no exception | SS +180 and +178 ps, FF +511 and +495 ps (lanes 0 and 1), placed | place-b |
+| Constraints | `signoff --early` | lock, placement, exceptions, constrained and sdc pass | place-b |
 | Iteration length | at most 1024/N + 48 = 560 cycles | 556 cycles | bench `+test=workload` |
 | Vertex rate | one per lane per cycle | 0.992 per lane per cycle over relaxation | bench `+test=workload` |
 | Bit-exact outputs | against the Python model | all 11 bench runs pass | `signoff --only lock,design,bench` |
@@ -40,7 +42,7 @@ unless the run says otherwise.
 | Utilisation | at least 56%, routed | 50% placed | place-b |
 | Outline | 1.3 : 1 | 254.9 x 196.0 um core (1.30) | place-b |
 | SLVT share | at most 25% | 0.25% | place-b |
-| Scan | 16 chains within 10% | 15,785 scan flip-flops stitched, lengths not yet checked | place-b |
+| Scan | 16 chains within 10% | 16 chains of 986 to 987 flip-flops, 15,785 in all | place-b |
 | Hold at FF, IR drop, DRC, LVS | sign-off | not run | |
 
 ## Closed and open
@@ -56,10 +58,11 @@ Open:
   15,000 cells) and the forward model (about 33,000) are far over their
   estimates, because both run four pixels a cycle.
 - Clock tree, routing, GDS, hand-off views and a complete `signoff` run.
-- The placed-design check finds supply pins of placement buffers that are not
-  on a supply net, and it flags the synchronisers' inputs in `check_setup`.
-- The loop-slack script crashes in OpenROAD's Python session, so the loop
-  slack above was read with a Tcl report.
+- The routed utilisation target of 56% is not yet shown. The core is sized
+  for 50% at first placement, and the growth after placement has not been
+  measured (plan, section 13).
+- No RTL freeze, coverage, gate-level simulation, equivalence, crossings,
+  power or IR figures yet.
 
 ## Use
 
@@ -69,6 +72,8 @@ Open:
 | `make vectors` | writes the bench vectors from the reference model |
 | `make bench` | runs the testbench through `signoff` |
 | `make place` | synthesis, floorplan and placement under `build/flow` |
+| `make placed-timing` | setup at SS after a repair pass on a copy of the placed database, and the loop slack of each lane |
+| `make check-placed check-floorplan` | the constraint, supply, floorplan and scan checks on a placed database |
 
 `.ci/run` installs what it needs and calls `make ci`.
 
