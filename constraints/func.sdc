@@ -119,16 +119,20 @@ set_output_delay {*}$regs -min   0 $axil_out
 # Scan ports, clk
 # ----------------------------------------------------------------------------
 
-# The scan pins carry no functional data. They are given half the clk period
-# outside the block, as the widest functional budget, so that the flow keeps
-# them short and sign-off finds every path bounded.
-set scan_in  [get_ports {scan_en scan_in[*]}]
+# The scan pins carry no functional data. scan_in and scan_out get half the
+# clk period outside the block, as the widest functional budget. scan_en
+# comes from a register of the chip's test controller beside the block and
+# gets 50 ps outside, leaving the period to its tree to every scan flop.
+set scan_in  [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
 
 set_input_delay  {*}$core -max 470 $scan_in
 set_input_delay  {*}$core -min   0 $scan_in
 set_output_delay {*}$core -max 470 $scan_out
 set_output_delay {*}$core -min   0 $scan_out
+
+set_input_delay  {*}$core -max  50 [get_ports scan_en]
+set_input_delay  {*}$core -min   0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Resets

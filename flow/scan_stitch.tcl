@@ -3,12 +3,6 @@
 # Stitch the scan chains by location
 # ============================================================================
 
-# Chain i takes the i-th sixteenth of the flops ordered west to east. It
-# starts at scan_in[i] on the north edge with its axil_clk flops, runs south
-# through the west half of its slice and back north through the east half to
-# scan_out[i]. A DLLx1 lockup latch, clocked by the launching flop's clock,
-# stands wherever a chain changes clock.
-
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set lib_buffer [$db findMaster BUFx2_ASAP7_75t_L]
@@ -85,6 +79,11 @@ if {$chains == 0 || [llength $flops] < $chains} {
 # Chain order
 # ----------------------------------------------------------------------------
 
+# Chain i takes the i-th sixteenth of the flops ordered west to east. It
+# starts at scan_in[i] on the north edge with its axil_clk flops, runs south
+# through the west half of its slice and back north through the east half to
+# scan_out[i]. A DLLx1 lockup latch, clocked by the launching flop's clock,
+# stands wherever a chain changes clock.
 set flops [lsort -integer -index 1 $flops]
 set count [llength $flops]
 set order {}

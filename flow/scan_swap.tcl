@@ -3,10 +3,6 @@
 # Replace every flip-flop with its scan twin
 # ============================================================================
 
-# The kit's scan flops have the pins of DFFHQN and DFFLQN plus SE and SI, so
-# each one is rebuilt in place under its own name. SI stays open until the
-# chains are stitched after global placement.
-
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -16,6 +12,9 @@ if {$scan_en_port eq "NULL" || [$scan_en_port getNet] eq "NULL"} {
 }
 set scan_en_net [$scan_en_port getNet]
 
+# The kit's scan flops have the pins of DFFHQN and DFFLQN plus SE and SI, so
+# each one is rebuilt in place under its own name. SI stays open until the
+# chains are stitched after global placement.
 set swapped 0
 set enables {}
 foreach inst [$block getInsts] {
@@ -53,7 +52,7 @@ foreach inst [$block getInsts] {
     }
 }
 # Scan enable tree
-# The placer's buffering stops on a net of fourteen thousand loads (RSZ-2008),
+# The placer's buffering stops on a net to every scan flop (RSZ-2008),
 # so scan_en reaches the flops through a tree of at most 24 loads a buffer.
 # Loads are grouped by name, which keeps each unit's registers together, and
 # timing repair later sizes the buffers.

@@ -3,9 +3,6 @@
 # Floorplan and scan targets on a placed database
 # ============================================================================
 
-# openroad -exit -python scripts/check_floorplan.py --odb DB --config flow/config.mk
-# --set NAME=VALUE replaces a flow setting, so that a bad one can be tried.
-
 import argparse
 import re
 import sys
@@ -385,7 +382,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="replace a flow setting, to see the check fail on a bad one")
     parser.add_argument("--routed", action="store_true", help="hold utilisation to the routed target")
     args = parser.parse_args()
 

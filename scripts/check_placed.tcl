@@ -3,10 +3,8 @@
 # Constraint, macro and supply checks on a placed database
 # ============================================================================
 
-# CHECK_ODB=DATABASE CHECK_SDC=SDC openroad -exit scripts/check_placed.tcl
-# Run with the flow's SDC. Fails on an unconstrained endpoint, an SDC name that matches nothing, an
-# illegal macro, an unplaced cell or an unconnected supply pin.
-
+# The database and the flow's SDC come in CHECK_ODB and CHECK_SDC, because
+# openroad passes no arguments to a Tcl script.
 if {![info exists ::env(CHECK_ODB)] || ![info exists ::env(CHECK_SDC)]} {
     puts "check_placed: set CHECK_ODB and CHECK_SDC"
     exit 2

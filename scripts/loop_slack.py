@@ -38,16 +38,19 @@ def script(odb, sdc, spef, corner):
 
     # Flattening escapes the brackets of g_lane[k], so lanes are found by glob.
     lines.append("""
-set lane 0
-while {1} {
-    set cells [get_cells -quiet "g_lane*${lane}*.u_lane.u_update.loop_*"]
-    if {[llength $cells] == 0} { break }
+# The mesh banks give the lane count, so a lane without loop registers fails.
+set lanes [llength [get_cells -quiet "g_lane*u_mesh_bank.u_macro"]]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set cells [get_cells -quiet "g_lane?${lane}?.u_lane.u_update.loop_*"]
+    if {[llength $cells] == 0} {
+        puts "LOOP lane $lane registers 0 slack none"
+        continue
+    }
     set path [lindex [find_timing_paths -to $cells -path_delay max -group_path_count 1] 0]
     set worst [get_property $path slack]
     puts "LOOP lane $lane registers [llength $cells] slack $worst"
-    incr lane
 }
-puts "LOOP lanes $lane"
+puts "LOOP lanes $lanes"
 """)
     return "\n".join(lines) + "\n"
 
@@ -76,6 +79,10 @@ def main():
             failed = True
             continue
         for lane, registers, slack in found:
+            if slack == "none":
+                print(f"{corner:5s} lane {lane}  no loop registers found")
+                failed = True
+                continue
             value = float(slack)
             state = "met" if value >= 0 else "VIOLATED"
             print(f"{corner:5s} lane {lane}  {registers:>3s} loop registers  worst setup slack {value:8.2f} ps  {state}")

@@ -45,8 +45,14 @@ model = ["sim/fakeram_256x128.sv"]
 # Port budgets that the limits leave open
 # ----------------------------------------------------------------------------
 
-# The scan pins carry no functional data, so in func mode they get half the
-# clk period outside, the widest functional budget.
+# The scan pins carry no functional data. scan_en comes from a register of
+# the chip's test controller beside the block, and the other scan pins get
+# half the clk period outside, the widest functional budget.
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func"]
+input_ns  = [0.0, 0.050]
+
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
