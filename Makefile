@@ -73,18 +73,19 @@ gds: route
 # Timing repair on the routed database, as a flow variant of its own. It
 # starts from the final database and its extracted parasitics, and ends with
 # the flow's own final report and GDS.
-ECO_RESULTS = $(WORK)/results/asap7/tulameen_lss/eco
+ECO_VARIANT ?= eco
+ECO_RESULTS  = $(WORK)/results/asap7/tulameen_lss/$(ECO_VARIANT)
 
 eco: $(RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco \
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
 		ECO_SPEF=$(abspath $(RESULTS)/6_final.spef) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco \
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
 		RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # CI stops after global placement, with the chains stitched, and holds the
 # result to the constraints and the floorplan.
@@ -170,7 +171,7 @@ picture:
 # make signoff judges the database of the ECO stage. ECO=0 judges the
 # routed database of the flow itself.
 ECO           ?= 1
-FINAL_VARIANT  = $(if $(filter 1,$(ECO)),eco,base)
+FINAL_VARIANT  = $(if $(filter 1,$(ECO)),$(ECO_VARIANT),base)
 FINAL          = $(WORK)/results/asap7/tulameen_lss/$(FINAL_VARIANT)
 SIGNOFF_OUT   ?= build/signoff/full
 

@@ -31,8 +31,10 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2",
                  "+test=regs +seed=1", "+test=reset_core +seed=1", "+test=reset_axil +seed=1",
-                 "+test=reset_both +seed=1", "+test=reset_both +seed=2", "+test=framing",
-                 "+test=extremes", "+test=config +seed=1"]
+                 "+test=reset_both +seed=1",
+                 "+test=reset_both +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+                 "+test=framing", "+test=extremes", "+test=config +seed=1",
+                 "+test=power_up +seed=1 +verilator+rand+reset+2"]
   },
   "spec": "doc/plan.rst",
   "model": "model/lss_model.py",

@@ -165,6 +165,66 @@ read_spef $::env(ECO_SPEF)
 # ----------------------------------------------------------------------------
 
 repair_design_helper
+
+# ----------------------------------------------------------------------------
+# Long two-pin wires near the slew limit
+# ----------------------------------------------------------------------------
+
+# repair_design judges a net's wire by its estimate, which leaves some long
+# two-pin nets under the limit that their routed wires break: on route-a,
+# two 110 um nets from the loader to the target RAM's data pins reached 329
+# and 328 ps at SS against Liberty's 320 ps, with 160 ps at their drivers.
+# Each input pin of a two-pin net whose slew, from the extracted parasitics,
+# is over LSS_ECO_SLEW_PS gets a buffer halfway along its wire, which
+# quarters the wire's RC delay on each half.
+set slew_bound [expr {[info exists ::env(LSS_ECO_SLEW_PS)] ? $::env(LSS_ECO_SLEW_PS) : 300.0}]
+set wire_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set split 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getITermCount] != 2
+        || [$net getBTermCount] != 0} {
+        continue
+    }
+    set driver ""
+    set load ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            set load $iterm
+        }
+    }
+    if {$driver eq "" || $load eq ""} {
+        continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$load getAvgXY] found lx ly
+    if {abs($dx - $lx) + abs($dy - $ly) < 40 * $micron} {
+        continue
+    }
+    set pin_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    set slew [get_property [get_pins $pin_name] slew_max]
+    if {$slew eq "" || $slew <= $slew_bound} {
+        continue
+    }
+    set name "eco_wire_[incr split]"
+    set buffer [odb::dbInst_create $block $wire_master $name]
+    $buffer setLocation [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]
+    $buffer setPlacementStatus PLACED
+    set far [odb::dbNet_create $block "${name}_net"]
+    $load disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far
+    $load connect $far
+    puts [format "eco: %s at %.1f ps, %.0f um from its driver, split by %s" \
+        $pin_name $slew [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($micron)}] $name]
+}
+puts "eco: $split long wires split"
+if {$split > 0} {
+    estimate_parasitics -placement
+    read_spef $::env(ECO_SPEF)
+}
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 # Only new and resized cells are legalised. Moving their neighbours as well

@@ -26,6 +26,14 @@ module tulameen_lss_tb;
     localparam int TILE_TIMEOUT   = 40000;
     localparam int AXIL_TIMEOUT   = 400;
 
+    // A mesh at rest puts every splat footprint inside one field word, so
+    // the splat takes two cycles a cell and each blur pass four pixels a
+    // cycle. The fill allows for the pipelines between the phase stream,
+    // the forward model and the amplitude port.
+    localparam int SPLAT_CYCLES   = 2 * VERTICES;
+    localparam int BLUR_CYCLES    = 2 * 64 * 64 / 4;
+    localparam int FORWARD_FILL   = 128;
+
     localparam logic [7:0] ADDR_ID           = 8'h00;
     localparam logic [7:0] ADDR_STATUS       = 8'h04;
     localparam logic [7:0] ADDR_IRQ_ENABLE   = 8'h08;
@@ -347,6 +355,7 @@ module tulameen_lss_tb;
     longint last_phase_edge   [TRACKED];
     longint first_amp_edge    [TRACKED];
     longint last_amp_edge     [TRACKED];
+    int     group_case        [TRACKED];
 
     int     tiles_expected;
     int     phase_tiles_done;
@@ -475,6 +484,7 @@ module tulameen_lss_tb;
         int group;
         group      = next_group;
         next_group = next_group + 1;
+        group_case[group % TRACKED] = index;
         for (int b = 0; b < TARGET_BEATS; b++) begin
             target_queue.push_back(tile_beat(index, b, tag, group, gap_percent, junk_user));
         end
@@ -1273,6 +1283,32 @@ module tulameen_lss_tb;
         end
     endfunction
 
+    // Only for tiles taken with both readies high and no reset between.
+    function automatic void check_tile_timing(input int first_group, input int last_group,
+                                              input string what);
+        int     slot;
+        longint forward;
+        for (int group = first_group; group <= last_group; group++) begin
+            slot = group % TRACKED;
+            if (last_phase_edge[slot] - first_phase_edge[slot] != PHASE_BEATS - 1) begin
+                fail($sformatf("%s: phase tile %0d took %0d cycles, expected one beat a cycle",
+                               what, group, last_phase_edge[slot] - first_phase_edge[slot] + 1));
+            end
+            if (last_amp_edge[slot] - first_amp_edge[slot] != AMP_BEATS - 1) begin
+                fail($sformatf("%s: amplitude tile %0d took %0d cycles, expected one beat a cycle",
+                               what, group, last_amp_edge[slot] - first_amp_edge[slot] + 1));
+            end
+            forward = first_amp_edge[slot] - first_phase_edge[slot];
+            note($sformatf("%s: tile %0d (%s) first phase to first amplitude beat %0d cycles",
+                           what, group, case_name[group_case[slot]], forward));
+            if (case_flat[group_case[slot]]
+                    && forward > SPLAT_CYCLES + BLUR_CYCLES + FORWARD_FILL) begin
+                fail($sformatf("%s: flat tile %0d took %0d cycles from the first phase beat to the first amplitude beat, limit %0d",
+                               what, group, forward, SPLAT_CYCLES + BLUR_CYCLES + FORWARD_FILL));
+            end
+        end
+    endfunction
+
     // ========================================================================
     // Run: workload
     // ========================================================================
@@ -1290,6 +1326,7 @@ module tulameen_lss_tb;
         start = cycle;
         stream_cases(names, 8'h10);
         wait_drained("workload");
+        check_tile_timing(next_group - names.size(), next_group - 1, "workload");
 
         reg_read(ADDR_RELAX_CYCLES, relax);
         reg_read(ADDR_ITER_CYCLES, iteration);
@@ -1914,6 +1951,8 @@ module tulameen_lss_tb;
         if (irq !== 1'b0) fail({what, ": irq high"});
     endtask
 
+    // The run with seed 2 is given +verilator+rand+reset+2, so that the
+    // block also starts from random register and memory contents.
     task automatic run_reset_both();
         string       names [] = '{"smooth1", "smooth2", "smooth3", "gradient", "noise", "mixed"};
         int          index;
@@ -2047,6 +2086,7 @@ module tulameen_lss_tb;
             fail("the uniform case is not flat with unit blur gain");
         end
         wait_drained("extreme tiles");
+        check_tile_timing(next_group - names.size(), next_group - 1, "extreme tiles");
         reg_expect(ADDR_TILE_COUNT, names.size(), 32'hFFFF_FFFF, "extreme tiles");
     endtask
 
@@ -2060,7 +2100,24 @@ module tulameen_lss_tb;
         axil_random = 1'b1;
         stream_cases(names, 8'h40);
         wait_drained("configured tiles");
+        check_tile_timing(next_group - names.size(), next_group - 1, "configured tiles");
         reg_expect(ADDR_TILE_COUNT, names.size(), 32'hFFFF_FFFF, "configured tiles");
+    endtask
+
+    // ========================================================================
+    // Run: power_up
+    // ========================================================================
+
+    // The run is given +verilator+rand+reset+2, so every register and memory
+    // of the block starts from a random value. Both resets are held for
+    // their minimum length from time zero.
+    task automatic run_power_up();
+        string names [] = '{"uniform", "smooth1"};
+        after_both_resets("after the first resets");
+        stream_cases(names, 8'h60);
+        wait_drained("tiles after the first resets");
+        check_tile_timing(next_group - names.size(), next_group - 1, "tiles after the first resets");
+        reg_expect(ADDR_TILE_COUNT, names.size(), 32'hFFFF_FFFF, "tiles after the first resets");
     endtask
 
     // ========================================================================
@@ -2176,6 +2233,7 @@ module tulameen_lss_tb;
             "framing":      limit = 110000;
             "extremes":     limit = 100000;
             "config":       limit = 100000;
+            "power_up":     limit = 36000;
             default: begin
                 $display("BENCH FAIL: unknown test %s", test_name);
                 $finish;
@@ -2183,14 +2241,21 @@ module tulameen_lss_tb;
         endcase
 
         // Both resets from time zero, so that nothing is judged before
-        // the first reset has acted
+        // the first reset has acted. In the power_up run the core reset is
+        // released after its minimum length.
         clocks_on      = 1'b1;
         core_idle_from = 2;
-        core_idle_to   = 8;
+        core_idle_to   = (test_name == "power_up") ? MIN_RESET + 1 : 8;
         axil_idle_from = 2;
         axil_idle_to   = 4;
-        #(8 * period_ns + quarter_ns);
-        rst_n      = 1'b1;
+        if (test_name == "power_up") begin
+            #(MIN_RESET * period_ns + quarter_ns);
+            rst_n = 1'b1;
+            #(MIN_RESET * period_ns);
+        end else begin
+            #(8 * period_ns + quarter_ns);
+            rst_n = 1'b1;
+        end
         axil_rst_n = 1'b1;
         wait_cycle(12);
         bench_live = 1'b1;
@@ -2206,6 +2271,7 @@ module tulameen_lss_tb;
             "framing":      run_framing();
             "extremes":     run_extremes();
             "config":       run_config();
+            "power_up":     run_power_up();
             default:        ;
         endcase
 
