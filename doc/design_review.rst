@@ -182,24 +182,59 @@ Run                      Result  Findings covered
 ``+test=framing``        pass    DR-5
 ``+test=extremes``       pass    DR-10, DR-14, DR-16
 ``+test=config``         pass    DR-12
+``+test=power_up``       pass    DR-15 (random start, minimum resets)
 =======================  ======  =============================================
+
+The workload, extremes, config and power_up runs also require one beat a
+cycle on both output streams while ready is high, and at most 4,224 cycles
+from the first phase beat to the first amplitude beat of a flat tile.
+
+The mutant check caught 28 of 30 mutants of the whole design and 14 of 20
+of the control logic. The eight survivors were each run beside the design
+in a scratch bench over every bench run and 24 random starts, and none
+changed an output. The reasons found are given in the following table.
+They are reasoning, not proofs, and the command's own equivalence search
+did not settle them.
+
+========  ===========================================================
+Survivor  Why no output changes
+========  ===========================================================
+6         In the last lane, the row below is zero whenever stage 7 is
+          not an update pass, so ``corner_e`` is not read otherwise.
+23        The flipped bit is read only at row starts, an even number of
+          cycles apart, so it is always right when read.
+93, 110   Pops are at least two cycles apart, so the value held in the
+          gap state equals the one the original captures.
+99        The bank port and the done pulses come from stages 1 and 2,
+          which are still cleared. Stale words in later stages touch only
+          data registers that are written before they are read.
+105, 109  The extra reads fill window slots that the edge handling of
+          rows 62 and 63 never uses, and never meet a write.
+107       The flag is set in the gap state and read one edge later, so
+          the two inversions cancel.
+========  ===========================================================
+
+Mutant 14 (the divider's clock gate shut during reset) is caught only from
+a random start, by the power_up run. It was caught from 22 of 30 random
+seeds in a scratch build, so its catch depends on the start that the bench
+applies.
 
 The model tests (``tests/test_model.py``) also pass, among them the uniform
 tile whose field is computed without the model's splat (DR-14).
 
-The layout findings were measured on run eco-d and its sign-off run signoff-e
-(``runs/2026-12-23-clock-tree.rst`` and ``runs/2026-12-23-signoff.rst``), as
-the following table gives.
+The layout findings were measured on run rebuild-a, built by ``make signoff``
+from a clean checkout, and its sign-off run signoff-f
+(``runs/2026-12-23-rebuild.rst``), as the following table gives.
 
 =======  ================================================  ===================
 Finding  Measured                                          Result
 =======  ================================================  ===================
-DR-3     lane strips 60.2% and 60.8% after the tree,       pass
-         60.4% and 61.2% routed (at most 70%)
-DR-7     port-register skew of ``clk`` 35.8 ps at SS       pass
+DR-3     lane strips 60.7% and 61.4% routed                pass
+         (at most 70%)
+DR-7     port-register skew of ``clk`` 36.0 ps at SS       pass
          against 47.1 ps, ``axil_clk`` 7.3 ps
-DR-8     setup +3.9 ps at SS, hold +2.0 ps at FF, and      pass
-         ``axil_clk`` 14.1 ps after ``clk`` at SS
+DR-8     setup +3.9 ps at SS, hold +2.4 ps at FF, and      pass
+         ``axil_clk`` 14.2 ps after ``clk`` at SS
 DR-9     routed utilisation 56.5% (at least 56%)           pass
 DR-15    sign-off ``crossings`` on the final netlist       pass
 =======  ================================================  ===================

@@ -33,14 +33,14 @@ The paths between the two clocks are timed as synchronous paths. The 20 ps of
 pin-to-pin skew is added to their uncertainty in the block's constraints, so a
 larger skew in the chip is not covered by the block's sign-off.
 
-The block's insertion delays, from the pins to the mean arrival at the
-registers, are given below for run eco-d. The chip's clock tree must
+The block's insertion delays, from the pins to the mean arrival at the port
+registers in the sign-off run signoff-f, are given below for run rebuild-a. The chip's clock tree must
 allow for them when it times paths that enter or leave the block.
 
 ============  ==========  ==========  ==========
 Clock         SS          TT          FF
 ============  ==========  ==========  ==========
-``clk``       353.7 ps    262.0 ps    210.9 ps
+``clk``       353.6 ps    261.9 ps    210.9 ps
 ``axil_clk``  371.2 ps    276.3 ps    223.2 ps
 ============  ==========  ==========  ==========
 
@@ -77,10 +77,10 @@ Interface              Budget outside     Driver               Load
 
 The block supplies are on M9. Signals are routed on M2 to M7 and the power
 grid uses M1, M2 and M5 to M9. The static IR drop limit of the specification
-is 3% per rail, for the block and the chip grid together. On run route-a the
-block drew 63.2 mW at TT over a busy tile of the workload (23.2 mW in the
-cells), and its own static drop from the M9 pins was 6.7 mV (0.95%) on VDD
-and 7.0 mV (1.00%) on VSS. These figures use the specification's macro power
+is 3% per rail, for the block and the chip grid together. On run rebuild-a
+the block drew 63.3 mW at TT over a busy tile of the workload (23.3 mW in
+the cells), and its own static drop from the M9 pins was 6.6 mV (0.95%) on
+VDD and 6.3 mV (0.90%) on VSS. These figures use the specification's macro power
 (3, 4 and 6 mW for each 128x64, 256x64 and 256x128 macro), which rests on
 the SRAM abstracts, so they are estimates.
 
@@ -94,3 +94,23 @@ both corners. Each Liberty model is written in a session with only its
 corner loaded, from the functional SDC without its driving cells. The models
 carry no derates or clock uncertainty, and their SRAM timing rests on the
 typical-only abstracts.
+
+7. Timing margins
+=================
+
+The block's own sign-off on run rebuild-a leaves the following margins,
+the worst of both modes.
+
+=====================  ===========  ===========  ===========
+Check                  SS           TT           FF
+=====================  ===========  ===========  ===========
+Setup                  +3.9 ps      +127.2 ps    +179.0 ps
+Hold                   +16.4 ps     +10.7 ps     +2.4 ps
+Pin slew, worst        305.8 ps     304.8 ps     319.6 ps
+=====================  ===========  ===========  ===========
+
+The slew limit is Liberty's 320 ps. Flat timing of a chip with the block's
+netlist and SPEF can read hold inside the block a few picoseconds worse
+than the block's own run, so the chip's flat timing must be run with both
+and not left to the Liberty models alone. A hold miss inside the block found
+there is repaired by the block's ECO stage, not at the chip.

@@ -679,9 +679,16 @@ on the routed database of run route-a the mean arrival of ``axil_clk`` is
 that brings the two closer, and gives each SRAM a buffer of the tree's cell
 beside its pin, fed from the net that feeds its leaf, because an SRAM clock
 pin loads 25 fF and slowed the clock edges of the registers on a shared
-leaf. After the ECO of run eco-d, ``axil_clk`` lies 14.1 ps after ``clk`` at
-SS and 11.8 ps at FF, and every SRAM is clocked within 23 ps of the
-registers around it.
+leaf. After the ECO of run rebuild-a, ``axil_clk`` lies 14.2 ps after
+``clk`` at SS and 11.8 ps at FF, and every SRAM is clocked within 24 ps of
+the registers around it.
+
+The ECO stage then repairs slew, setup and hold. The design repair sizes a
+net by its estimated wire, so a long two-pin net can pass there and miss
+Liberty's 320 ps once routed. Each input of a two-pin net longer than 40 um
+whose extracted slew exceeds 300 ps therefore gets a buffer halfway along
+its wire. On rebuild-a that split six nets, among them two wires of 104 and
+115 um from the loader to a target memory that had reached 329 ps.
 
 16. RTL freeze
 ==============

@@ -20,14 +20,20 @@ eco-a        2      ECO, killed    not run   not run   not run    not read  not 
 eco-b        2      ECO, killed    not run   not run   not run    not read  not run  not measured
 eco-c        2      ECO, DRT-1231  not run   not run   not run    not read  not run  not measured
 eco-d        2      GDS            +3.9      0         +2.0       not read  0        25,897
+eco-e        2      GDS            +3.9      0         +2.4       not read  not run  25,897
+rebuild-a    2      GDS, own       +3.9      0         +2.4       0         0        25,897
 ===========  =====  =============  ========  ========  =========  ========  =======  ============
 
 Area includes the macros. place-b's slack is after a repair pass on the
 placed database, and the other figures before route-a are before repair.
 The pilot and route-a rows after placement are on propagated clocks, the
 pilots' from the flow's own timing after the tree and route-a's from the
-complete sign-off run signoff-b and eco-d's from signoff-e, the worst of
-both modes and all corners. DRC counts the deck's markers beyond a stock
+complete sign-off run signoff-b, eco-d's from signoff-e, eco-e's from a
+run of the timing, clock, electrical and routing groups, and rebuild-a's
+from signoff-f and signoff-g, the worst of both modes and all corners.
+rebuild-a is ``make signoff`` from a clean checkout, and its ECO variant is
+the final database. DRC counts the deck's markers beyond a stock
 block's. eco-a to eco-c stopped before a routed database. Records:
 ``2026-12-22-synth-lanes.rst``, ``2026-12-22-place.rst``,
-``2026-12-23-clock-tree.rst`` and ``2026-12-23-signoff.rst``.
+``2026-12-23-clock-tree.rst``, ``2026-12-23-signoff.rst`` and
+``2026-12-23-rebuild.rst``.

@@ -8,9 +8,9 @@ blurred field that pattern produces, and sends min(1, target/field) to the
 amplitude modulator. It is one flat hard macro, `tulameen_lss`, on ASAP7 at
 1.0625 GHz, built here with two relaxation lanes and eight SRAM macros.
 
-![Routed block, run eco-d](doc/figures/routed.png)
+![Routed block, run rebuild-a](doc/figures/routed.png)
 
-The picture shows the cells of the final database of run eco-d (245.2 x
+The picture shows the cells of the final database of run rebuild-a (245.2 x
 188.5 um core), drawn by `make picture`. Lane 0 is blue and lane 1 green,
 each in its strip with its mesh bank at the south end. The forward model is
 orange, the divider red, the integrator purple, the loader brown and the
@@ -20,67 +20,68 @@ white is fill, and the dark boxes are the SRAM macros.
 ## Status
 
 The block is routed to GDS, repaired by its ECO stage and not signed off.
-The complete `signoff` run on the final database ends SIGNOFF OPEN
-(signoff-e, record `runs/2026-12-23-signoff.rst`). It meets setup, hold,
-pulse width, clocks, port skew, DRC, LVS, routing, crossings, equivalence,
-gatesim on both netlists, coverage and mutants. Two pins at SS miss Liberty's slew limit by 11 and 8
-ps. The power, ir and rtl checks cannot serve this design and stand in
-`signoff/pending` with their reasons and stand-ins, as does the slew miss.
-The RTL is frozen at commit `6cd0723` (plan, section 16).
+`make signoff` from a clean checkout of commit `34938d3` (run rebuild-a,
+record `runs/2026-12-23-rebuild.rst`) rebuilt it in 2 h 38 min, and the
+complete `signoff` run on its final database ends SIGNOFF OPEN (signoff-f,
+and signoff-g with the lock compared). It meets setup, hold, pulse width,
+clocks, port skew, slew and capacitance, DRC, LVS, routing, crossings,
+equivalence, gatesim on both netlists, coverage and mutants. The power, ir
+and rtl checks cannot serve this design and stand in `signoff/pending` with
+their reasons and stand-ins. Every own check passes. The RTL is frozen at
+commit `6cd0723` (plan, section 16).
 
 The following table gives the targets of the specification against what was
-measured on run eco-d with the sign-off run signoff-e, except where another
-run is named.
+measured on run rebuild-a with its sign-off runs, except where another run
+is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps at SS, 5% OCV | setup +3.9 ps at SS, +127.2 ps at TT, +178.5 ps at FF | eco-d, signoff |
-| Hold | met at every corner | +2.0 ps at FF, +16.2 ps at SS, in func and shift | eco-d, signoff |
-| Lane loop, every lane | met, no exception | SS +109.6 and +80.5 ps, FF +461.2 and +458.1 ps | eco-d, `make loop-slack-routed` |
-| Port skew | 5% or 30 ps of the mean | `clk` 35.8 ps at SS (limit 47.1), `axil_clk` 7.3 ps | eco-d, signoff `clocks` |
-| Clock slew | 60 ps at TT | 24.0 ps | eco-d, signoff `clocks` |
-| Clocks matched | `axil_clk` with `clk` | 14.1 ps apart at SS, 11.8 ps at FF (own limit 30) | eco-d, `make clock-report` |
-| Pin slew | Liberty's 320 ps | 2 pins at 330.9 and 327.8 ps at SS | eco-d, signoff `electrical` |
+| Core clock | 941 ps at SS, 5% OCV | setup +3.9 ps at SS, +127.2 ps at TT, +179.0 ps at FF | rebuild-a, signoff |
+| Hold | met at every corner | +2.4 ps at FF, +16.4 ps at SS, in func and shift | rebuild-a, signoff |
+| Lane loop, every lane | met, no exception | SS +109.6 and +80.5 ps, FF +461.2 and +458.1 ps | rebuild-a, `make loop-slack-routed` |
+| Port skew | 5% or 30 ps of the mean | `clk` 36.0 ps at SS, 38.8 ps at FF (limit 47.1), `axil_clk` 7.3 ps | rebuild-a, signoff `clocks` |
+| Clock slew | 60 ps at TT | 24.0 ps | rebuild-a, signoff `clocks` |
+| Clocks matched | `axil_clk` with `clk` | 14.2 ps apart at SS, 11.8 ps at FF (own limit 30) | rebuild-a, `make clock-report` |
+| Pin slew | Liberty's 320 ps | worst 305.8 ps at SS, 319.6 ps at FF | rebuild-a, signoff `electrical` |
 | Iteration length | at most 1024/N + 48 = 560 cycles | 556 cycles | signoff `goals` |
 | Vertex rate | one per lane per cycle | 0.992 per lane per cycle over relaxation | bench `+test=workload` |
-| Bit-exact outputs | against the Python model | all 11 runs on RTL, synthesised and final netlists | signoff `bench`, `gatesim` |
+| Bit-exact outputs | against the Python model | all 12 runs on RTL, synthesised and final netlists | signoff `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion | signoff `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 14 of 20 | signoff `mutants` |
-| Cells | about 50,000 (estimate) | 134,863 placed, 119,581 logic cells synthesised | eco-d |
-| Utilisation | at least 56%, routed | 56.5% | eco-d, `make check-floorplan` |
-| Outline | 1.3 : 1 | 245.2 x 188.5 um core (1.30) | eco-d |
-| SLVT share | at most 25% | 0.96% of cells, 0.77% of area | eco-d, `make vt-share` |
-| Scan | 16 chains within 10% | 16 chains of 986 to 987 flip-flops, all flush | eco-d, `make scan-flush` |
-| Static IR drop | 3% a rail | 0.95% VDD, 1.00% VSS (estimate) | route-a, `make power-ir` |
-| Power | at the workload | 63.2 mW at TT, of which 40 mW SRAMs (estimate) | route-a, `make power-ir` |
-| DRC, LVS, antennas | kit deck, no class beyond a stock block's | pass, pass, no rules in the kit | eco-d, signoff |
-| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC | built and read back (430 ports, 585 arc sets a corner) | eco-d, `make views views-check` |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 14 of 20 | signoff `mutants` |
+| Cells | about 50,000 (estimate) | 134,867 placed, 1.1958e5 logic cells without buffers and ties | rebuild-a, signoff `size` |
+| Utilisation | at least 56%, routed | 56.5% | rebuild-a, `make check-floorplan` |
+| Outline | 1.3 : 1 | 245.2 x 188.5 um core (1.30) | rebuild-a |
+| SLVT share | at most 25% | 0.96% of cells, 0.78% of area | rebuild-a, `make vt-share` |
+| Scan | 16 chains within 10% | 16 chains of 986 to 987 flip-flops, all flush | rebuild-a, `make scan-flush` |
+| Static IR drop | 3% a rail | 0.95% VDD, 0.90% VSS (estimate) | rebuild-a, `make power-ir` |
+| Power | at the workload | 63.3 mW at TT, of which 40 mW SRAMs (estimate) | rebuild-a, `make power-ir` |
+| DRC, LVS, antennas | kit deck, no class beyond a stock block's | pass, pass, no rules in the kit | rebuild-a, signoff |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC | built and read back (430 ports, 585 arc sets a corner) | rebuild-a, `make views views-check` |
 
 ## Closed and open
 
 Closed: the specification, the review table, the bit-exact reference model,
 the full-size RTL (frozen), the testbench with 100% coverage and its mutants,
 placement, clock trees, routing, the ECO and GDS of the full block, complete
-sign-off runs in both modes, the project's own checks on the final database
-and the hand-off views.
+sign-off runs in both modes, the project's own checks on the final database,
+the hand-off views, and `make signoff` from a clean checkout in one run.
 
 Open:
-- Liberty slew at two pins at SS (330.9 and 327.8 ps against 320), left
-  after the ECO's design repair. Cause not yet traced.
 - `power` and `ir`: the command stops on the locked power of a macro that
-  the two-lane build does not have. `make power-ir` stands in, and its
-  figures are from route-a, before the ECO.
-- `rtl`: the command's reading of the RTL names two-dimensional arrays
-  otherwise than the netlist, so 1,390 registers stay unmatched or differ.
-  `equiv` and `gatesim` stand in.
-- `make signoff` has not yet been run end to end from a clean checkout in
-  one go. Run eco-d came from route-a, which was built from an empty work
-  folder with the same targets while the fill and supply fixes were made.
+  the two-lane build does not have. `make power-ir` stands in.
+- `rtl`: the command's reading of the RTL maps register arrays one name a
+  word, while the flow's synthesis merges their words first, so 1,390
+  registers stay unmatched or differ and 131 stay undecided. `equiv` and
+  `gatesim` stand in.
+- Hold at FF is +2.4 ps and the worst pin slew at FF is 0.4 ps inside
+  Liberty's limit, so the block leaves little margin for flat timing at
+  the chip (integration notes, section 7).
 - The design is 2.7 times the 50,000-cell estimate. The divider and the
   forward model run four pixels a cycle and are far over their estimates.
-- The mutant bars are met exactly (26 of 30 and 14 of 20). The survivors
-  lie in the forward model, integrator, lane and sequencer, and no test at
-  the ports has reached them yet.
+- The control mutant bar is met exactly (14 of 20). The eight survivors
+  showed no difference at the ports in a side-by-side bench, and the
+  reasons found are in `doc/design_review.rst`, section 2. They are not
+  proved equivalent. One caught mutant is caught only from a random start.
 
 ## Use
 
@@ -89,7 +90,7 @@ Open:
 | `make ci` | the test command: model tests, bench, coverage and mutants through `signoff`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make signoff` | the whole flow from a clean checkout to GDS, the ECO stage, the complete `signoff run` and the own checks (hours; outside CI) |
 | `make place`, `cts`, `grt`, `route`, `gds` | the flow up to each stage under `build/flow` (`WORK=` another folder) |
-| `make eco` | setup, hold and slew repair on the routed database, as the flow variant `eco` |
+| `make eco` | setup, hold and slew repair on the routed database, as the flow variant `eco` (`ECO_VARIANT=` another name) |
 | `make own-checks` | utilisation and strip density, loop slack, clock report, SLVT share, scan flush, reset X-check, power and IR, and the views with their check |
 | `make views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC for chip integration, in `build/views` |
 | `make vectors`, `bench` | the bench vectors from the reference model, and the bench through `signoff` |
