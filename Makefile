@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route gds eco ci-place check-floorplan check-placed loop-slack early clean-flow
+.PHONY: synth floorplan place cts grt route gds eco eco2 ci-place check-floorplan check-placed loop-slack early clean-flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -69,6 +69,7 @@ route: grt
 
 gds: route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
+	$(MAKE) --no-print-directory loop-slack-stage LOOP_RESULTS=$(RESULTS) WORK=$(WORK) NUM_CORES=$(NUM_CORES)
 
 # Timing repair on the routed database, as a flow variant of its own. It
 # starts from the final database and its extracted parasitics, and ends with
@@ -76,16 +77,40 @@ gds: route
 ECO_VARIANT ?= eco
 ECO_RESULTS  = $(WORK)/results/asap7/tulameen_lss/$(ECO_VARIANT)
 
-eco: $(RESULTS)/6_final.odb
+# The repair judges the wires of its own new buffers by estimate, and they
+# come out faster once routed: paths repaired to +16 ps read +1 ps after
+# routing. A second round on the routed ECO database, with extracted wires
+# on every path it starts from, repairs what the first left under the
+# hand-off's +6 ps with a few buffers beside their loads.
+ECO_START       ?= $(RESULTS)
+ECO_HOLD_MARGIN ?= 10
+ECO2_VARIANT     = eco2
+ECO2_HOLD_MARGIN = 14
+
+eco: $(ECO_START)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
-		ECO_SPEF=$(abspath $(RESULTS)/6_final.spef) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+		HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF=$(abspath $(ECO_START)/6_final.spef) \
+		RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
 		RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(MAKE) --no-print-directory loop-slack-stage LOOP_RESULTS=$(ECO_RESULTS) WORK=$(WORK) NUM_CORES=$(NUM_CORES)
+
+eco2:
+	$(MAKE) --no-print-directory eco ECO_START=$(ECO_RESULTS) ECO_VARIANT=$(ECO2_VARIANT) \
+		ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES)
+
+# Loop slack of every lane at SS and FF on a routed database, as a stage of
+# the flow: the report lies beside the database, and a lane that misses
+# stops the build.
+loop-slack-stage:
+	python3 scripts/loop_slack.py --odb $(LOOP_RESULTS)/6_final.odb --tree --threads $(NUM_CORES) \
+		--spef slow=$(LOOP_RESULTS)/6_final.spef --spef fast=$(LOOP_RESULTS)/6_final.spef \
+		--report $(LOOP_RESULTS)/6_loop_slack.rpt
 
 # CI stops after global placement, with the chains stitched, and holds the
 # result to the constraints and the floorplan.
@@ -156,8 +181,10 @@ placed-timing:
 # The README's picture of the final database, a generated file that is committed
 PICTURE ?= doc/figures/routed.png
 
+PICTURE_ODB ?= $(FINAL)/6_final.odb
+
 picture:
-	$(OPENROAD) -python scripts/layout_picture.py --odb $(PLACED) --png $(PICTURE)
+	$(OPENROAD) -python scripts/layout_picture.py --odb $(PICTURE_ODB) --png $(PICTURE)
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean checkout
@@ -165,19 +192,27 @@ picture:
 
 # The full flow to GDS, the ECO stage when ECO=1, the sign-off command on
 # the final database, and the project's own checks, which the command does
-# not make. Every own check runs even when one before it fails.
+# not make. The views and the own checks come first, since the command's
+# faults and rebuilt views read them, and the views check last, since it
+# reads the command's parasitics. Every check runs even when one before it
+# fails.
 .PHONY: signoff signoff-run own-checks
 
-# make signoff judges the database of the ECO stage. ECO=0 judges the
-# routed database of the flow itself.
+# make signoff judges the database of the second ECO round. ECO=0 judges
+# the routed database of the flow itself.
 ECO           ?= 1
-FINAL_VARIANT  = $(if $(filter 1,$(ECO)),$(ECO_VARIANT),base)
+FINAL_VARIANT  = $(if $(filter 1,$(ECO)),$(ECO2_VARIANT),base)
 FINAL          = $(WORK)/results/asap7/tulameen_lss/$(FINAL_VARIANT)
 SIGNOFF_OUT   ?= build/signoff/full
 
 signoff: gds
-	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory eco WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES))
-	$(MAKE) --no-print-directory signoff-run own-checks WORK=$(WORK) ECO=$(ECO)
+	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory eco eco2 WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES))
+	$(MAKE) --no-print-directory views WORK=$(WORK) ECO=$(ECO)
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks WORK=$(WORK) ECO=$(ECO) || status=1; \
+	$(MAKE) --no-print-directory signoff-run WORK=$(WORK) ECO=$(ECO) || status=1; \
+	$(MAKE) --no-print-directory views-check views-check-fault WORK=$(WORK) ECO=$(ECO) || status=1; \
+	exit $$status
 
 signoff-run:
 	signoff run signoff/tulameen_lss.toml -D work=$(WORK) -D variant=$(FINAL_VARIANT) \
@@ -186,19 +221,13 @@ signoff-run:
 own-checks:
 	@status=0; \
 	for check in "check-floorplan CHECK_ARGS=--routed PLACED=$(FINAL)/6_final.odb" \
-	             "loop-slack-routed" \
 	             "clock-report CLOCK_ODB=$(FINAL)/6_final.odb CLOCK_SPEF=$(FINAL)/6_final.spef" \
 	             "vt-share VT_ODB=$(FINAL)/6_final.odb" \
 	             "scan-flush SCAN_ODB=$(FINAL)/6_final.odb" \
 	             "xcheck" \
-	             "power-ir" \
-	             "views VIEWS_ODB=$(FINAL)/6_final.odb VIEWS_GDS=$(FINAL)/6_final.gds" \
-	             "views-check"; do \
+	             "power-ir"; do \
 		echo "== own check: $$check"; \
 		$(MAKE) --no-print-directory $$check WORK=$(WORK) ECO=$(ECO) || { echo "== FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
-loop-slack-routed:
-	python3 scripts/loop_slack.py --odb $(FINAL)/6_final.odb --tree --threads $(NUM_CORES) \
-		--spef slow=$(FINAL)/6_final.spef --spef fast=$(FINAL)/6_final.spef

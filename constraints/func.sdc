@@ -49,6 +49,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+
+# Signal slews stay within 90% of the 320 ps that the cell tables reach, so
+# that flat chip timing with other parasitics does not cross the tables' edge.
+set_max_transition 288 [current_design]
+
+# ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
 

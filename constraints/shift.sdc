@@ -47,6 +47,14 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+
+# Signal slews stay within 90% of the 320 ps that the cell tables reach, so
+# that flat chip timing with other parasitics does not cross the tables' edge.
+set_max_transition 288 [current_design]
+
+# ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
 

@@ -698,3 +698,30 @@ The RTL is frozen at commit ``6cd0723``, the last change to ``rtl/`` and
 no RTL change. A later change to the RTL must give its reason from a report,
 a review finding or a failing test, in its commit message and in the run
 record that follows it.
+
+17. Hand-off margins
+====================
+
+The block's own sign-off keeps two margins beyond the limits of the kit, for
+the chip that times three copies of it flat. They are set in both SDCs or in
+the flow, so that sign-off enforces them at every corner.
+
+==========================  ================  ==========================================
+Margin                      Value             Reason
+==========================  ================  ==========================================
+Hold, FF and SS, both modes at least +6 ps    flat chip timing on this kit has read hold
+                                              inside a block 4 to 6 ps worse than the
+                                              block's own run
+Signal transition           288 ps            90% of the 320 ps that the cell tables
+                                              reach, for the chip's own wire loads and
+                                              parasitic corners
+==========================  ================  ==========================================
+
+The transition limit is a ``set_max_transition`` in both SDCs, which the
+``electrical`` check of sign-off reads at SS, TT and FF. The flow repairs
+slews 10% inside it on estimated wires (``SLEW_MARGIN``), because the
+estimate read a 60-load net 30 ps faster than its routed wire, so a
+high-fanout net is split into a buffer tree by placement rather than driven
+by a larger cell. The ECO stage splits a two-pin wire whose extracted slew
+exceeds 270 ps. Hold is repaired to +20 ps before and after routing, because
+the routing of the ECO stage moved single scan links by up to 8 ps at FF.

@@ -95,7 +95,13 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/connect_supplies.tcl
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# The ECO stage repairs hold to a wider margin of its own (Makefile). A
+# margin of 20 ps here left the mesh banks' write data 68 ps short of hold,
+# since their setup paths leave no room for that much delay before routing.
+# Slews are repaired 10% inside the SDC's limit, because placement's wire
+# estimate read a 60-load net 30 ps faster than its routed wires.
 export HOLD_SLACK_MARGIN  = 10
+export SLEW_MARGIN        = 10
 export SETUP_SLACK_MARGIN = 0
 
 # ----------------------------------------------------------------------------

@@ -136,6 +136,10 @@ foreach inst [$block getInsts] {
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
         error "eco: [$inst getName] has no clock buffer on its clock net"
     }
+    if {[string match sram_clock_* [$driver getName]]} {
+        puts "eco: [$inst getName] already clocked through [$driver getName]"
+        continue
+    }
     set parent [[$driver findITerm A] getNet]
 
     set name "sram_clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
@@ -176,8 +180,9 @@ repair_design_helper
 # and 328 ps at SS against Liberty's 320 ps, with 160 ps at their drivers.
 # Each input pin of a two-pin net whose slew, from the extracted parasitics,
 # is over LSS_ECO_SLEW_PS gets a buffer halfway along its wire, which
-# quarters the wire's RC delay on each half.
-set slew_bound [expr {[info exists ::env(LSS_ECO_SLEW_PS)] ? $::env(LSS_ECO_SLEW_PS) : 300.0}]
+# quarters the wire's RC delay on each half. The bound stays 18 ps inside
+# the SDC's 288 ps for the change that routing the new halves brings.
+set slew_bound [expr {[info exists ::env(LSS_ECO_SLEW_PS)] ? $::env(LSS_ECO_SLEW_PS) : 270.0}]
 set wire_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set split 0
 foreach net [$block getNets] {

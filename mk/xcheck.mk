@@ -21,6 +21,8 @@ XCHECK_BENCH   = tb/reset_xcheck_tb.sv
 # front end of synthesis, and written as plain Verilog with no optimisation
 # pass, which could treat X as a free value. Initial values are removed and
 # then rejected, so that every register without a reset starts unknown.
+# Writes into packed arrays elaborate to bitwise and indexed multiplexers,
+# which Icarus lacks, so they are mapped to plain gates first.
 # The SRAM and clock gate models are compiled by Icarus as written.
 xcheck:
 	@command -v yosys >/dev/null || { echo "xcheck: yosys not found"; exit 1; }
@@ -33,7 +35,7 @@ xcheck:
 	yosys -q -l $(XCHECK_DIR)/elaborate.log -p "read_slang --top tulameen_lss \
 		$(sort $(wildcard $(XCHECK_RTL)/*.sv)) $(XCHECK_MODELS) \
 		$(foreach model,$(basename $(notdir $(XCHECK_MODELS))),--blackboxed-module $(model)); \
-		setattr -unset init; proc; write_verilog -noattr $(XCHECK_DIR)/tulameen_lss.v"
+		setattr -unset init; proc; bwmuxmap; bmuxmap; demuxmap; write_verilog -noattr $(XCHECK_DIR)/tulameen_lss.v"
 	@if grep -n "initial" $(XCHECK_DIR)/tulameen_lss.v; then \
 		echo "xcheck: the elaborated RTL holds initial values"; exit 1; fi
 	iverilog -g2012 -o $(XCHECK_DIR)/xcheck.vvp -s reset_xcheck_tb \

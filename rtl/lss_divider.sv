@@ -129,17 +129,21 @@ module lss_divider (
     // shift field.
     localparam int STAGES = 6;
 
-    logic        stage_valid [STAGES+1];
-    logic [15:0] remainder [STAGES+1][4];
-    logic [11:0] shift [STAGES+1][4];
-    logic [15:0] divisor [STAGES+1][4];
-    logic [17:0] triple [STAGES][4];
-    logic        saturate [STAGES+1][4];
-    logic [27:0] dividend [4];
+    // Stage registers are packed arrays. Unpacked ones are taken for
+    // memories by synthesis, which merges their words and renames the bits.
+    logic [STAGES:0]                stage_valid;
+    logic [STAGES:0][3:0][15:0]     remainder;
+    logic [STAGES:0][3:0][11:0]     shift;
+    logic [STAGES:0][3:0][15:0]     divisor;
+    logic [STAGES-1:0][3:0][17:1]   triple;
+    logic [STAGES:0][3:0]           saturate;
+    logic [18:0]                    triple_full [4];
+    logic [27:0]                    dividend [4];
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             dividend[i] = {target_pixels[16*i +: 16], 12'd0} - {12'd0, target_pixels[16*i +: 16]};
+            triple_full[i] = {1'b0, field_pixels[16*i +: 16], 1'b0} + {2'b00, field_pixels[16*i +: 16]};
         end
     end
 
@@ -148,7 +152,7 @@ module lss_divider (
             remainder[0][i] <= dividend[i][27:12];
             shift[0][i]     <= dividend[i][11:0];
             divisor[0][i]   <= field_pixels[16*i +: 16];
-            triple[0][i]    <= {1'b0, field_pixels[16*i +: 16], 1'b0} + {2'b00, field_pixels[16*i +: 16]};
+            triple[0][i]    <= triple_full[i][17:1];
             saturate[0][i]  <= (target_pixels[16*i +: 16] >= field_pixels[16*i +: 16]);
         end
     end
@@ -204,7 +208,7 @@ module lss_divider (
         for (int s = 0; s < STAGES; s++) begin
             for (int i = 0; i < 4; i++) begin
                 digit_step[s][i] = divide_step(remainder[s][i], shift[s][i][11:10],
-                                               divisor[s][i], triple[s][i]);
+                                               divisor[s][i], {triple[s][i], divisor[s][i][0]});
             end
         end
     end
@@ -255,7 +259,7 @@ module lss_divider (
     logic        arrive;
     logic        out_valid;
     logic        out_open;
-    logic [47:0] skid_data [SKID];
+    logic [SKID-1:0][47:0] skid_data;
     logic [3:0]  skid_head;
     logic [3:0]  skid_tail;
     logic [3:0]  skid_count;

@@ -177,8 +177,8 @@ module lss_forward (
     logic        pop;
 
     logic [4:0]  token_valid;
-    logic [4:0]  token_row [5];
-    logic [4:0]  token_col [5];
+    logic [4:0][4:0] token_row;
+    logic [4:0][4:0] token_col;
     logic [4:0]  below_row;
     logic [4:0]  below_word;
 
@@ -263,10 +263,9 @@ module lss_forward (
             flux_rd_en <= token_valid[2] && (token_col[2][1:0] == 2'd0);
     end
 
-    always_ff @(posedge gclk) begin
-        if (token_valid[2])
-            flux_rd_addr <= {token_row[2], token_col[2][4:2]};
-    end
+    // Token stage 3 is loaded with the same enable, so it serves as the
+    // address register and no separate copy is kept.
+    assign flux_rd_addr = {token_row[3], token_col[3][4:2]};
 
     // ========================================================================
     // Splat cell centre
@@ -275,7 +274,7 @@ module lss_forward (
     logic [63:0] top_word;
     logic [63:0] bottom_word;
     logic [63:0] flux_word;
-    logic [63:0] flux_hold;
+    logic [63:16] flux_hold;
     logic [16:0] column_low_dx;
     logic [16:0] column_low_dy;
     logic [16:0] column_high_dx;
@@ -300,11 +299,12 @@ module lss_forward (
     assign column_high_dy = {top_word[63], top_word[63:48]} + {bottom_word[63], bottom_word[63:48]};
 
     // Flux of four cells
-    assign flux_word = (token_col[4][1:0] == 2'd0) ? flux_rd_data : flux_hold;
+    // Cell 0 is always taken from the read data, so its held copy is not kept
+    assign flux_word = (token_col[4][1:0] == 2'd0) ? flux_rd_data : {flux_hold, 16'd0};
 
     always_ff @(posedge gclk) begin
         if (token_valid[4])
-            flux_hold <= flux_word;
+            flux_hold <= flux_word[63:16];
     end
 
     logic        cell_valid;
@@ -385,7 +385,7 @@ module lss_forward (
     // ========================================================================
 
     // Entry holds x0, y0, fx, fy and flux
-    logic [45:0] fifo_entry [SPLAT_DEPTH];
+    logic [SPLAT_DEPTH-1:0][45:0] fifo_entry;
     logic [2:0]  fifo_write_ptr;
     logic [2:0]  fifo_read_ptr;
     logic [45:0] head;
@@ -519,7 +519,8 @@ module lss_forward (
     logic        weighted_valid;
     logic [6:0]  weighted_x0;
     logic [6:0]  weighted_y0;
-    logic [63:0] weighted       [4];
+    logic [3:0][63:1] weighted;
+    logic             weighted_lsb;
     logic [95:0] share_product  [4];
 
     always_comb begin
@@ -548,8 +549,9 @@ module lss_forward (
         if (share_valid) begin
             weighted_x0 <= share_x0;
             weighted_y0 <= share_y0;
+            weighted_lsb <= share_product[0][0];
             for (int index = 0; index < 4; index++)
-                weighted[index] <= share_product[index][63:0];
+                weighted[index] <= share_product[index][63:1];
         end
     end
 
@@ -573,10 +575,10 @@ module lss_forward (
         if (weighted_valid) begin
             product_x0 <= weighted_x0;
             product_y0 <= weighted_y0;
-            product_00 <= weighted[0][31:0] + weighted[0][63:32];
-            product_01 <= weighted[1][31:0] + weighted[1][63:32];
-            product_10 <= weighted[2][31:0] + weighted[2][63:32];
-            product_11 <= weighted[3][31:0] + weighted[3][63:32];
+            product_00 <= {weighted[0][31:1], weighted_lsb} + weighted[0][63:32];
+            product_01 <= {weighted[1][31:1], weighted_lsb} + weighted[1][63:32];
+            product_10 <= {weighted[2][31:1], weighted_lsb} + weighted[2][63:32];
+            product_11 <= {weighted[3][31:1], weighted_lsb} + weighted[3][63:32];
         end
     end
 
@@ -694,6 +696,9 @@ module lss_forward (
     logic        write_last;
     logic        write_even_enable;
     logic        write_odd_enable;
+    logic [4:0]  write_even_pair;
+    logic [4:0]  write_odd_pair;
+    logic [2:0]  write_word;
     logic [7:0]  write_even_addr;
     logic [7:0]  write_odd_addr;
     logic [7:0]  write_lane_left;
@@ -723,8 +728,9 @@ module lss_forward (
             write_last        <= !rmw_straddle;
             write_even_enable <= rmw_even_enable;
             write_odd_enable  <= rmw_odd_enable;
-            write_even_addr   <= {rmw_even_pair, rmw_word};
-            write_odd_addr    <= {rmw_odd_pair, rmw_word};
+            write_even_pair   <= rmw_even_pair;
+            write_odd_pair    <= rmw_odd_pair;
+            write_word        <= rmw_word;
             write_lane_left   <= rmw_lane_left;
             write_lane_right  <= rmw_lane_right;
             write_even_left   <= rmw_even_left;
@@ -733,6 +739,9 @@ module lss_forward (
             write_odd_right   <= rmw_odd_right;
         end
     end
+
+    assign write_even_addr = {write_even_pair, write_word};
+    assign write_odd_addr  = {write_odd_pair, write_word};
 
     // Read data, or the word being written to the same address
     assign forward_even = write_now && write_even_enable && (write_even_addr == {rmw_even_pair, rmw_word});
@@ -836,7 +845,7 @@ module lss_forward (
     // horizontal pass uses slots 0 to 2 along a row, the vertical pass all
     // five down a word column. Every input is still in the window when its
     // own word is written back, so both passes work in place.
-    logic [127:0] slot [5];
+    logic [4:0][127:0] slot;
     logic         window_shift;
     logic         window_valid;
     logic         window_vertical;
@@ -979,9 +988,9 @@ module lss_forward (
     blur_tag_t   window_tag;
     logic        pair_valid;
     blur_tag_t   pair_tag;
-    logic [15:0] pair_centre [4];
-    logic [16:0] pair_near   [4];
-    logic [16:0] pair_far    [4];
+    logic [3:0][15:0] pair_centre;
+    logic [3:0][16:0] pair_near;
+    logic [3:0][16:0] pair_far;
 
     assign window_tag = '{half: blur_phase, last: window_last, row: window_row, word: window_word};
 
@@ -1007,7 +1016,7 @@ module lss_forward (
     // Filter products in carry-save form, 36 rows
     logic        part_valid;
     blur_tag_t   part_tag;
-    logic [95:0] part         [4];
+    logic [3:0][95:0] part;
     logic [95:0] pair_product [4];
 
     always_comb begin
@@ -1040,7 +1049,7 @@ module lss_forward (
     // Filter sum
     logic        sum_valid;
     blur_tag_t   sum_tag;
-    logic [30:0] sum_total [4];
+    logic [3:0][30:0] sum_total;
 
     always_ff @(posedge gclk) begin
         if (rst)

@@ -75,7 +75,7 @@ module lss_integrator (
     logic [3:0]         word_column;
     logic               word_row_start;
     logic               word_odd;
-    logic signed [15:0] operand [2];
+    logic [1:0][15:0]   operand;
 
     always_ff @(posedge gclk) begin
         if (rst) begin
@@ -113,13 +113,13 @@ module lss_integrator (
     logic               product_odd;
     logic signed [24:0] low_full [2];
     logic signed [24:0] high_full [2];
-    logic [23:0]        product_low [2];
-    logic [17:0]        product_high [2];
+    logic [1:0][23:0]   product_low;
+    logic [1:0][17:0]   product_high;
 
     always_comb begin
         for (int i = 0; i < 2; i++) begin
-            low_full[i]  = operand[i] * $signed({1'b0, phase_gain[7:0]});
-            high_full[i] = operand[i] * $signed({1'b0, phase_gain[15:8]});
+            low_full[i]  = $signed(operand[i]) * $signed({1'b0, phase_gain[7:0]});
+            high_full[i] = $signed(operand[i]) * $signed({1'b0, phase_gain[15:8]});
         end
     end
 
@@ -136,7 +136,7 @@ module lss_integrator (
     logic        full_valid;
     logic        full_row_start;
     logic        full_odd;
-    logic [25:0] product [2];
+    logic [1:0][25:0] product;
 
     always_ff @(posedge gclk) begin
         for (int i = 0; i < 2; i++) begin
@@ -150,7 +150,7 @@ module lss_integrator (
     logic        step_valid;
     logic        step_row_start;
     logic        step_odd;
-    logic [15:0] step [2];
+    logic [1:0][15:0] step;
     logic        round_up [2];
 
     always_comb begin
@@ -318,7 +318,7 @@ module lss_integrator (
 
     logic        out_valid;
     logic        out_open;
-    logic [63:0] skid_data [2];
+    logic [1:0][63:0] skid_data;
     logic        skid_head;
     logic [1:0]  skid_count;
     logic        skid_push;

@@ -137,7 +137,7 @@ module lss_lane #(
     end
 
     // stage[j] holds what master_now held j cycles ago
-    control_t stage [1:13];
+    control_t [13:1] stage;
 
     always_ff @(posedge gclk) begin
         if (rst) begin

@@ -200,8 +200,8 @@ module lss_loader #(
     // Pixel pair sums
     // ------------------------------------------------------------------------
 
-    logic [16:0] pair_sum [4];
-    logic [16:0] even_pairs [8][4];
+    logic [3:0][16:0]      pair_sum;
+    logic [7:0][3:0][16:0] even_pairs;
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
@@ -276,7 +276,7 @@ module lss_loader #(
     end
 
     // Odd row pairs
-    logic [16:0] odd_pairs [4];
+    logic [3:0][16:0] odd_pairs;
     logic [7:0]  odd_addr;
 
     always_ff @(posedge gclk) begin
@@ -285,7 +285,7 @@ module lss_loader #(
     end
 
     // Sum of four pixels
-    logic [17:0] quad_sum [4];
+    logic [3:0][17:0] quad_sum;
     logic [7:0]  quad_addr;
 
     always_ff @(posedge gclk) begin

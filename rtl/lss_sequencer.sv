@@ -85,6 +85,9 @@ module lss_sequencer (
     localparam logic [4:0] RECIP_ROUND = 5'd19;
     localparam logic [4:0] RECIP_LAST  = 5'd20;
 
+    // Synthesis keeps the state encoding, since recoding it to one-hot merged
+    // the owner flags with state bits and left them without their names.
+    (* fsm_encoding = "none" *)
     state_t      state;
     state_t      state_next;
     logic [4:0]  recip_step;

@@ -6,39 +6,44 @@
 # openroad -exit -python scripts/layout_picture.py --odb DB --png FILE [--width PIXELS]
 
 import argparse
+import collections
 import re
 import struct
 import sys
 import zlib
 
+import klayout.db as kdb
 import odb
 
 # ----------------------------------------------------------------------------
-# Colours by unit
+# Units and colours
 # ----------------------------------------------------------------------------
 
 UNITS = [
-    (r"g_lane\[0\]", (66, 133, 244)),
-    (r"g_lane\[1\]", (52, 168, 83)),
-    (r"g_lane\[2\]", (0, 172, 193)),
-    (r"g_lane\[3\]", (124, 179, 66)),
-    (r"u_forward", (251, 140, 0)),
-    (r"u_divider", (229, 57, 53)),
-    (r"u_integrator", (142, 36, 170)),
-    (r"u_loader", (121, 85, 72)),
-    (r"u_(sequencer|axil_regs|rst_sync|axil_rst_sync)", (255, 214, 0)),
+    ("lane 0", r"g_lane\[0\]", (66, 133, 244)),
+    ("lane 1", r"g_lane\[1\]", (52, 168, 83)),
+    ("lane 2", r"g_lane\[2\]", (0, 172, 193)),
+    ("lane 3", r"g_lane\[3\]", (124, 179, 66)),
+    ("forward model", r"u_forward", (251, 140, 0)),
+    ("divider", r"u_divider", (229, 57, 53)),
+    ("integrator", r"u_integrator", (142, 36, 170)),
+    ("loader", r"u_loader", (121, 85, 72)),
+    ("control", r"u_(sequencer|axil_regs|rst_sync|axil_rst_sync)", (255, 214, 0)),
 ]
-OTHER = (150, 150, 150)
+UNATTRIBUTED = (150, 150, 150)
 MACRO = (60, 60, 60)
 MACRO_EDGE = (0, 0, 0)
 BACKGROUND = (255, 255, 255)
+TEXT = (0, 0, 0)
+
+NOT_DRAWN = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP_PRE", "ENDCAP_POST")
 
 
-def colour_of(name):
-    for pattern, colour in UNITS:
+def unit_of(name):
+    for index, (_, pattern, _) in enumerate(UNITS):
         if re.match(pattern, name):
-            return colour
-    return OTHER
+            return index
+    return None
 
 
 def write_png(path, pixels, width, height):
@@ -54,51 +59,146 @@ def write_png(path, pixels, width, height):
                    + chunk(b"IEND", b""))
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", required=True)
-    parser.add_argument("--png", required=True)
-    parser.add_argument("--width", type=int, default=900)
-    args = parser.parse_args()
+parser = argparse.ArgumentParser()
+parser.add_argument("--odb", required=True)
+parser.add_argument("--png", required=True)
+parser.add_argument("--width", type=int, default=900)
+args = parser.parse_args()
 
-    db = odb.dbDatabase.create()
-    odb.read_db(db, args.odb)
-    block = db.getChip().getBlock()
-    die = block.getDieArea()
-    scale = args.width / die.dx()
-    width = args.width
-    height = max(1, round(die.dy() * scale))
-    pixels = bytearray(BACKGROUND * (width * height))
+db = odb.dbDatabase.create()
+odb.read_db(db, args.odb)
+block = db.getChip().getBlock()
 
-    def fill(box, colour, edge=None):
-        x0 = max(0, int((box.xMin() - die.xMin()) * scale))
-        x1 = min(width - 1, int((box.xMax() - die.xMin()) * scale))
-        y0 = max(0, int((die.yMax() - box.yMax()) * scale))
-        y1 = min(height - 1, int((die.yMax() - box.yMin()) * scale))
-        for y in range(y0, y1 + 1):
-            for x in range(x0, x1 + 1):
-                border = edge is not None and (x in (x0, x1) or y in (y0, y1))
-                pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = bytes(edge if border else colour)
+# ----------------------------------------------------------------------------
+# Cells and their signal nets
+# ----------------------------------------------------------------------------
 
-    # Cells first, macros on top
-    placed = 0
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced():
-            continue
-        if inst.getMaster().getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP_PRE", "ENDCAP_POST"):
-            continue
-        fill(inst.getBBox(), colour_of(inst.getName().replace("\\", "")))
-        placed += 1
-    macros = 0
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock():
-            fill(inst.getBBox(), MACRO, MACRO_EDGE)
-            macros += 1
+# Fill, decap and tap cells are left out, so they show as background.
+cells = []
+macros = []
+nets_of_cell = []
+cells_of_net = collections.defaultdict(list)
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        macros.append(inst)
+        continue
+    if master.getType() in NOT_DRAWN or not inst.isPlaced():
+        continue
+    index = len(cells)
+    cells.append(inst)
+    nets = set()
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is not None and net.getSigType() not in ("POWER", "GROUND"):
+            nets.add(net.getId())
+    for net in nets:
+        cells_of_net[net].append(index)
+    nets_of_cell.append(list(nets))
 
-    if placed == 0:
-        sys.exit("layout_picture: no placed cell")
-    write_png(args.png, pixels, width, height)
-    print(f"layout_picture: {placed} cells, {macros} macros, {width} x {height} pixels")
+if not cells:
+    sys.exit("layout_picture: no placed cell")
+
+# ----------------------------------------------------------------------------
+# Attribution
+# ----------------------------------------------------------------------------
+
+# Flat synthesis keeps the unit name only on registers. Every other cell
+# takes the majority unit of its nearest labelled neighbours on signal and
+# clock nets, in passes outward from the registers, so a clock buffer takes
+# the unit of its loads.
+label = [unit_of(inst.getName().replace("\\", "")) for inst in cells]
+named = sum(unit is not None for unit in label)
+if named == 0:
+    sys.exit("layout_picture: no cell carries a unit name")
+active = {net for index, unit in enumerate(label) if unit is not None for net in nets_of_cell[index]}
+passes = 0
+while active:
+    votes = collections.defaultdict(collections.Counter)
+    for net in active:
+        members = cells_of_net[net]
+        counts = collections.Counter(label[index] for index in members if label[index] is not None)
+        for index in members:
+            if label[index] is None:
+                votes[index].update(counts)
+    for index, counts in votes.items():
+        label[index] = counts.most_common(1)[0][0]
+    active = {net for index in votes for net in nets_of_cell[index]}
+    passes += 1
+
+# ----------------------------------------------------------------------------
+# Shares
+# ----------------------------------------------------------------------------
+
+total = len(cells)
+count = collections.Counter(label)
+legend = [(UNITS[unit][0], UNITS[unit][2], count[unit]) for unit in range(len(UNITS)) if count[unit]]
+legend.append(("unattributed", UNATTRIBUTED, count[None]))
+
+print(f"layout_picture: {total} cells, {named} named, attributed in {passes} passes")
+for name, _, number in legend:
+    print(f"  {name:<14} {number:>7} {100.0 * number / total:6.2f}%")
+
+# ----------------------------------------------------------------------------
+# Drawing
+# ----------------------------------------------------------------------------
+
+die = block.getDieArea()
+scale = args.width / die.dx()
+legend_width = 260
+width = args.width + legend_width
+height = max(1, round(die.dy() * scale))
+pixels = bytearray(BACKGROUND * (width * height))
 
 
-main()
+def fill(x0, y0, x1, y1, colour, edge=None):
+    for y in range(max(0, y0), min(height - 1, y1) + 1):
+        for x in range(max(0, x0), min(width - 1, x1) + 1):
+            border = edge is not None and (x in (x0, x1) or y in (y0, y1))
+            pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = bytes(edge if border else colour)
+
+
+def fill_box(box, colour, edge=None):
+    x0 = int((box.xMin() - die.xMin()) * scale)
+    x1 = min(args.width - 1, int((box.xMax() - die.xMin()) * scale))
+    y0 = int((die.yMax() - box.yMax()) * scale)
+    y1 = int((die.yMax() - box.yMin()) * scale)
+    fill(x0, y0, x1, y1, colour, edge)
+
+
+# The KLayout default font has capitals only. A larger pixel gives smaller text.
+def write_text(x, y, text, pixel=600):
+    region = kdb.TextGenerator.default_generator().text(text, 0.001, 10.0)
+    box = region.bbox()
+    columns = box.right // pixel + 1
+    rows = box.height() // pixel + 1
+    coverage = region.rasterize(kdb.Point(0, box.bottom), kdb.Vector(pixel, pixel), columns, rows)
+    for row, values in enumerate(reversed(coverage)):
+        for column, value in enumerate(values):
+            share = min(1.0, value / pixel ** 2)
+            offset = ((y + row) * width + x + column) * 3
+            if share > 0 and x + column < width and y + row < height:
+                for channel in range(3):
+                    pixels[offset + channel] = round(pixels[offset + channel] * (1 - share) + TEXT[channel] * share)
+
+
+for inst, unit in zip(cells, label):
+    fill_box(inst.getBBox(), UNATTRIBUTED if unit is None else UNITS[unit][2])
+for inst in macros:
+    fill_box(inst.getBBox(), MACRO, MACRO_EDGE)
+
+# Legend right of the die
+x = args.width + 16
+y = 16
+for name, colour, number in legend:
+    fill(x, y, x + 15, y + 15, colour)
+    write_text(x + 24, y + 2, f"{name:<13}{100.0 * number / total:6.2f}%")
+    y += 26
+fill(x, y, x + 15, y + 15, MACRO, MACRO_EDGE)
+write_text(x + 24, y + 2, "SRAM macro")
+y += 36
+write_text(x, y, "Clock tree: unit of its loads", 900)
+write_text(x, y + 14, "Fill, decap, taps: not drawn", 900)
+
+write_png(args.png, pixels, width, height)
+print(f"layout_picture: {len(macros)} macros, {width} x {height} pixels, {args.png}")

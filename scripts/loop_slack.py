@@ -69,10 +69,12 @@ def main():
     parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--tree", action="store_true", help="propagated clocks on a built tree")
+    parser.add_argument("--report", help="also write the lines printed here to this file")
     args = parser.parse_args()
     spefs = dict(item.split("=", 1) for item in args.spef)
 
     failed = False
+    lines = []
     for corner in CORNERS:
         with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as file:
             file.write(script(args.odb, args.sdc, spefs.get(corner), corner, args.tree))
@@ -82,19 +84,24 @@ def main():
         found = re.findall(r"^LOOP lane (\d+) registers (\d+) slack (\S+)$", run.stdout, re.M)
         lanes = re.search(r"^LOOP lanes (\d+)$", run.stdout, re.M)
         if run.returncode != 0 or lanes is None or int(lanes.group(1)) == 0:
-            print(f"loop_slack: {corner}: no lane loop registers read (openroad exit {run.returncode})")
+            lines.append(f"loop_slack: {corner}: no lane loop registers read (openroad exit {run.returncode})")
             print(run.stdout[-2000:] + run.stderr[-2000:])
             failed = True
             continue
         for lane, registers, slack in found:
             if slack == "none":
-                print(f"{corner:5s} lane {lane}  no loop registers found")
+                lines.append(f"{corner:5s} lane {lane}  no loop registers found")
                 failed = True
                 continue
             value = float(slack)
             state = "met" if value >= 0 else "VIOLATED"
-            print(f"{corner:5s} lane {lane}  {registers:>3s} loop registers  worst setup slack {value:8.2f} ps  {state}")
+            lines.append(f"{corner:5s} lane {lane}  {registers:>3s} loop registers  worst setup slack {value:8.2f} ps  {state}")
             failed |= value < 0
+    lines.append("loop slack: " + ("FAIL" if failed else "pass") + f" ({args.odb})")
+    print("\n".join(lines))
+    if args.report:
+        with open(args.report, "w") as file:
+            file.write("\n".join(lines) + "\n")
     sys.exit(1 if failed else 0)
 
 

@@ -5,7 +5,8 @@
 
 set folder $::env(VIEWS_DIR)
 
-read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+# The database brings the technology, and the abstract joins it as a macro
+read_db $::env(VIEWS_ODB)
 read_lef $folder/tulameen_lss.lef
 
 set master [[ord::get_db] findMaster tulameen_lss]
@@ -70,3 +71,50 @@ set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
 puts [format "tulameen_lss.lef     %.2f x %.2f um  %d signal pins  %d supply pins  %d obstructions" \
     [expr {[$master getWidth] / double($micron)}] [expr {[$master getHeight] / double($micron)}] \
     [llength $signals] [llength $supplies] [llength [$master getObstructions]]]
+
+# ----------------------------------------------------------------------------
+# Supply pins against the grid
+# ----------------------------------------------------------------------------
+
+# The chip joins the block on its M9 straps, so each supply pin of the
+# abstract must hold exactly the M9 straps of its net in the database.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    if {$net eq "NULL"} {
+        error "views-check: the database has no net $supply"
+    }
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend straps [list [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+                                     [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+            }
+        }
+    }
+    set mterm [$master findMTerm $supply]
+    if {$mterm eq "NULL"} {
+        error "views-check: tulameen_lss.lef has no pin $supply"
+    }
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M9"} {
+                error "views-check: pin $supply of tulameen_lss.lef has a shape off M9"
+            }
+            lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set straps [lsort -unique $straps]
+    set shapes [lsort -unique $shapes]
+    if {[llength $straps] == 0} {
+        error "views-check: the database has no M9 strap on $supply"
+    }
+    if {$straps ne $shapes} {
+        error "views-check: pin $supply of tulameen_lss.lef has [llength $shapes] M9 shapes, and the grid\
+               [llength $straps] M9 straps that differ from them"
+    }
+    puts [format "%-20s %s  %d M9 shapes, equal to the grid's straps" tulameen_lss.lef $supply [llength $shapes]]
+}

@@ -31,10 +31,11 @@ foreach {name description} [list \
     tulameen_lss.gds       "layout, a copy of the flow's final GDS" \
     tulameen_lss.lef       "abstract with the pins on their layers and every used layer obstructed" \
     tulameen_lss.v         "netlist without fillers, decaps and taps" \
-    tulameen_lss.spef      "parasitics of the block, for every corner" \
+    tulameen_lss_ss.spef   "parasitics for the SS corner" \
+    tulameen_lss_ff.spef   "parasitics for the FF corner, equal to the SS file" \
     tulameen_lss_ss.lib    "timing model at SS, $volts(ss) V, $celsius(ss) C" \
     tulameen_lss_ff.lib    "timing model at FF, $volts(ff) V, $celsius(ff) C" \
-    tulameen_lss.sdc       "functional constraints, a copy of constraints/func.sdc" \
+    tulameen_lss_func.sdc  "functional constraints, a copy of constraints/func.sdc" \
     tulameen_lss_shift.sdc "scan shift constraints, a copy of constraints/shift.sdc" \
     work                   "logs, the SDC of the models and the source of the SPEF"] {
     append files [format "%-24s %s\n" $name $description]
@@ -77,13 +78,20 @@ models too.
 Ports that are unused or driven by a constant have no arcs. VDD and VSS
 appear in the models as input pins without arcs.
 
+Each output has one clock-to-output value a clock edge, the latest
+arrival, which the chip reads for hold as well. Hold at the outputs must
+therefore be judged in flat timing with the netlist and the SPEF.
+
 The SRAM macros have one typical Liberty view, which both models use, so
 the timing through the SRAMs is an estimate at SS and at FF.
 
 3. Parasitics and constraints
 
-There is one SPEF because the ASAP7 extraction rules hold a single RC
-set. The same parasitics serve the SS and the FF model.
+The ASAP7 extraction rules hold a single RC corner, which the block's
+sign-off uses at SS, TT and FF alike. The SS and FF files therefore hold
+the same extraction, and each model was written from the file of its own
+corner. 'make views-check' compares both with the sign-off's own
+parasitics and the models' port timing with the block's.
 
 Both SDC files source /opt/signoff/sdc.tcl for at_mean_arrival, which
 sets each port budget from the mean clock arrival at the port registers.

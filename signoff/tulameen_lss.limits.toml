@@ -15,9 +15,9 @@ ir_drop_pct = 3
 top_layer        = "M7"
 top_supply_layer = "M9"
 
-# static IR drop assumes these macro powers
+# static IR drop assumes these macro powers; the two-lane build has no
+# 128x64 mesh bank (3 mW each in a four-lane build)
 [power.macro_mw]
-fakeram7_128x64  = 3.0
 fakeram_256x64   = 4.0
 fakeram_256x128  = 6.0
 
@@ -96,3 +96,9 @@ load_ff = 5
 figure = "iteration_margin_cycles"
 value  = "1024 / bench_lanes + 48 - bench_iteration_cycles"
 min    = 0
+
+# outline: 1.3:1 at 56% utilisation of the routed design of the frozen RTL
+# (cells with taps, fill and decap aside, plus macros), with the pin margin
+[[goal]]
+figure = "die_area_um2"
+max    = 47600

@@ -132,3 +132,71 @@ reason = "DLLx1 lockup latches where a scan chain changes clock"
 # ----------------------------------------------------------------------------
 
 # [[extra_bench]] entries of the testbench go here.
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+
+# Each own check on a copy of its input damaged in the way it must catch
+
+[[fault]]
+name    = "crowded_lane_strip"
+needs   = ["$work/results/asap7/tulameen_lss/$variant/6_final.odb"]
+build   = "openroad -no_init -no_splash -exit -python tests/faults/crowd_lane_strip.py --odb $work/results/asap7/tulameen_lss/$variant/6_final.odb"
+command = "make check-floorplan CHECK_ARGS=--routed PLACED=$work/results/asap7/tulameen_lss/$variant/6_final.odb NUM_CORES=3"
+says    = "FAIL  lane_0: cell density"
+
+[[fault]]
+name    = "unconstrained_amp_outputs"
+needs   = ["$work/results/asap7/tulameen_lss/base/3_3_place_gp.odb"]
+build   = "sh tests/faults/drop_amp_delay.sh constraints/func.sdc"
+command = "make check-placed PLACED=$work/results/asap7/tulameen_lss/base/3_3_place_gp.odb NUM_CORES=3"
+says    = "unconstrained endpoints"
+
+[[fault]]
+name    = "slow_lane_loop"
+needs   = ["$work/results/asap7/tulameen_lss/$variant/6_final.odb"]
+build   = "sh tests/faults/cut_clock_period.sh constraints/func.sdc"
+command = "python3 scripts/loop_slack.py --odb $work/results/asap7/tulameen_lss/$variant/6_final.odb --tree --threads 3"
+says    = "VIOLATED"
+
+[[fault]]
+name    = "late_sram_clock"
+needs   = ["$work/results/asap7/tulameen_lss/$variant/6_final.odb", "$work/results/asap7/tulameen_lss/$variant/6_final.spef"]
+build   = "openroad -no_init -no_splash -exit -python tests/faults/delay_sram_clock.py --odb $work/results/asap7/tulameen_lss/$variant/6_final.odb"
+command = "make clock-report CLOCK_ODB=$work/results/asap7/tulameen_lss/$variant/6_final.odb CLOCK_SPEF=$work/results/asap7/tulameen_lss/$variant/6_final.spef CLOCK_CORNERS=slow NUM_CORES=3"
+says    = "FAIL  SRAM clock pins within 50 ps"
+
+[[fault]]
+name    = "slvt_heavy"
+needs   = ["$work/results/asap7/tulameen_lss/$variant/6_final.odb"]
+build   = "openroad -no_init -no_splash -exit -python tests/faults/slvt_swap.py --odb $work/results/asap7/tulameen_lss/$variant/6_final.odb"
+command = "make vt-share VT_ODB=$work/results/asap7/tulameen_lss/$variant/6_final.odb"
+says    = "FAIL  SLVT"
+
+[[fault]]
+name    = "cut_scan_chain"
+needs   = ["$work/results/asap7/tulameen_lss/$variant/6_final.odb"]
+build   = "openroad -no_init -no_splash -exit -python tests/faults/cut_scan_chain.py --odb $work/results/asap7/tulameen_lss/$variant/6_final.odb"
+command = "make scan-flush SCAN_ODB=$work/results/asap7/tulameen_lss/$variant/6_final.odb NUM_CORES=3"
+says    = "to fault_scan_tie"
+
+[[fault]]
+name    = "unreset_write_response"
+patch   = "tests/faults/xcheck_bvalid_reset.patch"
+command = "make xcheck"
+says    = "1 outputs unknown after reset"
+
+[[fault]]
+name    = "stale_activity"
+needs   = ["$work/results/asap7/tulameen_lss/$variant/6_final.odb", "$work/results/asap7/tulameen_lss/$variant/6_final.spef", "build/power_ir/workload.vcd"]
+build   = "python3 tests/faults/power_stale_vcd.py build/power_ir/workload.vcd"
+command = "python3 tests/faults/power_window.py build/power_ir/workload.vcd build/power_window.vcd && python3 scripts/power_ir.py --odb $work/results/asap7/tulameen_lss/$variant/6_final.odb --vcd build/power_window.vcd --out build/power_window --threads 3"
+says    = "is below 95%"
+
+[[fault]]
+name    = "untimed_model_pin"
+needs   = ["build/views/tulameen_lss_ss.lib", "build/views/tulameen_lss_ff.lib"]
+build   = "python3 tests/faults/views_drop_arc.py --lib build/views/tulameen_lss_ss.lib"
+command = "VIEWS_DIR=build/views sta -no_init -no_splash -exit scripts/views_check_lib.tcl"
+says    = "arc sets and the FF model"
