@@ -98,6 +98,7 @@ eco: $(ECO_START)/6_final.odb
 		RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory loop-slack-stage LOOP_RESULTS=$(ECO_RESULTS) WORK=$(WORK) NUM_CORES=$(NUM_CORES)
 
 eco2:

@@ -22,11 +22,17 @@ INNER_ELEMENTS = {
 # Submodules flattened into the module under proof
 SUBMODULES = {"lss_lane": ["lss_lane_update"]}
 
+# Parameter sets instantiated by the top level at LANES = 2
+PARAMETERS = {
+    "lss_loader": [{"LANES": 2}],
+    "lss_lane":   [{"LANE": 0, "LANES": 2}, {"LANE": 1, "LANES": 2}],
+}
+
 
 # Duplicate registers removed from the committed RTL. Each old register is
 # compared with the expression of its twin. Old bits that nothing reads
 # (flux_hold[15:0]) are left out of the comparison.
-def divider_twins():
+def divider_twins(gold):
     for stage in range(6):
         for lane in range(4):
             element = 4 * stage + lane
@@ -35,7 +41,7 @@ def divider_twins():
                    f"triple[{stage}][{low + 17}:{low}]")
 
 
-def forward_twins():
+def forward_twins(gold):
     yield [("token_row[19:15]", 5), ("token_col[19:17]", 3)], "flux_rd_addr"
     yield [("flux_hold", 48)], "flux_hold[63:16]"
     yield [("write_even_pair", 5), ("write_word", 3)], "write_even_addr"
@@ -44,11 +50,23 @@ def forward_twins():
         yield [(f"weighted[{63 * index + 62}:{63 * index}]", 63), ("weighted_lsb", 1)], f"weighted[{index}]"
 
 
+# The last stage's prologue, drain and first_iteration flags are never read.
+# Packed, they lose their flip-flops in opt_clean, so they are left out.
+def lane_twins(gold):
+    width = gold["stage[1]"]
+    for stage in range(1, 13):
+        yield [(f"stage[{width * stage - 1}:{width * (stage - 1)}]", width)], f"stage[{stage}]"
+    base = width * 12
+    yield [(f"stage[{base + width - 2}]", 1)], f"stage[13][{width - 2}]"
+    yield [(f"stage[{base + width - 5}:{base}]", width - 4)], f"stage[13][{width - 5}:0]"
+
+
 # Per module: twin pairs, gate registers they cover, old bits removed
 TWINS = {
     "lss_divider": (divider_twins, {"triple"}, 24),
     "lss_forward": (forward_twins, {"flux_hold", "weighted", "weighted_lsb", "write_even_pair",
                                     "write_odd_pair", "write_word"}, 30),
+    "lss_lane":    (lane_twins, {"stage"}, 3),
 }
 
 
