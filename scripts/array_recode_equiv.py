@@ -76,19 +76,33 @@ def yosys(script, log):
         sys.exit(f"yosys failed, see {log}")
 
 
+# Names whose bits are flip-flop outputs. A packed register can keep its
+# name with some bits left undriven after opt_clean removed their flip-flops.
 def registers(netlist_json, module):
     design = json.loads(netlist_json.read_text())["modules"][module]
     driven = set()
+    flops = set()
     for cell in design["cells"].values():
-        if "dff" in cell["type"].lower():
-            driven.update(cell["connections"]["Q"])
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "output":
+                driven.update(bits)
+                if "dff" in cell["type"].lower():
+                    flops.update(bits)
+    for port in design["ports"].values():
+        if port["direction"] == "input":
+            driven.update(port["bits"])
     found = {}
+    widths = {}
     for name, net in design["netnames"].items():
-        if not name.startswith("$") and net["bits"] and all(bit in driven for bit in net["bits"]):
-            found[name] = net["bits"]
+        bits = net["bits"]
+        if name.startswith("$") or not any(bit in flops for bit in bits):
+            continue
+        if all(bit in flops or (isinstance(bit, int) and bit not in driven) for bit in bits):
+            found[name] = [bit for bit in bits if bit in flops]
+            widths[name] = len(bits)
     if not found:
         sys.exit(f"no registers found in {netlist_json}")
-    return found, driven
+    return found, widths, flops
 
 
 def gold_slices(name, width, gold, inner):
@@ -111,32 +125,34 @@ def gold_slices(name, width, gold, inner):
     return slices
 
 
-def prove(module, out):
+def prove(module, parameters, before, out):
     out.mkdir(parents=True, exist_ok=True)
     gold_file = out / f"{module}_gold.sv"
-    gold_file.write_text(subprocess.run(["git", "show", f"HEAD:rtl/{module}.sv"], check=True,
+    gold_file.write_text(subprocess.run(["git", "show", f"{before}:rtl/{module}.sv"], check=True,
                                         capture_output=True, text=True).stdout)
 
     # Read both versions
     extra = " ".join(f"rtl/{name}.sv" for name in SUBMODULES.get(module, []))
+    overrides = " ".join(f"-G {name}={value}" for name, value in parameters.items())
     for role, source in (("gold", gold_file), ("gate", pathlib.Path("rtl") / f"{module}.sv")):
-        yosys(f"read_slang --top {module} {source} {extra}; hierarchy -top {module}; proc; flatten; "
-              f"memory_collect; memory_map; opt_clean; rename {module} {role}; "
+        yosys(f"read_slang {overrides} --top {module} {source} {extra}; hierarchy -top {module}; "
+              f"proc; flatten; memory_collect; memory_map; opt_clean; rename {module} {role}; "
               f"write_rtlil {out}/{role}.il; write_json {out}/{role}.json", out / f"{role}.log")
-    gold_bits, gold_driven = registers(out / "gold.json", "gold")
-    gate_bits, gate_driven = registers(out / "gate.json", "gate")
-    twins, covered_names, removed = TWINS.get(module, (lambda: [], set(), 0))
+    gold_bits, gold, gold_driven = registers(out / "gold.json", "gold")
+    gate_bits, gate_widths, gate_driven = registers(out / "gate.json", "gate")
+    twins, covered_names, removed = TWINS.get(module, (lambda gold: [], set(), 0))
     if len(gold_driven) - len(gate_driven) != removed:
         sys.exit(f"{module}: {len(gold_driven)} register bits before, {len(gate_driven)} now")
-    gold = {name: len(bits) for name, bits in gold_bits.items()}
 
     # Aliases such as a stage flag under a second name are skipped
     gate = {}
     covered = set()
     for name, bits in sorted(gate_bits.items(), key=lambda item: -len(item[1])):
         if not set(bits) <= covered:
-            gate[name] = len(bits)
+            gate[name] = gate_widths[name]
             covered.update(bits)
+            if len(bits) != gate_widths[name] and name not in covered_names:
+                sys.exit(f"{module}: {name} has bits without a flip-flop")
     if covered != gate_driven:
         sys.exit(f"{module}: {len(gate_driven - covered)} register bits have no name")
 
@@ -145,7 +161,7 @@ def prove(module, out):
     inner = INNER_ELEMENTS.get(module, {})
     pairs = [([(name, width)], None) for name, width in sorted(gate.items())
              if name not in covered_names]
-    pairs += list(twins())
+    pairs += list(twins(gold))
     for name in covered_names:
         if not any(re.match(re.escape(name) + r"(\[|$)", signal) for pieces, _ in pairs for signal, _ in pieces):
             sys.exit(f"{module}: {name} is not compared")
@@ -167,12 +183,17 @@ def prove(module, out):
             low += element
 
     # Only the ports are matched by name. Each register bit is proved from
-    # the shared cone of the others, because a miter over both copies of a
-    # multiplier does not finish.
-    commands += ["rename -hide gold/w:* gold/x:* %d",
+    # the shared cone of the others. The constant-address read muxes of the
+    # old arrays are folded, so that cells of both copies read the same nets
+    # and opt_merge joins them. A miter over two copies of a multiplier does
+    # not finish.
+    commands += ["cd gold; opt_expr; opt_clean; cd ..",
+                 "cd gate; opt_expr; opt_clean; cd ..",
+                 "rename -hide gold/w:* gold/x:* %d",
                  "rename -hide gate/w:* gate/x:* %d",
                  "equiv_make gold gate equiv",
                  "hierarchy -top equiv",
+                 "opt_merge",
                  "equiv_simple -seq 2",
                  "equiv_induct -seq 1",
                  "equiv_status -assert"]
@@ -180,14 +201,19 @@ def prove(module, out):
     result = subprocess.run(["yosys", "-l", str(out / "proof.log"), "-s", str(out / "proof.ys")],
                             capture_output=True, text=True)
     passed = result.returncode == 0 and "Equivalence successfully proven!" in result.stdout
-    print(f"{module}: {len(pairs)} registers, "
-          f"{'proved equal' if passed else 'NOT proved'}")
+    label = " ".join([module] + [f"{name}={value}" for name, value in parameters.items()])
+    print(f"{label}: {len(pairs)} registers, {'proved equal' if passed else 'NOT proved'}")
     return passed
 
 
 parser = argparse.ArgumentParser()
 parser.add_argument("modules", nargs="+")
+parser.add_argument("--before", default="dc84daa", help="revision of the RTL before the recoding")
 parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/array_recode_equiv"))
 arguments = parser.parse_args()
-results = [prove(module, arguments.out / module) for module in arguments.modules]
+results = []
+for module in arguments.modules:
+    for parameters in PARAMETERS.get(module, [{}]):
+        folder = "_".join([module] + [f"{name}{value}" for name, value in parameters.items()])
+        results.append(prove(module, parameters, arguments.before, arguments.out / folder))
 sys.exit(0 if all(results) else 1)
