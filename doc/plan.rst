@@ -723,5 +723,13 @@ slews 10% inside it on estimated wires (``SLEW_MARGIN``), because the
 estimate read a 60-load net 30 ps faster than its routed wire, so a
 high-fanout net is split into a buffer tree by placement rather than driven
 by a larger cell. The ECO stage splits a two-pin wire whose extracted slew
-exceeds 270 ps. Hold is repaired to +20 ps before and after routing, because
-the routing of the ECO stage moved single scan links by up to 8 ps at FF.
+exceeds 270 ps.
+
+Hold is repaired with a margin of 10 ps after the clock tree and at global
+route (``HOLD_SLACK_MARGIN``), and again by the ECO stage on the routed
+database with its extracted parasitics. The ECO's estimate of the wires to
+its own new hold buffers read about 15 ps optimistic, and its setup repair
+splits loads, so one round left single scan links below the margin at FF.
+A second ECO round therefore starts from the first round's routed and
+extracted database and repairs hold to +14 ps; its few new buffers move
+little, so sign-off then reads at least the +6 ps of the table.

@@ -48,10 +48,6 @@ module lss_lane_update (
         end
     endfunction
 
-    function automatic logic signed [17:0] bound_limit(input logic [4:0] index);
-        return 18'(bound_high(index)) + 18'sd1;
-    endfunction
-
     // ------------------------------------------------------------------------
     // Forces and neighbour sums
     // ------------------------------------------------------------------------
@@ -68,10 +64,8 @@ module lss_lane_update (
     logic signed [17:0] neighbour_y;
     logic signed [16:0] low_x;
     logic signed [16:0] high_x;
-    logic signed [17:0] limit_x;
     logic signed [16:0] low_y;
     logic signed [16:0] high_y;
-    logic signed [17:0] limit_y;
     logic               first_f;
     logic               active_f;
 
@@ -82,10 +76,8 @@ module lss_lane_update (
         neighbour_y <= 18'(right_below_sum_y) + 18'(above_y);
         low_x       <= bound_low(column);
         high_x      <= bound_high(column);
-        limit_x     <= bound_limit(column);
         low_y       <= bound_low(row);
         high_y      <= bound_high(row);
-        limit_y     <= bound_limit(row);
         first_f     <= first_column;
         active_f    <= active;
     end
@@ -114,6 +106,10 @@ module lss_lane_update (
     // The bounds are taken off the neighbour term here, in units of 64, so
     // that each numerator below is a sum of three terms.
 
+    // The high bound's hi + 1 is formed here from hi rather than registered
+    // beside it. A registered copy had bits that equal inverted bits of hi,
+    // which synthesis merged, so the netlist's registers no longer matched.
+
     always_ff @(posedge gclk) begin
         gain_x_low      <= 23'(force_x) * 23'($signed({1'b0, gain[3:0]}));
         gain_x_high     <= 23'(force_x) * 23'($signed({1'b0, gain[7:4]}));
@@ -123,8 +119,8 @@ module lss_lane_update (
         neighbour_y_g   <= neighbour_y;
         offset_low_x_g  <= 22'(neighbour_x) - (22'(low_x) <<< 2);
         offset_low_y_g  <= 22'(neighbour_y) - (22'(low_y) <<< 2);
-        offset_high_x_g <= 22'(neighbour_x) - (22'(limit_x) <<< 2);
-        offset_high_y_g <= 22'(neighbour_y) - (22'(limit_y) <<< 2);
+        offset_high_x_g <= 22'(neighbour_x) - (22'(high_x) <<< 2) - 22'sd4;
+        offset_high_y_g <= 22'(neighbour_y) - (22'(high_y) <<< 2) - 22'sd4;
         low_x_g         <= low_x[15:0];
         low_y_g         <= low_y[15:0];
         high_x_g        <= high_x[15:0];
