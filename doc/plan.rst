@@ -693,11 +693,24 @@ its wire. On rebuild-a that split six nets, among them two wires of 104 and
 16. RTL freeze
 ==============
 
-The RTL is frozen at commit ``6cd0723``, the last change to ``rtl/`` and
-``sim/``. The clock tree, routing and sign-off runs of the block called for
-no RTL change. A later change to the RTL must give its reason from a report,
-a review finding or a failing test, in its commit message and in the run
-record that follows it.
+The RTL was frozen at commit ``6cd0723``. Two later changes were made for
+the rtl check of sign-off, which pairs each register of the RTL with a
+flip-flop of the netlist by name, and neither changes the function:
+
+===========  =========================================  ==================================
+Commit       Change                                     Shown null by
+===========  =========================================  ==================================
+``e83fdd2``  register arrays packed, twin registers     bench, ``gatesim`` and
+             derived from their partners, sequencer     ``scripts/array_recode_equiv.py``
+             state kept in its own encoding             against ``dc84daa``
+``6510ac1``  the lane update forms hi + 1 from hi       bench and
+             instead of a register beside it            ``scripts/bound_recode_equiv.sh``
+                                                        against ``5c3bfc7``
+===========  =========================================  ==================================
+
+The reasons are given in the run record of the closure runs. Any further
+change to the RTL must give its reason from a report, a review finding or a
+failing test, in its commit message and in the run record that follows it.
 
 17. Hand-off margins
 ====================
@@ -706,16 +719,16 @@ The block's own sign-off keeps two margins beyond the limits of the kit, for
 the chip that times three copies of it flat. They are set in both SDCs or in
 the flow, so that sign-off enforces them at every corner.
 
-==========================  ================  ==========================================
-Margin                      Value             Reason
-==========================  ================  ==========================================
-Hold, FF and SS, both modes at least +6 ps    flat chip timing on this kit has read hold
-                                              inside a block 4 to 6 ps worse than the
-                                              block's own run
-Signal transition           288 ps            90% of the 320 ps that the cell tables
-                                              reach, for the chip's own wire loads and
-                                              parasitic corners
-==========================  ================  ==========================================
+=============================  ================  ==========================================
+Margin                         Value             Reason
+=============================  ================  ==========================================
+Hold, FF and SS, both modes    at least +6 ps    flat chip timing on this kit has read hold
+                                                 inside a block 4 to 6 ps worse than the
+                                                 block's own run
+Signal transition              288 ps            90% of the 320 ps that the cell tables
+                                                 reach, for the chip's own wire loads and
+                                                 parasitic corners
+=============================  ================  ==========================================
 
 The transition limit is a ``set_max_transition`` in both SDCs, which the
 ``electrical`` check of sign-off reads at SS, TT and FF. The flow repairs
