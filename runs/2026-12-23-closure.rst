@@ -146,5 +146,13 @@ route ended with no overflow, 858,587 um of wire, 131,232 cells, setup
 detailed routing, so the run has no routed database and nothing of it was
 signed off.
 
-Run release-b repeats it from a clean checkout of ``5c3bfc7``, which adds
-only the null-change proof of the recoded modules.
+Run release-b repeated it from a clean checkout of ``5c3bfc7``, which adds
+only the null-change proof of the recoded modules. Its synthesised netlist
+gave the rtl check of section 3, and its RTL was therefore changed. It was
+stopped in detailed routing after 54 minutes, at 40 GB, because release-c's
+detailed routing would have needed the same memory. Up to global route it
+repeated release-a exactly (246.24 x 189.54 um, 131,232 cells, setup +0.05
+ps after repair, 845 hold buffers), as the thread counts were the same.
+
+Run release-c is ``make signoff NUM_CORES=7 ROUTE_CORES=12`` from a clean
+checkout of ``6510ac1``. Its die is 244.08 x 187.92 um (45,868 um2).

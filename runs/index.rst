@@ -22,6 +22,11 @@ eco-c        2      ECO, DRT-1231  not run   not run   not run    not read  not 
 eco-d        2      GDS            +3.9      0         +2.0       not read  0        25,897
 eco-e        2      GDS            +3.9      0         +2.4       not read  not run  25,897
 rebuild-a    2      GDS, own       +3.9      0         +2.4       0         0        25,897
+trial-a      2      clock tree     not read  not read  -53        not run   not run  not measured
+ecotest-a    2      ECO            -6.6      not read  -2.5       not read  not run  not measured
+ecotest-b    2      ECO, 2nd       +1.6      0         +13.1      not read  not run  not measured
+release-a    2      global route   +0.05     not read  +10.0      0         not run  not measured
+release-b    2      global route   +0.05     not read  +10.0      0         not run  not measured
 ===========  =====  =============  ========  ========  =========  ========  =======  ============
 
 Area includes the macros. place-b's slack is after a repair pass on the
@@ -33,7 +38,14 @@ run of the timing, clock, electrical and routing groups, and rebuild-a's
 from signoff-f and signoff-g, the worst of both modes and all corners.
 rebuild-a is ``make signoff`` from a clean checkout, and its ECO variant is
 the final database. DRC counts the deck's markers beyond a stock
-block's. eco-a to eco-c stopped before a routed database. Records:
+block's. trial-a is the placement of the recoded RTL with a hold margin of 20 ps
+at the tree, its hold after repair. ecotest-a and ecotest-b are ECO rounds
+on a copy of rebuild-a's routed database, read by sign-off runs of the
+timing, clock and electrical groups. release-a and release-b give the
+flow's own figures after repair at global route; the first was cut off
+when its machine stopped and the second was stopped to free memory, both
+in detailed routing. eco-a to eco-c stopped before a routed database.
+Records:
 ``2026-12-22-synth-lanes.rst``, ``2026-12-22-place.rst``,
-``2026-12-23-clock-tree.rst``, ``2026-12-23-signoff.rst`` and
-``2026-12-23-rebuild.rst``.
+``2026-12-23-clock-tree.rst``, ``2026-12-23-signoff.rst``,
+``2026-12-23-rebuild.rst`` and ``2026-12-23-closure.rst``.
