@@ -85,10 +85,10 @@ module equal to ``5c3bfc7`` (993 points, ``equiv_simple -seq 2``) and fails
 when the 4 is changed to 3, and the bench passed all 16 items on the new
 RTL (bench1). Run release-c starts from that commit.
 
-The 122 undecided points of rtl2 fall into three groups, each an adder or
-multiplier that the netlist builds in another structure than the RTL's
-operators, so that the command's bounded SAT gives up and the point rests
-on its random runs:
+The 122 undecided points of rtl2 fall into three groups. Each is a bit in
+the upper half of a sum of products or of a product, where the command
+neither proved the point nor found a difference, so that it rested on the
+random runs:
 
 =====================================  ======  ==========================================
 Registers                              Points  Next state
@@ -101,6 +101,26 @@ Lane update ``margin_low_*``,          80      bits 14 to 27 of the same sum wit
 Lane 1 ``gain_y_high``,                7       middle bits of the 18 x 4-bit product and
 forward ``part``, ``weighted``                 of the forward model's products
 =====================================  ======  ==========================================
+
+On release-c's synthesised netlist and resized placement (rtl3), the check
+passed:
+
+.. code-block:: text
+
+   PASS  rtl
+        pass registers : 16329 of 16335 registers' next states proved equal to the RTL
+        pass random : 0 differences from the RTL in 64 random runs of 20000 cycles
+        note: not a full proof: 6 of 49540 compare points rest on 20000 random cycles
+              (u_forward.part[158], u_forward.part[254], u_forward.part[350] and 3 more)
+
+Every lane-update register was proved there, including the 115 points of
+the first two groups, whose logic the change did not touch. Their outcome
+therefore depends on the solver's effort on each netlist rather than on a
+difference. The six points left are ``u_forward.part[62]``, ``[158]``,
+``[254]`` and ``[350]`` and ``u_forward.weighted[125]`` and ``[251]``, upper
+bits of the forward model's products, and they rest on the random runs.
+The eight lockup latches of the scan chains have no RTL partner, as
+expected, and the outputs are compared with ``scan_en`` at 0 only.
 
 4. Hold margin
 ==============
