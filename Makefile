@@ -87,12 +87,15 @@ ECO_HOLD_MARGIN ?= 10
 ECO2_VARIANT     = eco2
 ECO2_HOLD_MARGIN = 14
 
+# Setup repair on the routed database keeps every buffer. Removing one
+# stopped the incremental global route with GRT-0703 (release-c).
 eco: $(ECO_START)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
-		HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF=$(abspath $(ECO_START)/6_final.spef) \
+		HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SKIP_BUFFER_REMOVAL=1 \
+		ECO_SPEF=$(abspath $(ECO_START)/6_final.spef) \
 		RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
 		RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
