@@ -13,15 +13,16 @@ in the interface datasheet (Tulameen-LSS interface), and its arithmetic,
 floorplan and clocking in the specification (Tulameen-LSS light-steering
 phase solver). The macro is built with ``LANES`` = 2 (section 10).
 
-The main figures of the macro are listed below.
+The main figures of the macro are listed below. The die and core are those
+of run release-c, and the other rows come from run rebuild-a.
 
 .. figure-from: rebuild-a
 
 ============================  ==============================================
 Item                          Value
 ============================  ==============================================
-Die, as the LEF ``SIZE``      247.32 x 190.62 um
-Core                          245.16 x 188.46 um
+Die, as the LEF ``SIZE``      244.08 x 187.92 um
+Core                          241.92 x 185.76 um
 Placed cells                  134,867, and eight SRAM macros
 Relaxation lanes              2
 Core clock                    ``clk``, 941 ps (1.0625 GHz)
@@ -46,7 +47,7 @@ die edge. The table below gives the pin groups of the macro in R0, measured
 along the edge from the lower-left corner of the die. Every bus has bit 0 at
 the lower coordinate.
 
-.. figure-from: rebuild-a
+.. figure-from: release-c
 
 ===================================  =====  =====  ================
 Pins                                 Edge   Layer  Span (um)
@@ -63,22 +64,22 @@ Pins                                 Edge   Layer  Span (um)
 ``phase_tlast``, ``phase_tready``    east   M4     91.16 to 91.88
 ``phase_tuser[8:0]``                 east   M4     92.60 to 98.51
 ``phase_tvalid``                     east   M4     99.23
-``axil_ar*``, ``axil_aw*``           north  M5     30.49 to 47.39
-``axil_b*``                          north  M5     48.30 to 51.37
-``axil_r*``                          north  M5     51.85 to 82.96
-``axil_w*``                          north  M5     83.87 to 116.75
-``irq``                              north  M5     117.66
-``clk``                              north  M5     122.17
-``rst_n``                            north  M5     123.18
-``axil_rst_n``                       north  M5     124.14
-``axil_clk``                         north  M5     125.15
-``scan_en``                          north  M5     127.98
-``scan_in[15:0]``                    north  M5     4.91 to 234.73
-``scan_out[15:0]``                   north  M5     12.59 to 242.41
+``axil_ar*``, ``axil_aw*``           north  M5     30.11 to 46.76
+``axil_b*``                          north  M5     47.63 to 50.70
+``axil_r*``                          north  M5     51.18 to 81.85
+``axil_w*``                          north  M5     82.72 to 115.16
+``irq``                              north  M5     116.03
+``clk``                              north  M5     120.54
+``rst_n``                            north  M5     121.55
+``axil_rst_n``                       north  M5     122.56
+``axil_clk``                         north  M5     123.56
+``scan_en``                          north  M5     126.30
+``scan_in[15:0]``                    north  M5     4.86 to 231.66
+``scan_out[15:0]``                   north  M5     12.40 to 239.24
 ===================================  =====  =====  ================
 
-The scan pins are spread over the whole north edge, about 15.3 um apart, with
-each ``scan_out[i]`` about 7.7 um east of ``scan_in[i]``. They lie between the
+The scan pins are spread over the whole north edge, about 15.1 um apart, with
+each ``scan_out[i]`` about 7.6 um east of ``scan_in[i]``. They lie between the
 register interface pins.
 
 2.2 Orientations
@@ -89,10 +90,10 @@ Every instance may be placed in R0, MX, MY or R180 (``N``, ``FS``, ``FN`` and
 routing layer has one direction and the pins and supply straps of the macro
 follow it (M4 horizontal, M5 and M9 vertical).
 
-.. figure-from: rebuild-a
+.. figure-from: release-c
 
-A position (x, y) in the macro moves to x' = 247.32 - x under MY and to
-y' = 190.62 - y under MX.
+A position (x, y) in the macro moves to x' = 244.08 - x under MY and to
+y' = 187.92 - y under MX.
 
 The effect of each orientation at the pins is given below.
 
@@ -119,34 +120,37 @@ so its timing is the same cell for cell, including the clock insertion delay,
 and one SPEF serves every copy. What differs is where the chip's clock tree
 meets it.
 
-.. figure-from: rebuild-a
+.. figure-from: release-c
 
 ``clk``, ``axil_clk``, ``rst_n`` and ``axil_rst_n`` sit symmetrically about
-the vertical centre line, so in an MY or R180 copy ``clk`` is 125.15 um from
-the west edge, where an R0 copy has ``axil_clk``, and the two clock pins stay
-2.98 um apart. In MX and R180 they are on the south edge. The chip balances
-the clocks at the pins of each instance on its own (section 3).
+a line 0.012 um east of the vertical centre line. In an MY or R180 copy
+``clk`` is therefore 123.54 um from the west edge, 0.024 um west of where an
+R0 copy has ``axil_clk``, and the two clock pins stay 3.02 um apart. In MX and
+R180 they are on the south edge. The chip balances the clocks at the pins of
+each instance on its own (section 3).
 
-The M9 supply straps run the full height of the core and are symmetric about
-the horizontal centre line, so MX leaves them in place. MY and R180 move them
-against the 21.6 um strap pitch, as given below.
+The M9 supply straps run north and south over the whole core, so MX leaves
+their x positions unchanged. The ``VDD`` straps reach 0.63 um further north
+than the ``VSS`` straps, to the top M8 ``VDD`` strap, and therefore 0.63 um
+further south in an MX copy (section 6.1). MY and R180 move the straps against
+the 21.6 um strap pitch, as given below.
 
-.. figure-from: rebuild-a
+.. figure-from: release-c
 
 ==============  ======================  ======================
 Orientation     First ``VDD`` strap     First ``VSS`` strap
 ==============  ======================  ======================
 R0, MX          13.08 um                2.28 um
-MY, R180        16.64 um                5.84 um
+MY, R180        13.40 um                2.60 um
 ==============  ======================  ======================
 
 Positions are the west edge of the first strap, measured from the west edge of
 the placed instance.
 
-.. figure-from: rebuild-a
+.. figure-from: release-c
 
 To land on a chip grid of one strap phase, a mirrored copy is therefore placed
-3.56 um west (or 18.04 um east) of a position on which an R0 copy would land.
+0.32 um west (or 21.28 um east) of a position on which an R0 copy would land.
 
 The eight SRAMs mirror with the macro. Inside it they are placed R0 and MY
 with their pin edges facing the logic that uses them, so in an MY copy every
@@ -291,13 +295,13 @@ and M9 meshes at 21.6 um. Signals are routed on M2 to M7. The LEF obstructs
 every layer from M1 to M9 over the whole die, so the chip routes nothing over
 the macro.
 
-.. figure-from: rebuild-a
+.. figure-from: release-c
 
 ========  =====  ======  ======  ========  ===================  ====================
 Net       Layer  Shapes  Width   Pitch     First strap, R0      Extent in y
 ========  =====  ======  ======  ========  ===================  ====================
-``VDD``   M9     11      1.6 um  21.6 um   13.08 um             1.071 to 189.549 um
-``VSS``   M9     12      1.6 um  21.6 um   2.28 um              1.071 to 189.549 um
+``VDD``   M9     11      1.6 um  21.6 um   13.08 um             1.071 to 187.480 um
+``VSS``   M9     12      1.6 um  21.6 um   2.28 um              1.071 to 186.849 um
 ========  =====  ======  ======  ========  ===================  ====================
 
 Both IR figures below feed ``VDD`` over its 11 shapes and ``VSS`` over its 12
