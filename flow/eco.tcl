@@ -232,6 +232,45 @@ if {$split > 0} {
 
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# Hold endpoints left by the repair
+# repair_timing leaves a few hold endpoints under the margin (RSZ-0064),
+# such as amp_tready into u_divider.div_done on a late clock leaf. In each
+# of three passes, every such endpoint whose setup slack exceeds 50 ps gets
+# one more BUFx2 in front of its data pin.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set mended 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    # Path ends are read out first, since a new buffer invalidates them.
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $hold_margin] {
+        set pin [get_property $path endpoint]
+        lappend endpoints [list $pin [get_full_name $pin] [get_property $path slack]]
+    }
+    set added 0
+    foreach endpoint $endpoints {
+        lassign $endpoint pin pin_name hold
+        set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+        puts [format "eco: pass %d, %s hold %.1f ps, setup %.1f ps" $pass $pin_name $hold $setup]
+        if {$setup < 50} {
+            continue
+        }
+        incr mended
+        if {[catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+                        -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended} message]} {
+            puts "eco: no buffer in front of $pin_name: $message"
+            continue
+        }
+        incr added
+    }
+    if {$added == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    read_spef $::env(ECO_SPEF)
+}
+puts "eco: $mended hold buffers in front of data pins"
+
 # Only new and resized cells are legalised. Moving their neighbours as well
 # left a pin that the router could not reach (DRT-1231) and 3,978 nets to
 # route again.
