@@ -255,8 +255,16 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         if {$setup < 50} {
             continue
         }
+        # The buffer goes beside its load, so the wire before it keeps its
+        # driver's slower edge.
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
         incr mended
-        if {[catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+        if {[catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -location $location \
                         -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended} message]} {
             puts "eco: no buffer in front of $pin_name: $message"
             continue
