@@ -19,16 +19,16 @@ white is fill, and the dark boxes are the SRAM macros.
 
 ## Status
 
-The block is routed to GDS, repaired by its ECO stage and not signed off.
-`make signoff` from a clean checkout of commit `34938d3` (run rebuild-a,
-record `runs/2026-12-23-rebuild.rst`) rebuilt it in 2 h 38 min, and the
-complete `signoff` run on its final database ends SIGNOFF OPEN (signoff-f,
-and signoff-g with the lock compared). It meets setup, hold, pulse width,
-clocks, port skew, slew and capacitance, DRC, LVS, routing, crossings,
-equivalence, gatesim on both netlists, coverage and mutants. The power, ir
-and rtl checks cannot serve this design and stand in `signoff/pending` with
-their reasons and stand-ins. Every own check passes. The RTL is frozen at
-commit `6cd0723` (plan, section 16).
+Version 1.0 is not yet released. Its release run, release-c, is `make
+signoff NUM_CORES=7 ROUTE_CORES=12` from a clean checkout of commit
+`6510ac1` (record `runs/2026-12-23-closure.rst`): it has placed, clocked and
+routed the block with no routing violation, every lane meets its loop at
+both corners on the routed database, and the rtl check passes on its
+synthesised netlist. Its ECO stage stopped once on GRT-0703 and was resumed
+at commit `88e2bb1`, and the second ECO round buffers the hold endpoints
+that the repair leaves (commit `dc194c7`). Until its sign-off ends, the
+latest complete sign-off is that of run rebuild-a (commit `34938d3`), which
+ends SIGNOFF OPEN, and the table below gives rebuild-a's figures.
 
 The following table gives the targets of the specification against what was
 measured on run rebuild-a with its sign-off runs, except where another run
@@ -67,21 +67,22 @@ sign-off runs in both modes, the project's own checks on the final database,
 the hand-off views, and `make signoff` from a clean checkout in one run.
 
 Open:
-- `power` and `ir`: the command stops on the locked power of a macro that
-  the two-lane build does not have. `make power-ir` stands in.
-- `rtl`: the command's reading of the RTL maps register arrays one name a
-  word, while the flow's synthesis merges their words first, so 1,390
-  registers stay unmatched or differ and 131 stay undecided. `equiv` and
-  `gatesim` stand in.
-- Hold at FF is +2.4 ps and the worst pin slew at FF is 0.4 ps inside
-  Liberty's limit, so the block leaves little margin for flat timing at
-  the chip (integration notes, section 7).
+- The release run release-c has no sign-off yet, so the block is not signed
+  off and the hand-off views in `release/` are not yet committed.
+- On rebuild-a, hold at FF is +2.4 ps and the worst pin slew at FF is 0.4 ps
+  inside Liberty's limit. The specification now asks for +6 ps and 288 ps
+  (plan, section 17), which rebuild-a misses.
+- The rtl check passes on release-c's synthesised netlist, with six bits of
+  the forward model's products resting on its random runs
+  (`runs/2026-12-23-closure.rst`, section 3).
 - The design is 2.7 times the 50,000-cell estimate. The divider and the
   forward model run four pixels a cycle and are far over their estimates.
 - The control mutant bar is met exactly (14 of 20). The eight survivors
   showed no difference at the ports in a side-by-side bench, and the
   reasons found are in `doc/design_review.rst`, section 2. They are not
   proved equivalent. One caught mutant is caught only from a random start.
+- The scan-enable tree's buffers and their nets share names, so a netlist
+  written before placement repair cannot be read by Yosys.
 
 ## Use
 
@@ -101,11 +102,8 @@ Open:
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only
-SIGNOFF PASS from it counts as signed off. Where the command cannot serve
-this design (the `power`, `ir` and `rtl` rows of `signoff/pending`, whose
-reasons start with `tool:`), the smallest own check stands in: `make
-power-ir` for power and static drop, and the command's own `equiv` and
-`gatesim` for the RTL match. The flow uses OpenROAD-flow-scripts with Yosys
+SIGNOFF PASS from it counts as signed off. `signoff/pending` is empty: no
+check of the command is set aside. The flow uses OpenROAD-flow-scripts with Yosys
 (`read_slang`), OpenROAD and the ASAP7 kit in `$FLOW_HOME`. The bench, the
 scan flush and the power workload use Verilator, the reset X-check Icarus
 Verilog, and the reference model Python 3 with pytest.
