@@ -176,3 +176,58 @@ ps after repair, 845 hold buffers), as the thread counts were the same.
 
 Run release-c is ``make signoff NUM_CORES=7 ROUTE_CORES=12`` from a clean
 checkout of ``6510ac1``. Its die is 244.08 x 187.92 um (45,868 um2).
+
+Release-c's synthesised netlist has 113,826 cells before placement repair
+(release-b: 117,883). The clock tree stage repaired hold to +10.0 ps with
+8,614 buffers, global route ended with setup +0.10 ps after repair and 697
+hold endpoints repaired, and detailed routing ended with no violation.
+Every lane met its loop on the routed database:
+
+.. code-block:: text
+
+   slow  lane 0   32 loop registers  worst setup slack   155.43 ps  met
+   slow  lane 1   32 loop registers  worst setup slack   147.96 ps  met
+   fast  lane 0   32 loop registers  worst setup slack   500.52 ps  met
+   fast  lane 1   32 loop registers  worst setup slack   502.44 ps  met
+
+6. ECO stage on release-c
+=========================
+
+The first ECO round read 117 setup endpoints on the extracted wires, worst
+-71.3 ps at the odd field memory's write data, and stopped after 24
+iterations:
+
+.. code-block:: text
+
+   24* |  1 |  16 |  4 |  0 |  1 | +0.0% | -45.463 | ... | u_field_ram_odd.u_macro/wd_in[83]
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco.tcl, 233 GRT-0703
+
+The column of removed buffers had just reached one. The incremental global
+route fails on a routed net from which ``repair_timing`` takes a buffer, so
+the ECO rounds now skip buffer removal (``88e2bb1``). Run again, the round
+closed setup to +0.19 ps with 71 resized cells and 4 buffers, but hold
+repair stopped with one endpoint under its margin:
+
+.. code-block:: text
+
+   final |  1 | 154 |  0 | +0.3% | -10.237 | -10.237 | u_divider.div_done$_SDFF_PP0_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The path starts at ``amp_tready``, whose input budget puts its earliest
+change at the port registers' mean clock arrival, and reaches
+``div_done`` through three gates (80 ps at FF) while that register's clock
+leaf arrives 70 ps after the mean, behind a 49.5 ps clock wire. Its setup
+slack is 382 ps. After the repair, the ECO now gives each endpoint that is
+still under the margin, with over 50 ps of setup slack, a BUFx2 beside its
+data pin, in up to three passes (``79fc90b``, ``dc194c7``). On the routed
+base database at FF, with the margin at 10 ps and 20 paths a group, this
+added 74 buffers and brought ``div_done`` from -0.1 to +7.0 ps. The
+estimate after each buffer reads the new net by placement and the old net
+from the SPEF with its load pin gone, so it can see the path faster than
+routing will make it, by up to the old wire's 16 ps on ``div_done``, and
+adds more buffers than needed.
+
+The first round of release-c ran before that change, and the second round
+(``eco2``, margin 14 ps) ran with it, so a rebuild from the release commit
+adds the step to the first round as well.
