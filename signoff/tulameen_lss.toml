@@ -200,3 +200,21 @@ needs   = ["build/views/tulameen_lss_ss.lib", "build/views/tulameen_lss_ff.lib"]
 build   = "python3 tests/faults/views_drop_arc.py --lib build/views/tulameen_lss_ss.lib"
 command = "VIEWS_DIR=build/views sta -no_init -no_splash -exit scripts/views_check_lib.tcl"
 says    = "arc sets and the FF model"
+
+# ----------------------------------------------------------------------------
+# Released views
+# ----------------------------------------------------------------------------
+
+# make release-views copies the text views of the release run into release/.
+
+[[rebuilt]]
+committed = "release/tulameen_lss.lef"
+built     = "build/views/tulameen_lss.lef"
+
+[[rebuilt]]
+committed = "release/tulameen_lss_*.lib"
+built     = "build/views/tulameen_lss_*.lib"
+
+[[rebuilt]]
+committed = "release/tulameen_lss_*.sdc"
+built     = "build/views/tulameen_lss_*.sdc"
