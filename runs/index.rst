@@ -27,6 +27,7 @@ ecotest-a    2      ECO            -6.6      not read  -2.5       not read  not 
 ecotest-b    2      ECO, 2nd       +1.6      0         +13.1      not read  not run  not measured
 release-a    2      global route   +0.05     not read  +10.0      0         not run  not measured
 release-b    2      global route   +0.05     not read  +10.0      0         not run  not measured
+release-c    2      GDS, ECO, own  -1.2      -1.2      -4.5       0         0        45,868 die
 ===========  =====  =============  ========  ========  =========  ========  =======  ============
 
 Area includes the macros. place-b's slack is after a repair pass on the
@@ -44,8 +45,11 @@ on a copy of rebuild-a's routed database, read by sign-off runs of the
 timing, clock and electrical groups. release-a and release-b give the
 flow's own figures after repair at global route; the first was cut off
 when its machine stopped and the second was stopped to free memory, both
-in detailed routing. eco-a to eco-c stopped before a routed database.
+in detailed routing. release-c ran one ECO round, and its figures come
+from its complete sign-off run (its DRC row counts the deck's markers).
+eco-a to eco-c stopped before a routed database.
 Records:
 ``2026-12-22-synth-lanes.rst``, ``2026-12-22-place.rst``,
 ``2026-12-23-clock-tree.rst``, ``2026-12-23-signoff.rst``,
-``2026-12-23-rebuild.rst`` and ``2026-12-23-closure.rst``.
+``2026-12-23-rebuild.rst``, ``2026-12-23-closure.rst`` and
+``2026-12-24-release-c.rst``.
