@@ -184,8 +184,12 @@ The failing items are:
    fail capacitance/func/FF: 1 pins over; worst _160711_/Y 23.7 fF (at most 23.04)
    fail slew/func/TT (clocks): 154.99 ps (at most 60), u_divider.amp_tdata[11]$_DFFE_PP_/CLK; 1 of 15758 pins over
 
-The shift mode fails the same items. The clock slew at
-``u_divider.amp_tdata[11]`` was not traced in this session. Every miss
+The shift mode fails the same items. The clock pin of ``u_divider.amp_tdata[11]``, a port
+register, hangs on the trunk net ``clknet_3_5_0_clk_regs`` (driven by
+``clkbuf_3_5_0_clk_regs`` at (206.2, 86.7) um) beside ten leaf buffers that
+reach down to y = 11.6 um, so it sees the trunk's edge at the far end of a
+90 um wire. Which stage put it there (the tree builder, the SRAM clock
+hook-up or an ECO) was not traced in this session. Every miss
 stands in ``signoff/pending`` with its figure, and the second ECO round is
 the next step for all but the clock pin.
 
