@@ -172,6 +172,9 @@ this record was written:
    PASS  ir           2 of 2 items passed, 2122 s
    PASS  drc          3 of 3 items passed, 2330 s
    PASS  mutants      2 of 2 items passed, 2357 s
+   PASS  rtl          7 of 7 items passed, 2536 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
 
 The failing items are:
 
