@@ -24,7 +24,8 @@ Die                       244.08 x 187.92 um (45,867.5 um2, goal 47,600)
 Sign-off run              ``signoff run signoff/tulameen_lss.toml -D
                           variant=eco --record -j 8``, from a checkout of
                           ``bbe7ade`` beside the specification's lock,
-                          02:03 to (still running when this record was written) UTC
+                          02:03 to 02:58 UTC (exit 1); ``--record`` wrote
+                          ``runs/signoff.csv``
 ========================  ==================================================
 
 The flow's stages took the following times, from the files they wrote.
@@ -138,8 +139,7 @@ the second round exists for.
 
 The sign-off run reads the final database from the run's build folder,
 linked into a checkout of the sign-off commit beside the specification's
-lock, so that the lock is compared. Its check lines were as follows when
-this record was written:
+lock, so that the lock is compared. Its check lines were:
 
 .. code-block:: text
 
@@ -175,6 +175,9 @@ this record was written:
    PASS  rtl          7 of 7 items passed, 2536 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 1042 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL tulameen_lss (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, levels, record
 
 The failing items are:
 
@@ -220,7 +223,7 @@ loop slack             pass on the routed and the ECO database (section 2)
 
 Each own check is seen to fail on a bad input as a ``[[fault]]`` of the
 sign-off configuration (closure record), and the views check by
-``make views-check-fault``, which was not run on release-c.
+``make views-check-fault``, which was not run on release-c. All nine faults were caught in this run.
 
 7. Hand-off views
 =================

@@ -25,7 +25,7 @@ The block is routed to GDS and not signed off, and version 1.0 is not
 released. Run release-c (`make signoff NUM_CORES=7 ROUTE_CORES=12` from a
 clean checkout of commit `6510ac1`, resumed at the ECO stage at `88e2bb1`)
 ended after its first ECO round, and its complete sign-off run, from commit
-`bbe7ade` with the lock compared, ends with the timing, clock and electrical checks failing (SIGNOFF FAIL) on the items below. It misses setup by 1.2 ps
+`bbe7ade` with the lock compared, ends SIGNOFF FAIL: 27 checks pass, among them rtl, power, ir, DRC, LVS, gatesim, mutants and all nine faults, and slack, clocks and electrical fail. It misses setup by 1.2 ps
 at one SRAM write-data pin, hold by up to 4.5 ps on one scan link at FF and
 1.4 ps at TT, the 288 ps slew limit at two pins and Liberty's capacitance
 limit at one pin. These are the misses that the second ECO round is built to
