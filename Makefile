@@ -81,11 +81,16 @@ ECO_RESULTS  = $(WORK)/results/asap7/tulameen_lss/$(ECO_VARIANT)
 # come out faster once routed: paths repaired to +16 ps read +1 ps after
 # routing. A second round on the routed ECO database, with extracted wires
 # on every path it starts from, repairs what the first left under the
-# hand-off's +6 ps with a few buffers beside their loads.
+# hand-off's +6 ps with a few buffers beside their loads. On release-c's
+# first round, 66 hold endpoints at FF were under +10 ps and 235 under +11,
+# but 1,009 under +12 and 2,983 under +14: the second round's margin is 11,
+# which leaves 5 ps for routing its own buffers. Setup is repaired to +5 ps,
+# since a path repaired to 0 read -1.2 ps at SS once routed.
 ECO_START       ?= $(RESULTS)
 ECO_HOLD_MARGIN ?= 10
+ECO_SETUP_MARGIN = 5
 ECO2_VARIANT     = eco2
-ECO2_HOLD_MARGIN = 14
+ECO2_HOLD_MARGIN = 11
 
 # Setup repair on the routed database keeps every buffer. Removing one
 # stopped the incremental global route with GRT-0703 (release-c).
@@ -94,7 +99,7 @@ eco: $(ECO_START)/6_final.odb
 	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
-		HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SKIP_BUFFER_REMOVAL=1 \
+		HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) SKIP_BUFFER_REMOVAL=1 \
 		ECO_SPEF=$(abspath $(ECO_START)/6_final.spef) \
 		RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) \

@@ -161,6 +161,61 @@ foreach inst [$block getInsts] {
     $pin connect $net
     puts "eco: [$inst getName] clocked from [$parent getName] through $name"
 }
+
+# ----------------------------------------------------------------------------
+# Registers on trunk nets
+# ----------------------------------------------------------------------------
+
+# The tree builder clusters the registers of a tree and hangs a cluster of
+# one straight on the branch above the leaves. On release-c,
+# u_divider.amp_tdata[11], 91 um from the rest of its tree, hung so on
+# clknet_3_5_0_clk_regs, a trunk net that drives ten leaf buffers, and its
+# clock pin saw 155 ps of slew at TT against the limit of 60 ps. Each
+# register on a net that also drives loaded tree buffers gets a leaf buffer
+# of the tree's cell beside it, which also puts it at its neighbours' depth.
+set trunk_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set branches 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set name [[$load getMaster] getName]
+        if {[string match BUF* $name] || [string match INV* $name]} {
+            set output [$load findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getITermCount] > 1} {
+                incr branches
+            }
+        } elseif {[[$load getMaster] isSequential] && ![string match ICG* $name]} {
+            lappend registers $iterm
+        }
+    }
+    if {$branches == 0} {
+        continue
+    }
+    foreach pin $registers {
+        set inst [$pin getInst]
+        set name "trunk_leaf_[incr trunk_leaves]"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set box [$inst getBBox]
+        $buffer setLocation [$box xMax] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set leaf [odb::dbNet_create $block "${name}_net"]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf
+        $pin disconnect
+        $pin connect $leaf
+        puts "eco: [$inst getName] hung on the trunk net [$net getName], now clocked through $name"
+    }
+}
+puts "eco: $trunk_leaves registers moved from trunk nets to leaf buffers"
+
 estimate_parasitics -placement
 read_spef $::env(ECO_SPEF)
 
@@ -278,6 +333,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     read_spef $::env(ECO_SPEF)
 }
 puts "eco: $mended hold buffers in front of data pins"
+
+# The setup and hold repairs place buffers of their own, whose wires are
+# judged by estimate. On release-c two pins reached 301 ps at SS against the
+# SDC's 288 ps and one output drove 23.7 fF against Liberty's 23.04 fF after
+# the round, so slew, capacitance and fanout are repaired once more last.
+repair_design_helper
 
 # Only new and resized cells are legalised. Moving their neighbours as well
 # left a pin that the router could not reach (DRT-1231) and 3,978 nets to
