@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route gds eco eco2 ci-place check-floorplan check-placed loop-slack early clean-flow
+.PHONY: synth floorplan place cts grt route gds eco eco2 eco-swap ci-place check-floorplan check-placed loop-slack early clean-flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -112,6 +112,26 @@ eco: $(ECO_START)/6_final.odb
 eco2:
 	$(MAKE) --no-print-directory eco ECO_START=$(ECO_RESULTS) ECO_VARIANT=$(ECO2_VARIANT) \
 		ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES)
+
+# The drivers of pins that the second round still leaves over a slew or
+# capacitance limit take their SLVT twins, which have the same footprint, so
+# the stage routes nothing. It ends with the final report, the GDS and the
+# loop slack of its own database, which is the final one.
+SWAP_VARIANT = eco3
+ECO2_RESULTS = $(WORK)/results/asap7/tulameen_lss/$(ECO2_VARIANT)
+SWAP_RESULTS = $(WORK)/results/asap7/tulameen_lss/$(SWAP_VARIANT)
+
+eco-swap: $(ECO2_RESULTS)/6_final.odb
+	mkdir -p $(SWAP_RESULTS)
+	cp $(ECO2_RESULTS)/6_final.odb $(SWAP_RESULTS)/eco_start.odb
+	cp $(ECO2_RESULTS)/6_final.sdc $(SWAP_RESULTS)/eco_start.sdc
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(SWAP_VARIANT) \
+		ECO_SPEF=$(abspath $(ECO2_RESULTS)/6_final.spef) \
+		RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap run
+	test -s $(SWAP_RESULTS)/6_1_fill.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(SWAP_VARIANT) do-6_report do-gds
+	cp $(SWAP_RESULTS)/6_1_fill.sdc $(SWAP_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory loop-slack-stage LOOP_RESULTS=$(SWAP_RESULTS) WORK=$(WORK) NUM_CORES=$(NUM_CORES)
 
 # Loop slack of every lane at SS and FF on a routed database, as a stage of
 # the flow: the report lies beside the database, and a lane that misses
@@ -207,15 +227,15 @@ picture:
 # fails.
 .PHONY: signoff signoff-run own-checks
 
-# make signoff judges the database of the second ECO round. ECO=0 judges
+# make signoff judges the database of the Vt-swap stage after the second ECO round. ECO=0 judges
 # the routed database of the flow itself.
 ECO           ?= 1
-FINAL_VARIANT  = $(if $(filter 1,$(ECO)),$(ECO2_VARIANT),base)
+FINAL_VARIANT  = $(if $(filter 1,$(ECO)),$(SWAP_VARIANT),base)
 FINAL          = $(WORK)/results/asap7/tulameen_lss/$(FINAL_VARIANT)
 SIGNOFF_OUT   ?= build/signoff/full
 
 signoff: gds
-	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory eco eco2 WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES))
+	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory eco eco2 eco-swap WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES))
 	$(MAKE) --no-print-directory views WORK=$(WORK) ECO=$(ECO)
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks WORK=$(WORK) ECO=$(ECO) || status=1; \

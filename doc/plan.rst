@@ -690,6 +690,17 @@ whose extracted slew exceeds 300 ps therefore gets a buffer halfway along
 its wire. On rebuild-a that split six nets, among them two wires of 104 and
 115 um from the loader to a target memory that had reached 329 ps.
 
+The tree builder clusters the registers of each tree and hangs a cluster of
+one straight on the branch above the leaves. On run release-c one port
+register, 91 um from the rest of its tree, hung so on a trunk net that drove
+ten leaf buffers, and its clock pin saw 155 ps of slew at TT against the
+limit of 60 ps. The ECO stage gives each register on a net that also drives
+tree buffers a leaf buffer of the tree's cell beside it, which also puts it
+at the depth of the registers around it. After its setup and hold repair
+the stage repairs slew, capacitance and fanout once more, since the
+repairs' own buffers had left two pins over 288 ps and one output over its
+Liberty capacitance on release-c.
+
 16. RTL freeze
 ==============
 
@@ -744,5 +755,9 @@ database with its extracted parasitics. The ECO's estimate of the wires to
 its own new hold buffers read about 15 ps optimistic, and its setup repair
 splits loads, so one round left single scan links below the margin at FF.
 A second ECO round therefore starts from the first round's routed and
-extracted database and repairs hold to +14 ps; its few new buffers move
-little, so sign-off then reads at least the +6 ps of the table.
+extracted database, with every clock change of the first round routed. It
+repairs hold to +11 ps: on release-c's first round 235 endpoints at FF were
+under +11 ps but 2,983 under +14 ps, so a margin of 14 ps would have
+buffered thousands of paths that already kept the +6 ps. Both rounds repair
+setup to +5 ps, since a path repaired to 0 ps read -1.2 ps at SS once
+routed.
