@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route gds eco eco2 eco-swap ci-place check-floorplan check-placed loop-slack early clean-flow
+.PHONY: synth floorplan place cts grt route gds eco eco2 eco-swap eco3 ci-place check-floorplan check-placed loop-slack early clean-flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -89,6 +89,9 @@ ECO_RESULTS  = $(WORK)/results/asap7/tulameen_lss/$(ECO_VARIANT)
 ECO_START       ?= $(RESULTS)
 ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN = 5
+# Sign-off read one output at 23.34 to 23.58 fF against Liberty's 23.04 fF
+# on release-d, where the ECO's repair left it; the repair keeps 5% inside.
+ECO_CAP_MARGIN   = 5
 ECO2_VARIANT     = eco2
 ECO2_HOLD_MARGIN = 11
 
@@ -99,7 +102,7 @@ eco: $(ECO_START)/6_final.odb
 	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
-		HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) SKIP_BUFFER_REMOVAL=1 \
+		HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) CAP_MARGIN=$(ECO_CAP_MARGIN) SKIP_BUFFER_REMOVAL=1 \
 		ECO_SPEF=$(abspath $(ECO_START)/6_final.spef) \
 		RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
@@ -117,9 +120,10 @@ eco2:
 # capacitance limit take their SLVT twins, which have the same footprint, so
 # the stage routes nothing. It ends with the final report, the GDS and the
 # loop slack of its own database, which is the final one.
-SWAP_VARIANT = eco3
-ECO2_RESULTS = $(WORK)/results/asap7/tulameen_lss/$(ECO2_VARIANT)
-SWAP_RESULTS = $(WORK)/results/asap7/tulameen_lss/$(SWAP_VARIANT)
+SWAP_FROM    ?= $(ECO2_VARIANT)
+SWAP_VARIANT ?= eco3
+ECO2_RESULTS  = $(WORK)/results/asap7/tulameen_lss/$(SWAP_FROM)
+SWAP_RESULTS  = $(WORK)/results/asap7/tulameen_lss/$(SWAP_VARIANT)
 
 eco-swap: $(ECO2_RESULTS)/6_final.odb
 	mkdir -p $(SWAP_RESULTS)
@@ -132,6 +136,19 @@ eco-swap: $(ECO2_RESULTS)/6_final.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(SWAP_VARIANT) do-6_report do-gds
 	cp $(SWAP_RESULTS)/6_1_fill.sdc $(SWAP_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory loop-slack-stage LOOP_RESULTS=$(SWAP_RESULTS) WORK=$(WORK) NUM_CORES=$(NUM_CORES)
+
+# A third round on the swap stage's database, with the SDC read after the
+# SPEF and the capacitance margin, then the swap stage again on its result
+# (release-d: nine port paths and one output capacitance that the first two
+# rounds read wrongly). Its last variant is the final database.
+ECO3_VARIANT = eco4
+FINAL_ECO_VARIANT = eco5
+
+eco3:
+	$(MAKE) --no-print-directory eco ECO_START=$(SWAP_RESULTS) ECO_VARIANT=$(ECO3_VARIANT) \
+		ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES)
+	$(MAKE) --no-print-directory eco-swap SWAP_FROM=$(ECO3_VARIANT) SWAP_VARIANT=$(FINAL_ECO_VARIANT) \
+		WORK=$(WORK) NUM_CORES=$(NUM_CORES)
 
 # Loop slack of every lane at SS and FF on a routed database, as a stage of
 # the flow: the report lies beside the database, and a lane that misses
@@ -227,15 +244,15 @@ picture:
 # fails.
 .PHONY: signoff signoff-run own-checks
 
-# make signoff judges the database of the Vt-swap stage after the second ECO round. ECO=0 judges
+# make signoff judges the database of the swap stage after the third ECO round. ECO=0 judges
 # the routed database of the flow itself.
 ECO           ?= 1
-FINAL_VARIANT  = $(if $(filter 1,$(ECO)),$(SWAP_VARIANT),base)
+FINAL_VARIANT  = $(if $(filter 1,$(ECO)),$(FINAL_ECO_VARIANT),base)
 FINAL          = $(WORK)/results/asap7/tulameen_lss/$(FINAL_VARIANT)
 SIGNOFF_OUT   ?= build/signoff/full
 
 signoff: gds
-	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory eco eco2 eco-swap WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES))
+	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory eco eco2 eco-swap eco3 WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES))
 	$(MAKE) --no-print-directory views WORK=$(WORK) ECO=$(ECO)
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks WORK=$(WORK) ECO=$(ECO) || status=1; \

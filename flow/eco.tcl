@@ -7,7 +7,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
 set block [ord::get_db_block]
 
-# Constraints and parasitics
+# Parasitics and constraints. The SDC counts each port budget from the
+# register whose clock arrival is nearest the mean, chosen when the SDC is
+# read, so the SPEF comes first, as in sign-off. Read before the SPEF, the
+# SDC of release-d's second round chose a register that the extracted tree
+# put 25 ps early, and the round read amp_tready to u_divider.amp_tdata[4]
+# at +13.9 ps at SS where sign-off read -11.8 ps. The SPEF is read again
+# after the SDC, since a set_load is timed wrongly until it is.
+read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
 source $::env(LSS_FUNC_SDC)
 set_propagated_clock [all_clocks]

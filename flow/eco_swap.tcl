@@ -15,6 +15,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
 set block [ord::get_db_block]
 
+# The SPEF comes before the SDC, whose port budgets count from the register
+# nearest the mean clock arrival when it is read (flow/eco.tcl), and again
+# after it for the SDC's loads.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
 set ::clock_tree_built 1
 source $::env(LSS_FUNC_SDC)
 set_propagated_clock [all_clocks]

@@ -5,7 +5,7 @@
 
 # The final database is the ECO stage's unless ECO=0. ECO and SIGNOFF_OUT are
 # set further down the Makefile, so the variant is chosen here without them.
-VIEWS_VARIANT  ?= $(if $(filter 0,$(ECO)),base,$(SWAP_VARIANT))
+VIEWS_VARIANT  ?= $(if $(filter 0,$(ECO)),base,$(FINAL_ECO_VARIANT))
 VIEWS_RESULTS   = $(WORK)/results/asap7/tulameen_lss/$(VIEWS_VARIANT)
 VIEWS_DIR      ?= build/views
 VIEWS_ODB      ?= $(VIEWS_RESULTS)/6_final.odb
