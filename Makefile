@@ -95,14 +95,16 @@ ECO_CAP_MARGIN   = 5
 ECO2_VARIANT     = eco2
 ECO2_HOLD_MARGIN = 11
 
-# Setup repair on the routed database keeps every buffer. Removing one
-# stopped the incremental global route with GRT-0703 (release-c).
+# Setup repair on the routed database keeps every buffer and clones no
+# gate. Removing a buffer stopped the incremental global route with
+# GRT-0703 (release-c), and a cloned gate's net, which has no global route,
+# stopped the repair after it with RSZ-0074 (release-d's third round).
 eco: $(ECO_START)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
-		HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) CAP_MARGIN=$(ECO_CAP_MARGIN) SKIP_BUFFER_REMOVAL=1 \
+		HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) CAP_MARGIN=$(ECO_CAP_MARGIN) SKIP_BUFFER_REMOVAL=1 SKIP_GATE_CLONING=1 \
 		ECO_SPEF=$(abspath $(ECO_START)/6_final.spef) \
 		RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
