@@ -341,11 +341,67 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 puts "eco: $mended hold buffers in front of data pins"
 
-# The setup and hold repairs place buffers of their own, whose wires are
-# judged by estimate. On release-c two pins reached 301 ps at SS against the
-# SDC's 288 ps and one output drove 23.7 fF against Liberty's 23.04 fF after
-# the round, so slew, capacitance and fanout are repaired once more last.
-repair_design_helper
+# ----------------------------------------------------------------------------
+# Outputs near their capacitance limit on extracted wires
+# ----------------------------------------------------------------------------
+
+# repair_design judges a net by its estimated wire, so it counts an output
+# whose extracted load is over its limit and leaves it: on release-c and
+# release-d, _160711_ (NAND2x1p5) drove 22.0 fF of routed wire to a load
+# 44 um away, 23.58 fF in all at FF against Liberty's 23.04 fF, through
+# three rounds. (A repair_design after the timing repair found it again and
+# stopped with RSZ-0074 on a net that the incremental route had not yet
+# routed.) Every output whose extracted load is within 5% of its limit at
+# either corner gets a BUFx4f beside it that takes over its whole net.
+proc lss_cap_report {} {
+    set file [file join $::env(REPORTS_DIR) eco_capacitance.txt]
+    report_check_types -max_capacitance -max_count 50 -verbose > $file
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set found {}
+    set pin ""
+    set limit ""
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {[regexp {^Pin (\S+) } $line -> pin]} {
+            set limit ""
+        } elseif {[regexp {^max capacitance\s+(-?[0-9.]+)$} $line -> limit]} {
+        } elseif {[regexp {^capacitance\s+(-?[0-9.]+)$} $line -> load]} {
+            if {$pin eq "" || $limit eq ""} {
+                error "eco: capacitance report out of order at: $line"
+            }
+            if {$load > 0.95 * $limit} {
+                dict set found $pin [list $load $limit]
+            }
+        } elseif {$line ne "" && ![regexp {^(max capacitance|-+|Slack)} $line]} {
+            error "eco: capacitance report line not understood: $line"
+        }
+    }
+    return $found
+}
+set cap_buffers 0
+dict for {pin_name figures} [lss_cap_report] {
+    lassign $figures load limit
+    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} {
+        error "eco: $pin_name is not an output"
+    }
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    incr cap_buffers
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects $pin] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name eco_cap_$cap_buffers -net_name eco_cap_net_$cap_buffers
+    puts [format "eco: %s drives %.2f fF against %.2f fF, net %s taken over by eco_cap_%d" \
+        $pin_name $load $limit [$net getName] $cap_buffers]
+}
+puts "eco: $cap_buffers outputs relieved of their nets"
+if {$cap_buffers > 0} {
+    estimate_parasitics -placement
+    read_spef $::env(ECO_SPEF)
+}
 
 # Only new and resized cells are legalised. Moving their neighbours as well
 # left a pin that the router could not reach (DRT-1231) and 3,978 nets to
