@@ -222,20 +222,21 @@ applies.
 The model tests (``tests/test_model.py``) also pass, among them the uniform
 tile whose field is computed without the model's splat (DR-14).
 
-The layout findings were measured on run rebuild-a, built by ``make signoff``
-from a clean checkout, and its sign-off run signoff-f
-(``runs/2026-12-23-rebuild.rst``), as the following table gives.
+The layout findings were measured on run release-d, its final database and
+its complete sign-off run (``runs/2026-12-24-release-d.rst``), as the
+following table gives.
 
 =======  ================================================  ===================
 Finding  Measured                                          Result
 =======  ================================================  ===================
-DR-3     lane strips 60.7% and 61.4% routed                pass
+DR-3     lane strips 63.6% and 62.9% routed                pass
          (at most 70%)
-DR-7     port-register skew of ``clk`` 36.0 ps at SS       pass
-         against 47.1 ps, ``axil_clk`` 7.3 ps
-DR-8     setup +3.9 ps at SS, hold +2.4 ps at FF, and      pass
-         ``axil_clk`` 14.2 ps after ``clk`` at SS
-DR-9     routed utilisation 56.5% (at least 56%)           pass
+DR-7     port-register skew of ``clk`` 36.6 ps at SS       pass
+         against 47.1 ps, ``axil_clk`` 5.4 ps
+DR-8     setup -11.8 ps at SS on nine port paths from      fail (setup)
+         ``amp_tready``, hold +9.5 ps at FF, and
+         ``axil_clk`` 4.4 ps before ``clk`` at SS
+DR-9     routed utilisation 57.1% (at least 56%)           pass
 DR-15    sign-off ``crossings`` on the final netlist       pass
 =======  ================================================  ===================
 

@@ -372,23 +372,25 @@ hold target is +6 ps at SS and at FF in both modes, and signal slews are held
 within 288 ps, 90% of the 320 ps that the cell tables reach. The margins, the
 worst of both modes, are given below.
 
-.. figure-from: rebuild-a
+.. figure-from: release-d
 
 =========================  ===========  ===========  ===========  ==============
 Check                      SS           TT           FF           Target
 =========================  ===========  ===========  ===========  ==============
-Setup                      +3.9 ps      +127.2 ps    +179.0 ps    0 ps
-Hold                       +16.4 ps     +10.7 ps     +2.4 ps      +6 ps
-Output setup               +77.8 ps     +165.6 ps    +213.8 ps    0 ps
-Output hold                +75.0 ps     +49.3 ps     +33.2 ps     0 ps
-Signal slew, worst         305.8 ps     304.8 ps     319.6 ps     288 ps
-Clock pin slew, worst                   24.0 ps                   60 ps
+Setup                      -11.8 ps     +133.4 ps    +183.6 ps    0 ps
+Hold                       +18.4 ps     +14.9 ps     +9.5 ps      +6 ps
+Output setup               +102.4 ps    +190.4 ps    +240.5 ps    0 ps
+Output hold                +76.2 ps     +51.9 ps     +36.1 ps     0 ps
+Signal slew, worst         284.6 ps     250.9 ps     258.6 ps     288 ps
+Clock pin slew, worst                   38.3 ps                   60 ps
 =========================  ===========  ===========  ===========  ==============
 
-.. figure-from: rebuild-a
+.. figure-from: release-d
 
-Run rebuild-a predates both targets. It misses the hold target at FF and the
-slew target at every corner.
+Run release-d meets the hold and slew targets. It misses setup at SS by
+11.8 ps on nine paths from ``amp_tready`` into the divider, and one output
+drives 23.58 fF against its Liberty limit of 23.04 fF, so the macro is not
+signed off on it (run record release-d, section 4).
 
 7.2 Flat timing
 ---------------
@@ -432,9 +434,9 @@ rests on the typical-only abstracts and is an estimate at both corners.
 8. Scan
 =======
 
-.. figure-from: rebuild-a
+.. figure-from: release-d
 
-The 15,785 flip-flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``.
+The 15,750 flip-flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``.
 Chain i takes the i-th sixteenth of the flip-flops ordered from west to east.
 It starts with the ``axil_clk`` flip-flops of its slice, runs south through
 the west half of the slice and back north through the east half. Where a chain
@@ -443,38 +445,38 @@ clocked by ``axil_clk``. The kit's scan flip-flop has only an inverted output,
 so a chain of odd length delivers its data inverted. The chains are listed
 below.
 
-.. figure-from: rebuild-a
+.. figure-from: release-d
 
 ======  ========  =======  ========  =========================
 Chain   Flops     Lockup   Inverted  Clocks
                   latches
 ======  ========  =======  ========  =========================
-0       986       0        no        ``clk``
-1       987       0        yes       ``clk``
-2       986       0        no        ``clk``
-3       987       0        yes       ``clk``
-4       986       1        no        ``axil_clk``, then ``clk``
-5       987       1        yes       ``axil_clk``, then ``clk``
-6       986       1        no        ``axil_clk``, then ``clk``
-7       987       1        yes       ``axil_clk``, then ``clk``
-8       987       1        yes       ``axil_clk``, then ``clk``
-9       986       1        no        ``axil_clk``, then ``clk``
-10      987       1        yes       ``axil_clk``, then ``clk``
-11      986       1        no        ``axil_clk``, then ``clk``
-12      987       0        yes       ``clk``
-13      986       0        no        ``clk``
-14      987       0        yes       ``clk``
-15      987       0        yes       ``clk``
+0       984       0        no        ``clk``
+1       984       0        no        ``clk``
+2       985       0        yes       ``clk``
+3       984       0        no        ``clk``
+4       984       1        no        ``axil_clk``, then ``clk``
+5       985       1        yes       ``axil_clk``, then ``clk``
+6       984       1        no        ``axil_clk``, then ``clk``
+7       985       1        yes       ``axil_clk``, then ``clk``
+8       984       1        no        ``axil_clk``, then ``clk``
+9       984       1        no        ``axil_clk``, then ``clk``
+10      985       1        yes       ``axil_clk``, then ``clk``
+11      984       1        no        ``axil_clk``, then ``clk``
+12      984       0        no        ``clk``
+13      985       0        yes       ``clk``
+14      984       0        no        ``clk``
+15      985       0        yes       ``clk``
 ======  ========  =======  ========  =========================
 
 In shift mode ``scan_en`` is 1, every clock gate is forced on, and both clocks
 run at 200 MHz (5 ns) with coinciding edges and the 20 ps pin-to-pin skew of
 section 3. The tester keeps 2 ns of the period outside the macro on every pin.
 
-.. figure-from: rebuild-a
+.. figure-from: release-d
 
-A pattern takes 987 shift cycles. On run rebuild-a the shift mode had +2160.6
-ps of setup at SS and +2.4 ps of hold at FF. ``make scan-flush`` shifted
+A pattern takes 985 shift cycles. On run release-d the shift mode had +2077.5
+ps of setup at SS and +9.5 ps of hold at FF. ``make scan-flush`` shifted
 patterns through all 16 chains of the final netlist and found no mismatch. That
 simulation has no cell delays, so it checks the chain order and polarity, not
 the timing. ``scan_out`` carries no defined value in the functional mode.

@@ -699,7 +699,11 @@ tree buffers a leaf buffer of the tree's cell beside it, which also puts it
 at the depth of the registers around it. After its setup and hold repair
 the stage repairs slew, capacitance and fanout once more, since the
 repairs' own buffers had left two pins over 288 ps and one output over its
-Liberty capacitance on release-c.
+Liberty capacitance on release-c. A pin that the repair finds and still
+leaves over a limit gets a last stage after the second round
+(``flow/eco_swap.tcl``): its driver takes its SLVT twin, which has the same
+footprint, so nothing is routed again. On run release-d that swapped one
+flip-flop, whose far load had read 300.2 ps at SS.
 
 16. RTL freeze
 ==============
