@@ -319,46 +319,49 @@ below. Both rest on the SRAM abstracts and the specification's SRAM powers
 (4 mW for each 256x64 and 6 mW for each 256x128 macro), so they are
 estimates.
 
-.. figure-from: rebuild-a
+.. figure-from: release-d
 
 =============================  ==========================  ==========================
 Figure                         Sign-off power and ir       ``make power-ir``
 =============================  ==========================  ==========================
 Corner                         TT, 0.7 V                   TT, 0.7 V
-Activity                       whole workload run,         one tile of the workload,
-                               54,910 ns                   14,019 cycles
-Internal                       40.9 mW                     39.3 mW
-Switching                      8.5 mW                      6.6 mW
+Activity                       whole workload run          one tile of the workload,
+                                                           14,019 cycles
+Internal                       40.6 mW                     39.1 mW
+Switching                      8.2 mW                      6.5 mW
 Leakage                        1.2 mW                      1.2 mW
 SRAM figures of the            40.0 mW, added              40.0 mW, in place of the
 specification                                              SRAM Liberty share
-Total                          90.6 mW                     63.3 mW
+Total                          90.0 mW                     62.8 mW
 of which SRAM macros           64.0 mW                     40.0 mW
-of which clock tree            8.4 mW                      8.6 mW
-Supply current                 129.5 mA                    90.4 mA
-Static drop, ``VDD``           1.01% (7.09 mV)             0.95% (6.63 mV)
-Static drop, ``VSS``           0.93% (6.50 mV)             0.90% (6.31 mV)
+of which clock tree            8.2 mW                      8.4 mW
+Supply current                 128.6 mA                    89.7 mA
+Static drop, ``VDD``           1.14% (7.99 mV)             1.08% (7.59 mV)
+Static drop, ``VSS``           1.58% (11.1 mV)             1.54% (10.80 mV)
 =============================  ==========================  ==========================
 
 Both take their activity from a simulation of the final netlist without cell
-delays, so glitch power is left out.
+delays, so glitch power is left out. The sign-off column's internal,
+switching and leakage rows are the sums of its per-instance report, and its
+clock tree row counts the tree's buffers and clock gates by name.
 
-.. figure-from: rebuild-a
+.. figure-from: release-d
 
 They differ mainly in the SRAMs. The sign-off check adds the specification's
 40 mW to the 24.0 mW that the fakeram Liberty views already give, while
 ``make power-ir`` puts the 40 mW in place of that share. The internal,
 switching and leakage rows include the Liberty share in both columns. The
-cells differ by 3.3 mW (26.6 against 23.3 mW). The two
+cells differ by 3.2 mW (26.0 against 22.8 mW). The two
 take their activity over different windows (the whole run against the busy
 part of one tile) and their parasitics from different extractions, and the
 difference was not traced further.
 
-.. figure-from: rebuild-a
+.. figure-from: release-d
 
-Three instances draw 272 mW by the sign-off figure. On the same figure the
-macro's own drop on ``VDD`` is 0.01% over the 1% share of section 6.1, so the
-chip has 1.99% on that rail.
+Three instances draw 270 mW by the sign-off figure. On the same figure the
+macro's own drop on ``VDD`` is 0.14% over the 1% share of section 6.1, and
+on ``VSS`` 0.58% over it, so the chip has 1.86% on ``VDD`` and 1.42% on
+``VSS`` from its supply to the M9 pins of each instance.
 
 7. Timing at the chip
 =====================

@@ -86,9 +86,15 @@ Open:
   targets (run record, section 1).
 - Version 1.0 is not released: `signoff run --release` needs a passing run
   whose figures are in `runs/signoff.csv`, and was not run.
-- The integration notes give release-d's scan chains and release-c's die,
-  pins, orientations and supply straps, while their timing and power
-  figures are still rebuild-a's.
+- The integration notes give release-d's margins, power and scan chains
+  and release-c's die, pins, orientations and supply straps (equal in
+  release-d), while their summary table and clock insertion delays are
+  still rebuild-a's.
+- The block's own static drop, 1.14% on `VDD` and 1.58% on `VSS` in
+  release-d's sign-off (1.08% and 1.54% by `make power-ir`, estimates),
+  exceeds the 1% of the 3% limit that the plan (section 14) keeps for the
+  block, so the chip has 1.86% and 1.42% rather than 2% for its own grid
+  (integration notes, section 6.2). The sign-off limit of 3% is met.
 - The netlist is not committed to `release/`, since the project commits no
   netlist; it is listed by size and checksum in the run record with the GDS
   and both SPEFs.
