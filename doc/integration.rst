@@ -13,23 +13,22 @@ in the interface datasheet (Tulameen-LSS interface), and its arithmetic,
 floorplan and clocking in the specification (Tulameen-LSS light-steering
 phase solver). The macro is built with ``LANES`` = 2 (section 10).
 
-The main figures of the macro are listed below. The die and core are those
-of run release-c, and the other rows come from run rebuild-a.
+The main figures of the macro are listed below, from run release-d.
 
-.. figure-from: rebuild-a
+.. figure-from: release-d
 
 ============================  ==============================================
 Item                          Value
 ============================  ==============================================
 Die, as the LEF ``SIZE``      244.08 x 187.92 um
 Core                          241.92 x 185.76 um
-Placed cells                  134,867, and eight SRAM macros
+Placed logic cells            130,526, and eight SRAM macros
 Relaxation lanes              2
 Core clock                    ``clk``, 941 ps (1.0625 GHz)
 Register clock                ``axil_clk``, 1882 ps
 Tile period, back to back     14,665 ``clk`` cycles (13.8 us)
 Supplies                      ``VDD`` and ``VSS`` on M9, 0.7 V at TT
-Power at the workload         90.6 mW at TT, estimate (section 6)
+Power at the workload         90.0 mW at TT, estimate (section 6)
 ============================  ==============================================
 
 No chip has yet been built with the macro. The rules below follow from its
@@ -193,18 +192,18 @@ insertion delay is the mean arrival at the registers of that clock, which
 is also the reference of the port budgets (section 5). The Liberty models
 give the range of the trees as clock tree path arcs.
 
-.. figure-from: rebuild-a
+.. figure-from: release-d
 
 ============  ==========  ==========  ==========  ============  ============
 Clock         SS          TT          FF          Pin load, SS  Pin load, FF
 ============  ==========  ==========  ==========  ============  ============
-``clk``       353.6 ps    261.9 ps    210.9 ps    15.8 fF       16.3 fF
-``axil_clk``  371.2 ps    276.3 ps    223.2 ps    1.65 fF       1.88 fF
+``clk``       351.5 ps    258.6 ps    207.3 ps    13.4 fF       13.9 fF
+``axil_clk``  350.2 ps    260.6 ps    210.5 ps    1.62 fF       1.85 fF
 ============  ==========  ==========  ==========  ============  ============
 
-.. figure-from: rebuild-a
+.. figure-from: release-d
 
-The port registers of ``clk`` lie within 38.8 ps of the mean, inside the 5% of
+The port registers of ``clk`` lie within 36.6 ps of the mean, inside the 5% of
 the period that sign-off allows.
 
 4. Resets

@@ -86,10 +86,10 @@ Open:
   targets (run record, section 1).
 - Version 1.0 is not released: `signoff run --release` needs a passing run
   whose figures are in `runs/signoff.csv`, and was not run.
-- The integration notes give release-d's margins, power and scan chains
-  and release-c's die, pins, orientations and supply straps (equal in
-  release-d), while their summary table and clock insertion delays are
-  still rebuild-a's.
+- The integration notes give release-d's figures and release-c's die,
+  pins, orientations and supply straps, which release-d keeps (its ECO
+  stages move no pin or strap; `rebuilt` finds its LEF equal to
+  release-c's).
 - The block's own static drop, 1.14% on `VDD` and 1.58% on `VSS` in
   release-d's sign-off (1.08% and 1.54% by `make power-ir`, estimates),
   exceeds the 1% of the 3% limit that the plan (section 14) keeps for the
