@@ -705,6 +705,18 @@ leaves over a limit gets a last stage after the second round
 footprint, so nothing is routed again. On run release-d that swapped one
 flip-flop, whose far load had read 300.2 ps at SS.
 
+The ECO sessions read the SPEF before the functional SDC, as sign-off does,
+because the SDC counts each port budget from the register whose clock
+arrival is nearest the mean when it is read. Read before the SPEF, it chose
+on release-d a register that the extracted tree put 25 ps from the mean, and
+nine paths from ``amp_tready`` that the ECO read as met missed setup by up
+to 11.8 ps in sign-off. An output whose extracted load is within 5% of its
+Liberty limit gets a buffer beside it that takes over its net, because the
+design repair judges that load by its estimated wire and left one output at
+23.58 fF against 23.04 fF through three rounds. A third ECO round with its
+swap stage (``make eco3``) runs on the database of the swap stage after the
+second round.
+
 16. RTL freeze
 ==============
 
