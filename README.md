@@ -8,9 +8,9 @@ blurred field that pattern produces, and sends min(1, target/field) to the
 amplitude modulator. It is one flat hard macro, `tulameen_lss`, on ASAP7 at
 1.0625 GHz, built here with two relaxation lanes and eight SRAM macros.
 
-![Routed block, run release-d](doc/figures/routed.png)
+![Routed block, run release-e](doc/figures/routed.png)
 
-The picture shows the cells of the final database of run release-d
+The picture shows the cells of the final database of run release-e
 (241.9 x 185.8 um core), drawn by `make picture`. Registers carry their unit's name, and
 every other cell takes the unit that most of its nearest named neighbours on
 signal and clock nets have. Lane 0 is blue and
@@ -21,85 +21,80 @@ fill, and the dark boxes are the SRAM macros.
 
 ## Status
 
-The block is routed to GDS and not signed off, and version 1.0 is not
-released. Run release-d ran both ECO rounds and the Vt-swap stage on run
-release-c's routed database (checkout of `6510ac1` fast-forwarded to
-`c203c5e` and `82d460a`; run record `runs/2026-12-24-release-d.rst`,
-section 1 says how this differs from one `make signoff` from a clean
-checkout). Its complete sign-off run, from commit `33efaff` with the lock
-compared, ends SIGNOFF FAIL: 28 checks pass, among them clocks, rtl, power,
-ir, DRC, LVS, gatesim, mutants and all nine faults, and slack and electrical
-fail. Setup misses by 11.8 ps at SS on nine paths from the `amp_tready` port,
-which the ECO had read 25 ps better because it read the SDC before the
-SPEF, and one output drives 23.58 fF against Liberty's 23.04 fF. Both stand
-in `signoff/pending` with their figures. Hold (+9.5 ps at FF), the pin
-slews, the clock pin slews and every own check pass on the same database.
-A third ECO round, which reads the SPEF first and relieves outputs near
-their capacitance limit, is the next run (release-e).
+The block is signed off: run release-e's complete sign-off run, from commit
+`c41aca1` with the lock compared, ends SIGNOFF PASS (33 checks pass, four
+are not applicable, `signoff/pending` is empty), and every own check passes
+on the same database. Release-e is the third ECO round and its swap stage
+(`make eco3`) on the database of run release-d, which ran the first two
+ECO rounds and the first swap stage on run release-c's routed database; the
+run records (`runs/2026-12-24-release-e.rst`, `runs/2026-12-24-release-d.rst`)
+say how this differs from one `make signoff` from a clean checkout.
+Version 1.0 is not yet released: `signoff run --release` was started on
+the same database (checkout of `c41aca1`, whose `runs/signoff.csv` then
+held release-d's figures, within the 2% that the record check allows) and
+its result is given in the run record, section 6, only if it ended before
+this commit.
 
 The following table gives the targets of the specification against what was
-measured on run release-d, with its complete sign-off run, except where
+measured on run release-e, with its complete sign-off run, except where
 another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps at SS, 5% OCV | setup -11.8 ps at SS (nine port paths from `amp_tready`), +133.4 ps at TT, +183.6 ps at FF | release-d, signoff `slack` |
-| Hold | met at every corner, +6 ps kept for the chip | +18.4 ps at SS, +14.9 ps at TT, +9.5 ps at FF, both modes | release-d, signoff `slack` |
-| Lane loop, every lane | met, no exception | SS +153.6 and +147.8 ps, FF +500.2 and +502.3 ps | release-d, loop-slack stage |
-| Clock slew | 60 ps at TT | worst 38.3 ps | release-d, signoff `clocks` |
-| Clocks matched | `axil_clk` with `clk` | -4.4 ps apart at SS, +2.7 ps at FF (own limit 30) | release-d, `make clock-report` |
-| SRAM clocks | within 50 ps of their registers | worst +37.0 ps at SS | release-d, `make clock-report` |
-| Pin slew | 288 ps in both SDCs | worst 284.6 ps at SS | release-d, signoff `electrical` |
-| Pin capacitance | Liberty's limits | one pin at 23.58 fF against 23.04 fF | release-d, signoff `electrical` |
-| Iteration length | at most 1024/N + 48 = 560 cycles | 556 cycles | release-d, signoff `bench` |
-| Vertex rate | one per lane per cycle | 0.992 per lane per cycle over relaxation | release-d, signoff `bench` |
-| Bit-exact outputs | against the Python model | all bench runs on RTL (16 items) and on both netlists (24 items) | release-d, signoff `bench`, `gatesim` |
-| RTL against netlist | registers matched | pass, six product bits on random runs | release-d, signoff `rtl` |
-| Coverage | 90% of lines and branches | pass, one exclusion | release-d, signoff `coverage` |
-| Utilisation | at least 56%, routed | 57.1% | release-d, `make check-floorplan` |
-| Outline | 1.3 : 1, die at most 47,600 um2 | 241.9 x 185.8 um core (1.302), die 244.08 x 187.92 um (45,868 um2) | release-d |
-| SLVT share | at most 25% | 0.54% of logic cell area | release-d, `make vt-share` |
-| Scan | 16 chains within 10% | 16 chains of 984 to 985 flip-flops, all flush | release-d, `make scan-flush` |
-| Static IR drop | 3% a rail | 1.08% VDD, 1.54% VSS (estimate) | release-d, `make power-ir` |
-| Power | at the workload | 62.8 mW at TT, of which 40 mW SRAMs (estimate); signoff `power` passes at 90.0 mW, which adds the SRAM figures to the SRAM Liberty share (estimate) | release-d, `make power-ir`, signoff |
-| LVS, routing, DRC | kit deck | pass, pass, pass | release-d, signoff |
-| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC | built; committed views equal the build (5 of 5); views check passes | release-d, `make views`, `views-check`, signoff `rebuilt` |
+| Core clock | 941 ps at SS, 5% OCV | setup +4.2 ps at SS (one SRAM write-data pin, estimate), +134.1 ps at TT, +184.1 ps at FF | release-e, signoff `slack` |
+| Hold | met at every corner, +6 ps kept for the chip | +19.0 ps at SS, +15.3 ps at TT, +9.5 ps at FF, both modes | release-e, signoff `slack` |
+| Lane loop, every lane | met, no exception | SS +153.5 and +147.8 ps, FF +500.2 and +502.3 ps | release-e, loop-slack stage |
+| Clock slew | 60 ps at TT | worst 38.3 ps | release-e, signoff `clocks` |
+| Clocks matched | `axil_clk` with `clk` | -4.6 ps apart at SS, +2.6 ps at FF (own limit 30) | release-e, `make clock-report` |
+| SRAM clocks | within 50 ps of their registers | worst +37.1 ps at SS | release-e, `make clock-report` |
+| Pin slew | 288 ps in both SDCs | worst 284.7 ps at SS | release-e, signoff `electrical` |
+| Pin capacitance | Liberty's limits | every pin within | release-e, signoff `electrical` |
+| Iteration length | at most 1024/N + 48 = 560 cycles | 556 cycles | release-e, signoff `bench` |
+| Vertex rate | one per lane per cycle | 0.992 per lane per cycle over relaxation | release-e, signoff `bench` |
+| Bit-exact outputs | against the Python model | all bench runs on RTL (16 items) and on both netlists (24 items) | release-e, signoff `bench`, `gatesim` |
+| RTL against netlist | registers matched | pass, six product bits on random runs | release-e, signoff `rtl` |
+| Coverage | 90% of lines and branches | pass, one exclusion | release-e, signoff `coverage` |
+| Utilisation | at least 56%, routed | 57.1% | release-e, `make check-floorplan` |
+| Outline | 1.3 : 1, die at most 47,600 um2 | 241.9 x 185.8 um core (1.302), die 244.08 x 187.92 um (45,868 um2) | release-e |
+| SLVT share | at most 25% | 0.54% of logic cell area | release-e, `make vt-share` |
+| Scan | 16 chains within 10% | 16 chains of 984 to 985 flip-flops, all flush | release-e, `make scan-flush` |
+| Static IR drop | 3% a rail | 1.14% VDD, 1.58% VSS by sign-off; 1.08% VDD, 1.54% VSS by `make power-ir` (estimates) | release-e, signoff `ir`, `make power-ir` |
+| Power | at the workload | 90.0 mW by sign-off, which adds the SRAM figures to the SRAM Liberty share; 62.8 mW by `make power-ir`, of which 40 mW SRAMs (estimates) | release-e, signoff `power`, `make power-ir` |
+| LVS, routing, DRC | kit deck | pass, pass, pass | release-e, signoff |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC | built; committed views equal the build (5 of 5); views check run after the sign-off (run record, section 5) | release-e, `make views`, signoff `rebuilt` |
 
 ## Closed and open
 
 Closed: the specification, the review table, the bit-exact reference
 model, the RTL with its two register-naming changes (plan, section 16), the
 testbench with its coverage and mutants, placement, clock trees, routing,
-the ECO stage and GDS of the full block, the rtl check, power and IR in the
-sign-off, the clock slew and hold, the hand-off hold margin of +6 ps, every
-own check on the final database, the hand-off views and their check.
+the ECO stages and GDS of the full block, sign-off (SIGNOFF PASS with the
+lock compared, `runs/signoff.csv` recorded from it), the hand-off hold
+margin of +6 ps and slew limit of 288 ps, every own check on the final
+database, and the hand-off views.
 
 Open:
-- Not signed off. Release-d's sign-off misses setup by 11.8 ps on nine
-  port paths and Liberty's capacitance limit at one output
-  (`signoff/pending`, run record section 4). The ECO now reads the SPEF
-  before the SDC and buffers outputs near their limit; its third round on
-  release-d's database was started and its result is not yet judged.
+- Version 1.0: `signoff run --release` on release-e had not ended when
+  this was committed (run record, section 6), so the release is not
+  declared.
 - The final database was not built by one `make signoff` from a clean
-  checkout: release-d reused release-c's routed database, whose stages'
-  inputs have not changed since, and ran the ECO stages as separate make
-  targets (run record, section 1).
-- Version 1.0 is not released: `signoff run --release` needs a passing run
-  whose figures are in `runs/signoff.csv`, and was not run.
-- The integration notes give release-d's figures and release-c's die,
-  pins, orientations and supply straps, which release-d keeps (its ECO
-  stages move no pin or strap; `rebuilt` finds its LEF equal to
-  release-c's).
-- The block's own static drop, 1.14% on `VDD` and 1.58% on `VSS` in
-  release-d's sign-off (1.08% and 1.54% by `make power-ir`, estimates),
-  exceeds the 1% of the 3% limit that the plan (section 14) keeps for the
-  block, so the chip has 1.86% and 1.42% rather than 2% for its own grid
-  (integration notes, section 6.2). The sign-off limit of 3% is met.
+  checkout. Release-e's third ECO round ran on release-d's database, whose
+  first two rounds ran before the ECO read the SPEF ahead of the SDC, and
+  release-d reused release-c's routed database; the stages ran as separate
+  make targets in one checkout (run records of release-d and release-e,
+  section 1). A clean `make signoff` of this commit runs all three rounds
+  with the current script and would give another database.
+- The block's own static drop exceeds the 1% of the 3% limit that the plan
+  (section 14) keeps for the block (1.14% on `VDD` and 1.58% on `VSS` by sign-off), so the chip has less than 2%
+  for its own grid (integration notes, section 6.2). The sign-off limit of
+  3% is met.
 - The netlist is not committed to `release/`, since the project commits no
   netlist; it is listed by size and checksum in the run record with the GDS
   and both SPEFs.
 - The rtl check leaves six bits of the forward model's products on its
   random runs (closure record, section 3).
+- Setup at SS (+4.2 ps) rests on the SRAMs' typical-only timing views at an
+  SRAM write-data pin, so it is an estimate.
 - The design is 2.6 times the 50,000-cell estimate. The divider and the
   forward model run four pixels a cycle and are far over their estimates.
 - The control mutant bar is met exactly (14 of 20). The survivors showed no
