@@ -233,9 +233,9 @@ DR-3     lane strips 63.6% and 62.9% routed                pass
          (at most 70%)
 DR-7     port-register skew of ``clk`` 36.6 ps at SS       pass
          against 47.1 ps, ``axil_clk`` 5.4 ps
-DR-8     setup -11.8 ps at SS on nine port paths from      fail (setup)
-         ``amp_tready``, hold +9.5 ps at FF, and
-         ``axil_clk`` 4.4 ps before ``clk`` at SS
+DR-8     setup +4.2 ps at SS (release-e), hold +9.5 ps    pass
+         at FF, and ``axil_clk`` 4.6 ps before ``clk`` at
+         SS; on release-d setup was -11.8 ps
 DR-9     routed utilisation 57.1% (at least 56%)           pass
 DR-15    sign-off ``crossings`` on the final netlist       pass
 =======  ================================================  ===================

@@ -374,25 +374,24 @@ hold target is +6 ps at SS and at FF in both modes, and signal slews are held
 within 288 ps, 90% of the 320 ps that the cell tables reach. The margins, the
 worst of both modes, are given below.
 
-.. figure-from: release-d
+.. figure-from: release-e
 
 =========================  ===========  ===========  ===========  ==============
 Check                      SS           TT           FF           Target
 =========================  ===========  ===========  ===========  ==============
-Setup                      -11.8 ps     +133.4 ps    +183.6 ps    0 ps
-Hold                       +18.4 ps     +14.9 ps     +9.5 ps      +6 ps
-Output setup               +102.4 ps    +190.4 ps    +240.5 ps    0 ps
-Output hold                +76.2 ps     +51.9 ps     +36.1 ps     0 ps
-Signal slew, worst         284.6 ps     250.9 ps     258.6 ps     288 ps
+Setup                      +4.2 ps      +134.1 ps    +184.1 ps    0 ps
+Hold                       +19.0 ps     +15.3 ps     +9.5 ps      +6 ps
+Output setup               +102.7 ps    +189.3 ps    +239.9 ps    0 ps
+Output hold                +76.6 ps     +50.5 ps     +35.2 ps     0 ps
+Signal slew, worst         284.7 ps     250.9 ps     258.6 ps     288 ps
 Clock pin slew, worst                   38.3 ps                   60 ps
 =========================  ===========  ===========  ===========  ==============
 
-.. figure-from: release-d
+.. figure-from: release-e
 
-Run release-d meets the hold and slew targets. It misses setup at SS by
-11.8 ps on nine paths from ``amp_tready`` into the divider, and one output
-drives 23.58 fF against its Liberty limit of 23.04 fF, so the macro is not
-signed off on it (run record release-d, section 4).
+Run release-e meets every target of the table and ends SIGNOFF PASS. Its
+setup at SS rests on the SRAMs' typical-only views at one write-data pin,
+so it is an estimate.
 
 7.2 Flat timing
 ---------------
@@ -475,9 +474,9 @@ In shift mode ``scan_en`` is 1, every clock gate is forced on, and both clocks
 run at 200 MHz (5 ns) with coinciding edges and the 20 ps pin-to-pin skew of
 section 3. The tester keeps 2 ns of the period outside the macro on every pin.
 
-.. figure-from: release-d
+.. figure-from: release-e
 
-A pattern takes 985 shift cycles. On run release-d the shift mode had +2077.5
+A pattern takes 985 shift cycles. On run release-e the shift mode had +2077.8
 ps of setup at SS and +9.5 ps of hold at FF. ``make scan-flush`` shifted
 patterns through all 16 chains of the final netlist and found no mismatch. That
 simulation has no cell delays, so it checks the chain order and polarity, not
