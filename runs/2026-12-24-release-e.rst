@@ -141,9 +141,14 @@ lane strips 63.6% and 62.9%, chains of 984 to 985 flip-flops; SRAM clocks
 within +37.1 ps (SS) and +27.2 ps (FF), ``axil_clk`` -4.6 ps (SS) and
 +2.6 ps (FF) from ``clk``; SLVT 0.54% by area; scan flush of 15,750
 flip-flops with no mismatch; X-check; power 62.8 mW and drop 1.08% VDD,
-1.54% VSS (estimates). ``make views-check`` and ``views-check-fault`` were
-started after the sign-off run; their result is added below only if they
-ended before the commit.
+1.54% VSS (estimates). ``make views-check views-check-fault``,
+run after the sign-off run (ended 11:13 UTC, exit 0), read every view back:
+the Liberty models' setup and hold matched the block's own timing at the
+same corner within 0.000 ps (1,154 values a corner, sign-off's parasitics),
+and clock-to-output within 3.67 ps at SS and 4.42 ps at FF (``scan_out[15]``;
+tolerance 5 ps); ``scan_en`` has no path in the functional mode and was not
+compared. The fault run moved one SS setup arc (``target_tlast``) by 20 ps,
+and the check rejected that arc and only that one.
 
 ==========================  ===========  ================================================================
 File                        Bytes        SHA-256
