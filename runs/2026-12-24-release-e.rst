@@ -163,6 +163,24 @@ File                        Bytes        SHA-256
 ==============
 
 ``signoff run signoff/tulameen_lss.toml -D work=build/flow -D variant=eco5
---release -j 6`` was started at 10:05 UTC from a second checkout of
-``c41aca1``, alongside the record run; that checkout's ``runs/signoff.csv``
-held release-d's figures. Its result is not part of this commit.
+--release -j 6`` ran twice on release-e's final database.
+
+The first, from a second checkout of ``c41aca1`` started at 10:05 UTC, ended
+SIGNOFF FAIL on ``faults`` alone (30 passed; N/A frozen, antenna, levels):
+the fault ``stale_activity`` failed without its fault, since that
+checkout's build folder held no ``build/power_ir/workload.vcd`` (the own
+checks had not been run there). Every other check passed.
+
+The second ran from a checkout of ``b60599d`` (``c41aca1`` plus records
+only) whose build folder is the one in which the sign-off run, the own
+checks and the views were made, 15:10 to 16:35 UTC, exit 0::
+
+    PASS  faults       9 of 9 items passed, 1420 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS tulameen_lss: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal the sign-off run's (section 4): setup +4.193 ps, hold
++9.507 ps, power 90.039 mW, die 45,868 um2. Release-e's database was not
+built by one ``make signoff`` from a clean checkout (section 1), so this
+run does not by itself meet the release's condition; the clean rebuild is
+run release-f.

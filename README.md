@@ -22,18 +22,21 @@ fill, and the dark boxes are the SRAM macros.
 ## Status
 
 The block is signed off: run release-e's complete sign-off run, from commit
-`c41aca1` with the lock compared, ends SIGNOFF PASS (33 checks pass, four
+`c41aca1` with the lock compared, ends SIGNOFF PASS (30 checks pass, four
 are not applicable, `signoff/pending` is empty), and every own check passes
-on the same database. Release-e is the third ECO round and its swap stage
-(`make eco3`) on the database of run release-d, which ran the first two
-ECO rounds and the first swap stage on run release-c's routed database; the
-run records (`runs/2026-12-24-release-e.rst`, `runs/2026-12-24-release-d.rst`)
-say how this differs from one `make signoff` from a clean checkout.
-Version 1.0 is not yet released: `signoff run --release` was started on
-the same database (checkout of `c41aca1`, whose `runs/signoff.csv` then
-held release-d's figures, within the 2% that the record check allows) and
-its result is given in the run record, section 6, only if it ended before
-this commit.
+on the same database. `signoff run --release` on the same database, from a
+checkout of `b60599d` (records only after `c41aca1`), also ends SIGNOFF
+PASS (31 pass, three not applicable; run record, section 6). Release-e is
+the third ECO round and its swap stage (`make eco3`) on the database of run
+release-d, which ran the first two ECO rounds and the first swap stage on
+run release-c's routed database; the run records
+(`runs/2026-12-24-release-e.rst`, `runs/2026-12-24-release-d.rst`) say how
+this differs from one `make signoff` from a clean checkout.
+
+Version 1.0 is not yet declared. The views in `release/` are release-e's,
+a release candidate that passes both runs; version 1.0 is the database of
+one `make signoff` from a clean checkout, run release-f
+(`runs/2026-12-24-release-f.rst`), which had not ended at this commit.
 
 The following table gives the targets of the specification against what was
 measured on run release-e, with its complete sign-off run, except where
@@ -61,7 +64,7 @@ another run is named.
 | Static IR drop | 3% a rail | 1.14% VDD, 1.58% VSS by sign-off; 1.08% VDD, 1.54% VSS by `make power-ir` (estimates) | release-e, signoff `ir`, `make power-ir` |
 | Power | at the workload | 90.0 mW by sign-off, which adds the SRAM figures to the SRAM Liberty share; 62.8 mW by `make power-ir`, of which 40 mW SRAMs (estimates) | release-e, signoff `power`, `make power-ir` |
 | LVS, routing, DRC | kit deck | pass, pass, pass | release-e, signoff |
-| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC | built; committed views equal the build (5 of 5); views check run after the sign-off (run record, section 5) | release-e, `make views`, signoff `rebuilt` |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC | built; committed views equal the build (5 of 5); views check: Liberty setup and hold within 0.000 ps of the block's own timing, clock-to-output within 4.42 ps (run record, section 5) | release-e, `make views`, signoff `rebuilt` |
 
 ## Closed and open
 
@@ -74,9 +77,11 @@ margin of +6 ps and slew limit of 288 ps, every own check on the final
 database, and the hand-off views.
 
 Open:
-- Version 1.0: `signoff run --release` on release-e had not ended when
-  this was committed (run record, section 6), so the release is not
-  declared.
+- Version 1.0: the clean rebuild (run release-f, `make signoff
+  NUM_CORES=7 ROUTE_CORES=12` from a clean checkout of `b60599d`) had not
+  ended at this commit, so the release is not declared (run record of
+  release-f). Its views will differ from release-e's Liberty models, so
+  they are committed before its sign-off and `--release` runs.
 - The final database was not built by one `make signoff` from a clean
   checkout. Release-e's third ECO round ran on release-d's database, whose
   first two rounds ran before the ECO read the SPEF ahead of the SDC, and
