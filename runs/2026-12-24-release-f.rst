@@ -42,10 +42,22 @@ Database                      release-f               release-c
 ``3_3_place_gp.odb``          ``f830a6b1b6171585``    equal
 ``3_5_place_dp.odb``          ``92cb95bddfa2e5b1``    equal
 ``4_1_cts.odb``               ``8b6aae10d8e4d6ef``    equal
+``5_1_grt.odb``               ``f6877e03667efacd``    differs
+``5_2_route.odb``             ``9f31f1c2472702c0``    equal
+``6_final.odb``               ``be9b31f47a81884f``    equal
+``6_final.def``               ``3884bb563e238526``    equal
+``6_final.v``                 ``3f26b0328f64e61d``    equal
 ============================  ======================  ==========
 
 (first 16 hexadecimal digits.) The flow repeats exactly at these thread
-counts from synthesis through the clock trees. The ECO rounds of release-f
+counts from synthesis through the clock trees. The global-route databases
+are of equal size and differ in 4 of 122,031,063 bytes, where two object
+numbers of one list stand in the other order in each of two places; the
+stage's log is the same line for line but for run times (repair counts,
+slacks and overflow alike). Detailed routing gave the same violation
+count at every iteration, and the routed and final databases, DEF and
+netlist equal release-c's bit for bit: release-f's routed database is
+release-c's, built again from a clean checkout (detailed route 18:18 UTC). The ECO rounds of release-f
 run the current ECO script (SPEF read before the SDC, capacitance pass, no
 gate cloning) from the first round on, which release-c, release-d and
 release-e did not, so its final database is expected to differ from
@@ -55,9 +67,20 @@ release-e's.
 ===============
 
 The run's own ``signoff run`` compares the committed views in ``release/``
-(release-e's) with its build, and the Liberty models will differ, so its
-``rebuilt`` check is expected to fail there. The views of release-f are
-then copied into ``release/`` by ``make release-views`` and committed, and
-the complete ``signoff run --record`` and ``signoff run --release`` run on
-release-f's database from a checkout of that commit, which differs from
-``b60599d`` only in generated views and records.
+(release-e's) with its build, and its figures with ``runs/signoff.csv``
+(release-e's), so its ``rebuilt`` and ``record`` checks are expected to
+fail where release-f's Liberty models and figures differ. The views of
+release-f are then copied into ``release/`` by ``make release-views`` and
+committed, the complete ``signoff run --record`` runs on release-f's
+database from a checkout of that commit and its ``runs/signoff.csv`` is
+committed, and ``signoff run --release`` runs from a checkout of that
+commit. Those commits differ from ``b60599d`` only in generated views and
+records.
+
+The ECO targets of the Makefile are phony, so ``make signoff`` started again
+would run every ECO round again. Should the run stop after its GDS, the
+remaining targets are run by name in the same checkout with the same
+thread counts (``make eco eco2 eco-swap eco3``, then ``make views``,
+``make own-checks``, ``make signoff-run`` and ``make views-check
+views-check-fault``, as the ``signoff`` target orders them), and this
+record says so.

@@ -57,7 +57,7 @@ the third ECO round and its swap stage on release-d's database, and its
 sign-off run ends SIGNOFF PASS.
 release-f is ``make signoff`` from a clean checkout of ``b60599d``, the
 release build; it had not ended when its row was written, and its
-databases through the clock trees equal release-c's bit for bit.
+routed and final databases before the ECO equal release-c's bit for bit.
 eco-a to eco-c stopped before a routed database.
 Records:
 ``2026-12-22-synth-lanes.rst``, ``2026-12-22-place.rst``,
