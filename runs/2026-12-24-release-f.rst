@@ -63,7 +63,45 @@ gate cloning) from the first round on, which release-c, release-d and
 release-e did not, so its final database is expected to differ from
 release-e's.
 
-3. What follows
+3. ECO rounds
+=============
+
+The first round (``make eco`` inside ``make signoff``) ran ``flow/eco.tcl``
+on the routed database with the flow's own SPEF read before the SDC, from
+18:35 to 19:58 UTC. Its log gives:
+
+=======================================  ============================================
+Step                                     Round one
+=======================================  ============================================
+Start: setup, hold (flow's corners)      -5.2 ps (TNS -5.2 ps), -14.6 ps
+``axil_clk`` root stages                 one removed (arrival 14.1 ps after ``clk``
+                                         on average, -10.3 ps after)
+Trunk registers                          one moved to a leaf buffer
+Design repair                            27 slew found, 5 cells resized
+Setup repair, margin 5 ps                132 endpoints, 4 buffers, 87 cells
+                                         resized (60 by Vt)
+Hold repair, margin 10 ps                580 endpoints, 310 buffers (RSZ-0064:
+                                         not all within the margin), then 5
+                                         buffers in front of data pins
+Capacitance pass                         ``_160711_/Y`` at 25.36 fF against
+                                         23.04 fF, its net taken over by
+                                         ``eco_cap_1``
+Nets routed again                        1,423
+Detailed route                           0 violations
+Loop slack (flow's SPEF)                 SS +153.99 and +147.89 ps, FF +500.44
+                                         and +502.39 ps: pass
+=======================================  ============================================
+
+The second round read the first round's routed database with its own SPEF
+at the start: setup -10.5 ps (TNS -62.1 ps) and hold -5.0 ps at the flow's
+corners, against +0.2 ps and -4.5 ps when release-d's second round read
+the same kind of database with the SDC before the SPEF. The endpoints of
+this round's setup misses (12, by the repair's count) were not read; the
+order of the two files moved port paths by that much on release-d (record
+of run release-e, section 2). At the commit the second round was
+in detailed routing of 1,741 nets.
+
+4. What follows
 ===============
 
 The run's own ``signoff run`` compares the committed views in ``release/``
