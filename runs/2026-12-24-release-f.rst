@@ -96,10 +96,26 @@ The second round read the first round's routed database with its own SPEF
 at the start: setup -10.5 ps (TNS -62.1 ps) and hold -5.0 ps at the flow's
 corners, against +0.2 ps and -4.5 ps when release-d's second round read
 the same kind of database with the SDC before the SPEF. The endpoints of
-this round's setup misses (12, by the repair's count) were not read; the
-order of the two files moved port paths by that much on release-d (record
-of run release-e, section 2). At the commit the second round was
-in detailed routing of 1,741 nets.
+this round's setup misses were not read; the order of the two files moved
+port paths by that much on release-d (record of run release-e, section 2).
+The round ran from 20:06 to 21:17 UTC:
+
+=======================================  ============================================
+Step                                     Round two
+=======================================  ============================================
+Design repair                            6 slew found
+Setup repair, margin 5 ps                12 endpoints, 10 cells resized (5 by Vt)
+Hold repair, margin 11 ps                869 endpoints, 320 buffers
+Long wires                               two split (270.8 and 291.0 ps at the
+                                         load, 99 and 103 um from the driver)
+Nets routed again                        1,741
+Detailed route                           0 violations
+Loop slack (flow's SPEF)                 SS +153.56 and +147.88 ps, FF +500.16
+                                         and +502.38 ps: pass
+=======================================  ============================================
+
+At the commit the swap stage (``eco3``) was running on the second round's
+database.
 
 4. What follows
 ===============
