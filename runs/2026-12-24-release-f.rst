@@ -68,7 +68,7 @@ release-e's.
 
 The first round (``make eco`` inside ``make signoff``) ran ``flow/eco.tcl``
 on the routed database with the flow's own SPEF read before the SDC, from
-18:35 to 19:58 UTC. Its log gives:
+18:34 to 19:58 UTC. Its log gives:
 
 =======================================  ============================================
 Step                                     Round one
@@ -98,7 +98,7 @@ corners, against +0.2 ps and -4.5 ps when release-d's second round read
 the same kind of database with the SDC before the SPEF. The endpoints of
 this round's setup misses were not read; the order of the two files moved
 port paths by that much on release-d (record of run release-e, section 2).
-The round ran from 20:06 to 21:17 UTC:
+The round ran from 19:58 to 21:17 UTC:
 
 =======================================  ============================================
 Step                                     Round two
