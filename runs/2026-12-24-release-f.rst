@@ -114,7 +114,11 @@ Loop slack (flow's SPEF)                 SS +153.56 and +147.88 ps, FF +500.16
                                          and +502.38 ps: pass
 =======================================  ============================================
 
-At the commit the swap stage (``eco3``) was running on the second round's
+The swap stage (``eco3``, 21:17 to 21:40 UTC) read one pin over the
+288 ps limit at the slow corner, ``_207513_/B`` at 298.68 ps, and gave its
+driver ``u_forward.sum_tag[2]`` the SLVT twin of its scan flip-flop; the
+flow's worst hold stayed +9.503 ps, and loop slack was unchanged (pass).
+At the commit the third round (``eco4``) was running on the swap stage's
 database.
 
 4. What follows
