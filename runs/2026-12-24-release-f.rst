@@ -118,8 +118,12 @@ The swap stage (``eco3``, 21:17 to 21:40 UTC) read one pin over the
 288 ps limit at the slow corner, ``_207513_/B`` at 298.68 ps, and gave its
 driver ``u_forward.sum_tag[2]`` the SLVT twin of its scan flip-flop; the
 flow's worst hold stayed +9.503 ps, and loop slack was unchanged (pass).
-At the commit the third round (``eco4``) was running on the swap stage's
-database.
+The third round (``eco4``, from 21:40 UTC) read the swap stage's database
+with its SPEF at setup +7.0 ps (TNS 0) and hold +10.4 ps at the flow's
+corners; it found 3 slew pins and 26 hold endpoints under its 11 ps
+margin, inserted 5 hold buffers and routed 44 nets again. At the commit
+its detailed route was running; the last swap stage (``eco5``), the views,
+the own checks and the sign-off runs had not started.
 
 4. What follows
 ===============
