@@ -118,12 +118,44 @@ The swap stage (``eco3``, 21:17 to 21:40 UTC) read one pin over the
 288 ps limit at the slow corner, ``_207513_/B`` at 298.68 ps, and gave its
 driver ``u_forward.sum_tag[2]`` the SLVT twin of its scan flip-flop; the
 flow's worst hold stayed +9.503 ps, and loop slack was unchanged (pass).
-The third round (``eco4``, from 21:40 UTC) read the swap stage's database
-with its SPEF at setup +7.0 ps (TNS 0) and hold +10.4 ps at the flow's
-corners; it found 3 slew pins and 26 hold endpoints under its 11 ps
-margin, inserted 5 hold buffers and routed 44 nets again. At the commit
-its detailed route was running; the last swap stage (``eco5``), the views,
-the own checks and the sign-off runs had not started.
+The third round (``eco4``, first started at 21:40 UTC) read the swap
+stage's database with its SPEF at setup +7.0 ps (TNS 0) and hold +10.4 ps at
+the flow's corners; it found 3 slew pins and 26 hold endpoints under its
+11 ps margin, inserted 5 hold buffers and routed 44 nets again. The end of
+the session stopped that attempt in its detailed route (22:40 UTC, 64
+violations at 80% of the first optimisation pass). ``make eco3 NUM_CORES=7
+ROUTE_CORES=12`` then ran in the same checkout from 23:33 UTC; it ran the
+third round again from the swap stage's unchanged database, and the last
+swap stage after it:
+
+=======================================  ============================================
+Step                                     Round three, second attempt
+=======================================  ============================================
+Start: setup, hold (flow's corners)      +7.0 ps (TNS 0), +10.4 ps, as the first
+                                         attempt read
+Root stages, SRAM clocks, trunk          none changed (``axil_clk`` -8.8 ps from
+registers                                ``clk``)
+Design repair                            3 slew found, none repaired
+Setup repair, margin 5 ps                no setup miss
+Hold repair, margin 11 ps                26 endpoints, 5 buffers
+Nets routed again                        44
+Detailed route                           78 violations after the first pass, 0
+                                         after the sixth (42 minutes)
+Loop slack (flow's SPEF)                 SS +153.53 and +147.87 ps, FF +500.15
+                                         and +502.37 ps: pass
+Minutes                                  78 (23:33 to 00:51 UTC), with the final
+                                         report, GDS and loop slack
+=======================================  ============================================
+
+The repair counts of both attempts are the same. The last swap stage
+(``eco5``, 00:51 to 01:13 UTC) found no pin over a limit and swapped
+nothing; its loop-slack step passed with the figures above, and its
+database is the run's final one:
+
+.. code-block:: text
+
+   eco_swap: worst hold before 9.269 ps
+   eco_swap: 0 drivers swapped, worst hold 9.269 ps
 
 4. What follows
 ===============
