@@ -189,29 +189,45 @@ The workload, extremes, config and power_up runs also require one beat a
 cycle on both output streams while ready is high, and at most 4,224 cycles
 from the first phase beat to the first amplitude beat of a flat tile.
 
-The mutant check caught 28 of 30 mutants of the whole design and 14 of 20
-of the control logic. The eight survivors were each run beside the design
-in a scratch bench over every bench run and 24 random starts, and none
-changed an output. The reasons found are given in the following table.
-They are reasoning, not proofs, and the command's own equivalence search
-did not settle them.
+The mutant check of the complete sign-off run of run release-f caught 28 of
+30 mutants of the whole design (at least 85% needed) and 15 of 20 of the
+control logic (at least 70%); of the control draw the command proved one
+more equivalent (95, ``pair_valid`` stuck at 1 in ``part_tag``) and set one
+aside by its rule (100, a RAM's idle pins). The draw depends on the
+netlist, so it differs from the draw of the earlier runs for which an
+earlier version of this table was written (28 of 30 and 14 of 20, eight
+survivors), and the survivors below were not run beside the design in a
+scratch bench. The reasons in the table are reasoning from the RTL, not
+proofs, and the command's own equivalence search did not settle them.
 
 ========  ===========================================================
-Survivor  Why no output changes
+Survivor  Change, and why no output changes
 ========  ===========================================================
-6         In the last lane, the row below is zero whenever stage 7 is
-          not an update pass, so ``corner_e`` is not read otherwise.
-23        The flipped bit is read only at row starts, an even number of
-          cycles apart, so it is always right when read.
-93, 110   Pops are at least two cycles apart, so the value held in the
-          gap state equals the one the original captures.
-99        The bank port and the done pulses come from stages 1 and 2,
-          which are still cleared. Stale words in later stages touch only
-          data registers that are written before they are read.
-105, 109  The extra reads fill window slots that the edge handling of
-          rows 62 and 63 never uses, and never meet a write.
-107       The flag is set in the gap state and read one edge later, so
-          the two inversions cancel.
+22        ``rest_row`` stuck at 0 in lane 1's ``corner_e``. Lane 1 is
+          the last lane, where the row below is zero whenever stage 7 is
+          not an update pass, so ``corner_e`` is zero either way.
+25        Bit 14 of ``column_sum``'s next value inverted, outside the
+          clear. The register then takes the inverted bit at each load
+          and inverts it again at every cycle in which it holds. It is
+          read only at row starts, an even number of cycles after its
+          load, so the bit is right whenever it is read.
+93, 111   The load of ``rmw_even_right`` (93, condition inverted) or
+          ``rmw_even_left`` (111, condition stuck at 1) no longer waits
+          for ``product_valid``. Both are read only in the gap state,
+          two cycles after ``product_valid``, and the product and
+          footprint registers that feed them load only with the next
+          product, so the value read is the same.
+105       ``read_pending`` stuck at 1. At a window shift it is 0 only in
+          the three blur steps that only shift, where slot 0 then takes
+          the memory's read data; those steps no longer use slot 0.
+107       ``write_last`` inverted. Not traced: the flag ends the splat
+          through ``splat_finished``, and why the bench sees no change
+          was not found.
+110       ``blur_read`` stuck at 1. The field memories are then also
+          read in cycles without a blur read, a write still takes the
+          address first, ``read_pending`` is as in 105, and
+          ``read_pending_bank`` takes ``read_row[0]``, which is constant
+          over a step, so slot 0 gets the same word.
 ========  ===========================================================
 
 Mutant 14 (the divider's clock gate shut during reset) is caught only from
@@ -222,20 +238,19 @@ applies.
 The model tests (``tests/test_model.py``) also pass, among them the uniform
 tile whose field is computed without the model's splat (DR-14).
 
-The layout findings were measured on run release-d, its final database and
-its complete sign-off run (``runs/2026-12-24-release-d.rst``), as the
-following table gives.
+The layout findings were measured on run release-f, the release build,
+its final database and its complete sign-off run
+(``runs/2026-12-24-release-f.rst``), as the following table gives.
 
 =======  ================================================  ===================
 Finding  Measured                                          Result
 =======  ================================================  ===================
 DR-3     lane strips 63.6% and 62.9% routed                pass
          (at most 70%)
-DR-7     port-register skew of ``clk`` 36.6 ps at SS       pass
+DR-7     port-register skew of ``clk`` 36.7 ps at SS       pass
          against 47.1 ps, ``axil_clk`` 5.4 ps
-DR-8     setup +4.2 ps at SS (release-e), hold +9.5 ps    pass
-         at FF, and ``axil_clk`` 4.6 ps before ``clk`` at
-         SS; on release-d setup was -11.8 ps
+DR-8     setup +5.8 ps at SS, hold +9.3 ps at FF, and      pass
+         ``axil_clk`` 4.7 ps before ``clk`` at SS
 DR-9     routed utilisation 57.1% (at least 56%)           pass
 DR-15    sign-off ``crossings`` on the final netlist       pass
 =======  ================================================  ===================

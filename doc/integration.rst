@@ -13,16 +13,16 @@ in the interface datasheet (Tulameen-LSS interface), and its arithmetic,
 floorplan and clocking in the specification (Tulameen-LSS light-steering
 phase solver). The macro is built with ``LANES`` = 2 (section 10).
 
-The main figures of the macro are listed below, from run release-d.
+The main figures of the macro are listed below, from run release-f.
 
-.. figure-from: release-d
+.. figure-from: release-f
 
 ============================  ==============================================
 Item                          Value
 ============================  ==============================================
 Die, as the LEF ``SIZE``      244.08 x 187.92 um
 Core                          241.92 x 185.76 um
-Placed logic cells            130,526, and eight SRAM macros
+Placed logic cells            130,429, and eight SRAM macros
 Relaxation lanes              2
 Core clock                    ``clk``, 941 ps (1.0625 GHz)
 Register clock                ``axil_clk``, 1882 ps
@@ -46,7 +46,7 @@ die edge. The table below gives the pin groups of the macro in R0, measured
 along the edge from the lower-left corner of the die. Every bus has bit 0 at
 the lower coordinate.
 
-.. figure-from: release-c
+.. figure-from: release-f
 
 ===================================  =====  =====  ================
 Pins                                 Edge   Layer  Span (um)
@@ -89,7 +89,7 @@ Every instance may be placed in R0, MX, MY or R180 (``N``, ``FS``, ``FN`` and
 routing layer has one direction and the pins and supply straps of the macro
 follow it (M4 horizontal, M5 and M9 vertical).
 
-.. figure-from: release-c
+.. figure-from: release-f
 
 A position (x, y) in the macro moves to x' = 244.08 - x under MY and to
 y' = 187.92 - y under MX.
@@ -119,7 +119,7 @@ so its timing is the same cell for cell, including the clock insertion delay,
 and one SPEF serves every copy. What differs is where the chip's clock tree
 meets it.
 
-.. figure-from: release-c
+.. figure-from: release-f
 
 ``clk``, ``axil_clk``, ``rst_n`` and ``axil_rst_n`` sit symmetrically about
 a line 0.012 um east of the vertical centre line. In an MY or R180 copy
@@ -134,7 +134,7 @@ than the ``VSS`` straps, to the top M8 ``VDD`` strap, and therefore 0.63 um
 further south in an MX copy (section 6.1). MY and R180 move the straps against
 the 21.6 um strap pitch, as given below.
 
-.. figure-from: release-c
+.. figure-from: release-f
 
 ==============  ======================  ======================
 Orientation     First ``VDD`` strap     First ``VSS`` strap
@@ -146,7 +146,7 @@ MY, R180        13.40 um                2.60 um
 Positions are the west edge of the first strap, measured from the west edge of
 the placed instance.
 
-.. figure-from: release-c
+.. figure-from: release-f
 
 To land on a chip grid of one strap phase, a mirrored copy is therefore placed
 0.32 um west (or 21.28 um east) of a position on which an R0 copy would land.
@@ -192,18 +192,18 @@ insertion delay is the mean arrival at the registers of that clock, which
 is also the reference of the port budgets (section 5). The Liberty models
 give the range of the trees as clock tree path arcs.
 
-.. figure-from: release-d
+.. figure-from: release-f
 
 ============  ==========  ==========  ==========  ============  ============
 Clock         SS          TT          FF          Pin load, SS  Pin load, FF
 ============  ==========  ==========  ==========  ============  ============
-``clk``       351.5 ps    258.6 ps    207.3 ps    13.4 fF       13.9 fF
-``axil_clk``  350.2 ps    260.6 ps    210.5 ps    1.62 fF       1.85 fF
+``clk``       352.0 ps    259.1 ps    207.8 ps    13.4 fF       13.9 fF
+``axil_clk``  350.4 ps    260.8 ps    210.6 ps    1.62 fF       1.85 fF
 ============  ==========  ==========  ==========  ============  ============
 
-.. figure-from: release-d
+.. figure-from: release-f
 
-The port registers of ``clk`` lie within 36.6 ps of the mean, inside the 5% of
+The port registers of ``clk`` lie within 36.7 ps of the mean, inside the 5% of
 the period that sign-off allows.
 
 4. Resets
@@ -294,7 +294,7 @@ and M9 meshes at 21.6 um. Signals are routed on M2 to M7. The LEF obstructs
 every layer from M1 to M9 over the whole die, so the chip routes nothing over
 the macro.
 
-.. figure-from: release-c
+.. figure-from: release-f
 
 ========  =====  ======  ======  ========  ===================  ====================
 Net       Layer  Shapes  Width   Pitch     First strap, R0      Extent in y
@@ -318,7 +318,7 @@ below. Both rest on the SRAM abstracts and the specification's SRAM powers
 (4 mW for each 256x64 and 6 mW for each 256x128 macro), so they are
 estimates.
 
-.. figure-from: release-d
+.. figure-from: release-f
 
 =============================  ==========================  ==========================
 Figure                         Sign-off power and ir       ``make power-ir``
@@ -344,7 +344,7 @@ delays, so glitch power is left out. The sign-off column's internal,
 switching and leakage rows are the sums of its per-instance report, and its
 clock tree row counts the tree's buffers and clock gates by name.
 
-.. figure-from: release-d
+.. figure-from: release-f
 
 They differ mainly in the SRAMs. The sign-off check adds the specification's
 40 mW to the 24.0 mW that the fakeram Liberty views already give, while
@@ -355,7 +355,7 @@ take their activity over different windows (the whole run against the busy
 part of one tile) and their parasitics from different extractions, and the
 difference was not traced further.
 
-.. figure-from: release-d
+.. figure-from: release-f
 
 Three instances draw 270 mW by the sign-off figure. On the same figure the
 macro's own drop on ``VDD`` is 0.14% over the 1% share of section 6.1, and
@@ -374,24 +374,25 @@ hold target is +6 ps at SS and at FF in both modes, and signal slews are held
 within 288 ps, 90% of the 320 ps that the cell tables reach. The margins, the
 worst of both modes, are given below.
 
-.. figure-from: release-e
+.. figure-from: release-f
 
 =========================  ===========  ===========  ===========  ==============
 Check                      SS           TT           FF           Target
 =========================  ===========  ===========  ===========  ==============
-Setup                      +4.2 ps      +134.1 ps    +184.1 ps    0 ps
-Hold                       +19.0 ps     +15.3 ps     +9.5 ps      +6 ps
-Output setup               +102.7 ps    +189.3 ps    +239.9 ps    0 ps
-Output hold                +76.6 ps     +50.5 ps     +35.2 ps     0 ps
+Setup                      +5.8 ps      +133.2 ps    +187.9 ps    0 ps
+Hold                       +18.4 ps     +15.0 ps     +9.3 ps      +6 ps
+Output setup               +102.9 ps    +190.5 ps    +240.7 ps    0 ps
+Output hold                +76.4 ps     +51.4 ps     +35.8 ps     0 ps
 Signal slew, worst         284.7 ps     250.9 ps     258.6 ps     288 ps
 Clock pin slew, worst                   38.3 ps                   60 ps
 =========================  ===========  ===========  ===========  ==============
 
-.. figure-from: release-e
+.. figure-from: release-f
 
-Run release-e meets every target of the table and ends SIGNOFF PASS. Its
-setup at SS rests on the SRAMs' typical-only views at one write-data pin,
-so it is an estimate.
+Run release-f meets every target of the table and ends SIGNOFF PASS. Its
+worst setup path at SS runs from the input ``amp_tready`` and touches no
+SRAM; paths through the SRAMs rest on their typical-only views at every
+corner, so their timing is an estimate.
 
 7.2 Flat timing
 ---------------
@@ -435,7 +436,7 @@ rests on the typical-only abstracts and is an estimate at both corners.
 8. Scan
 =======
 
-.. figure-from: release-d
+.. figure-from: release-f
 
 The 15,750 flip-flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``.
 Chain i takes the i-th sixteenth of the flip-flops ordered from west to east.
@@ -446,7 +447,7 @@ clocked by ``axil_clk``. The kit's scan flip-flop has only an inverted output,
 so a chain of odd length delivers its data inverted. The chains are listed
 below.
 
-.. figure-from: release-d
+.. figure-from: release-f
 
 ======  ========  =======  ========  =========================
 Chain   Flops     Lockup   Inverted  Clocks
@@ -474,10 +475,10 @@ In shift mode ``scan_en`` is 1, every clock gate is forced on, and both clocks
 run at 200 MHz (5 ns) with coinciding edges and the 20 ps pin-to-pin skew of
 section 3. The tester keeps 2 ns of the period outside the macro on every pin.
 
-.. figure-from: release-e
+.. figure-from: release-f
 
-A pattern takes 985 shift cycles. On run release-e the shift mode had +2077.8
-ps of setup at SS and +9.5 ps of hold at FF. ``make scan-flush`` shifted
+A pattern takes 985 shift cycles. On run release-f the shift mode had +2077.9
+ps of setup at SS and +9.3 ps of hold at FF. ``make scan-flush`` shifted
 patterns through all 16 chains of the final netlist and found no mismatch. That
 simulation has no cell delays, so it checks the chain order and polarity, not
 the timing. ``scan_out`` carries no defined value in the functional mode.
@@ -518,6 +519,8 @@ section 3.
 macro is built with 2, the value nearer the planned size at the first
 synthesis. A four-lane derivative keeps the ports, registers, streams and
 constraints of this datasheet, and changes the figures below.
+
+.. figure-from: synth-lanes
 
 ======================================  ======================  ======================
 Figure                                  ``LANES`` = 2           ``LANES`` = 4

@@ -13,15 +13,25 @@ global and detailed routing, GDS, the three ECO rounds with their two swap
 stages (final variant ``eco5``), the hand-off views, the own checks, the
 complete sign-off run and the views check.
 
-This record holds what the run had written when it was committed. The run
-had not ended, so it gives no sign-off verdict, and version 1.0 is not
-declared from it.
+The end of a session stopped the run once, in the third ECO round's
+detailed route; the remaining targets then ran by name in the same
+checkout and build folder (section 4). Its final database (``eco5``) ends
+SIGNOFF PASS in the complete sign-off run with the lock compared (section
+6), and ``signoff run --release`` had not ended when this record was committed (section 8).
 
 ========================  ==================================================
 Item                      Value
 ========================  ==================================================
 Checkout                  ``b60599d``, clean clone, started 15:06 UTC
-Thread counts             7, and 12 for detailed routing and the ECO rounds
+Thread counts             7, and 12 for detailed routing and the ECO rounds;
+                          8 for the sign-off run, 6 for ``--release``
+Run time                  synthesis to the first ECO round 15:06 to 18:34
+                          UTC; ECO rounds and swap stages 18:34 to 22:40
+                          and 23:33 to 01:13 UTC; views and own checks to
+                          01:54; sign-off run 01:54 to 03:02;
+                          ``--release`` from 03:02
+Release commits           ``1d5c6ca`` (views), ``3bce315``
+                          (``runs/signoff.csv``)
 Earlier run with the      release-c (``make signoff`` at the same thread
 same stages before the    counts in a clean checkout of ``6510ac1``); no
 ECO                       input of synthesis to detailed routing changed
@@ -157,24 +167,273 @@ database is the run's final one:
    eco_swap: worst hold before 9.269 ps
    eco_swap: 0 drivers swapped, worst hold 9.269 ps
 
-4. What follows
-===============
+4. Remaining targets
+====================
 
-The run's own ``signoff run`` compares the committed views in ``release/``
-(release-e's) with its build, and its figures with ``runs/signoff.csv``
-(release-e's), so its ``rebuilt`` and ``record`` checks are expected to
-fail where release-f's Liberty models and figures differ. The views of
-release-f are then copied into ``release/`` by ``make release-views`` and
-committed, the complete ``signoff run --record`` runs on release-f's
-database from a checkout of that commit and its ``runs/signoff.csv`` is
-committed, and ``signoff run --release`` runs from a checkout of that
-commit. Those commits differ from ``b60599d`` only in generated views and
-records.
+The session's end stopped ``make signoff`` in the third round's detailed
+route. The ECO targets of the Makefile are phony, so ``make signoff``
+started again would have run every ECO round again. The remaining targets
+were therefore run by name in the same checkout, at the same thread
+counts and in the order of the ``signoff`` target:
 
-The ECO targets of the Makefile are phony, so ``make signoff`` started again
-would run every ECO round again. Should the run stop after its GDS, the
-remaining targets are run by name in the same checkout with the same
-thread counts (``make eco eco2 eco-swap eco3``, then ``make views``,
-``make own-checks``, ``make signoff-run`` and ``make views-check
-views-check-fault``, as the ``signoff`` target orders them), and this
-record says so.
+==============================================  ==========================
+Target                                          Time (25 December, UTC)
+==============================================  ==========================
+``make eco3 NUM_CORES=7 ROUTE_CORES=12``        23:33 (24th) to 01:13
+``make views NUM_CORES=7``                      01:14 to 01:25
+``make own-checks NUM_CORES=7``, beside it      01:14 to 01:54, exit 0
+``make release-views``                          01:54, into the main checkout
+==============================================  ==========================
+
+The ``signoff-run`` target of that checkout was not run. It compares the
+committed views in ``release/`` and the figures in ``runs/signoff.csv``,
+which at ``b60599d`` are release-e's, so its ``rebuilt`` check would fail
+on both Liberty models, which differ from release-e's. In its place, the
+views were committed (``1d5c6ca``, which differs from ``b60599d`` only in
+``release/`` and in records), and the complete sign-off run with
+``--record`` ran from a checkout of that commit whose build folder is
+release-f's (section 6); ``--release`` ran from a checkout of the commit
+that records its ``runs/signoff.csv`` (section 8). No input of any flow
+stage differs between ``b60599d`` and those commits. The views check ran
+after the sign-off run, as the ``signoff`` target orders it (section 8).
+
+5. Own checks and views
+=======================
+
+``make own-checks NUM_CORES=7`` passed every check on the final database
+(``eco5``):
+
+=====================================  ==============================================
+Check                                  Result
+=====================================  ==============================================
+Utilisation, routed                    57.1% (at least 56%)
+Lane strips                            63.6% and 62.9% (at most 70%)
+Scan chains                            16, of 984 to 985 flip-flops
+SRAM clock pins against their          +36.3 ps at SS, +26.6 ps at FF
+registers                              (``u_target_ram_odd``; at most 50)
+``axil_clk`` against ``clk``           -4.7 ps at SS, +2.4 ps at FF (at most 30)
+SLVT share                             0.71% of logic cells by count, 0.54% by
+                                       area (at most 25%)
+Scan flush                             15,750 flip-flops in 16 chains, 3,978
+                                       shift cycles, no mismatch
+Reset X-check                          pass
+Power at the workload, TT              62.8 mW, of which 40.0 mW SRAMs at the
+                                       specification's figures (estimate)
+Static drop                            1.08% ``VDD`` (7.59 mV), 1.54% ``VSS``
+                                       (10.80 mV) (estimates)
+=====================================  ==============================================
+
+The clock report at SS gives a ``clk`` tree of 1,594 buffers over 15,618
+sinks and 8 SRAMs, with insertion 312.1 to 396.9 ps (mean 352.0 ps), and
+the 949 ``clk`` port registers within 315.4 to 370.1 ps.
+
+``make views`` wrote the views from ``eco5``. The abstract and both SDCs
+are byte for byte release-e's (and the abstract release-c's), since no
+ECO round moves a pin or a strap; the Liberty models differ. ``make
+release-views`` listed the files that are not committed:
+
+==========================  ===========  ================================================================
+File                        Bytes        SHA-256
+==========================  ===========  ================================================================
+``tulameen_lss.gds``        152,268,072  c7a56a4730acdfecc82535bca4c036fa6a8ed9bed6cad051dafc39c4ddecd7be
+``tulameen_lss.v``          15,080,236   86daaa63d4b04bb4d26205ad47d0fc0ada0cd384e529040842766a2f862132d5
+``tulameen_lss_ss.spef``    178,547,026  8fbae256fd94fa8a3dfc671c26071303c6fcd8bc478cd70dff4793968055c265
+``tulameen_lss_ff.spef``    178,547,026  8fbae256fd94fa8a3dfc671c26071303c6fcd8bc478cd70dff4793968055c265
+==========================  ===========  ================================================================
+
+The SS and FF parasitics are one extraction, since the kit's rules hold
+one RC corner.
+
+``make picture`` drew the final database (``doc/figures/routed.png``):
+130,429 cells, of which 15,694 carry their unit in their name and 18 (0.01%)
+left without a unit.
+
+6. Sign-off
+===========
+
+``signoff run signoff/tulameen_lss.toml -D work=build/flow -D
+variant=eco5 --record -j 8 --out build/signoff/full`` ran from a checkout of
+``1d5c6ca`` (the views of section 5 committed) beside the specification's
+lock, with release-f's build folder, from 01:54 to 03:02 UTC on 25
+December, exit 0. It ended SIGNOFF PASS:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 91 s
+   PASS  structure    7 of 7 items passed, 115 s
+   PASS  placement    4 of 4 items passed, 116 s
+   PASS  design       14 of 14 items passed, 116 s
+   PASS  bench        16 of 16 items passed, 153 s
+   PASS  grid         7 of 7 items passed, 178 s
+   PASS  coverage     4 of 4 items passed, 188 s
+   PASS  crossings    3 of 3 items passed, 262 s
+   PASS  macros       11 of 11 items passed, 560 s
+   PASS  equiv        6 of 6 items passed, 649 s
+   PASS  lvs          7 of 7 items passed, 687 s
+   PASS  parasitics   3 of 3 items passed, 805 s
+   PASS  electrical   13 of 13 items passed, 805 s
+   PASS  slack        36 of 36 items passed, 815 s
+   PASS  corners      11 of 11 items passed, 817 s
+   PASS  exceptions   3 of 3 items passed, 1905 s
+   PASS  constrained  19 of 19 items passed, 1906 s
+   PASS  clocks       16 of 16 items passed, 1906 s
+   PASS  sdc          21 of 21 items passed, 1907 s
+   PASS  power        4 of 4 items passed, 1981 s
+   PASS  routing      6 of 6 items passed, 2261 s
+   PASS  gatesim      24 of 24 items passed, 2329 s
+   PASS  ir           2 of 2 items passed, 2491 s
+   PASS  drc          3 of 3 items passed, 2628 s
+   PASS  mutants      2 of 2 items passed, 2634 s
+   PASS  rtl          7 of 7 items passed, 2856 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 1213 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tulameen_lss: 30 passed; not applicable: frozen, antenna, levels, record
+
+``runs/signoff.csv`` is recorded from this run (``3bce315``). The command's
+notes stand as they read: ``equiv`` and ``rtl`` compare with ``scan_en`` = 0
+and leave the 16 ``scan_out`` outputs uncompared; ``rtl`` leaves 6 of
+49,365 compare points on 20,000 random cycles (``u_forward.part[158]``,
+``[254]``, ``[350]`` and three more); ``lvs`` takes the SRAMs as black boxes
+from their LEF pins and extracts no device, since the kit has no LVS deck;
+paths that touch the SRAMs are estimates, since their views are typical
+only; ``mutants`` lists five surviving control mutants (75% caught) and
+two others (93.3%).
+
+The figures of the README's table from this run:
+
+=================================  ============  ============  ============
+Figure                             SS            TT            FF
+=================================  ============  ============  ============
+Setup, worst of both modes         +5.8 ps       +133.2 ps     +187.9 ps
+Hold, both modes                   +18.4 ps      +15.0 ps      +9.3 ps
+Output setup                       +102.9 ps     +190.5 ps     +240.7 ps
+Output hold                        +76.4 ps      +51.4 ps      +35.8 ps
+Signal pin slew, worst (288 ps)    284.7 ps      250.9 ps      258.6 ps
+Pin capacitance, worst             11.69 fF      12.48 fF      13.68 fF
+``clk`` mean insertion             352.0 ps      259.1 ps      207.8 ps
+``axil_clk`` mean insertion        350.4 ps      260.8 ps      210.6 ps
+``clk`` port-register skew         36.7 ps       29.5 ps       25.7 ps
+(at most 47.1 ps)
+Clock pin slew, worst (60 ps)                    38.3 ps
+=================================  ============  ============  ============
+
+===============================  ==================================================
+Figure                           Value
+===============================  ==================================================
+Shift setup, SS                  +2077.9 ps
+Placed cells                     130,429 and 8 SRAMs; cell area 17,010 um2
+Utilisation                      57.07%
+Die                              244.08 x 187.92 um (45,867.5 um2, goal 47,600)
+Wire                             663,594 um, 1,182,913 vias, 0 router violations
+DRC                              0 violations of the kit's deck
+Power, workload, TT (estimate)   90.04 mW: internal 40.63, switching 8.21,
+                                 leakage 1.20 mW; SRAMs 64.03 mW (the Liberty
+                                 share and the specification's 40 mW); clock
+                                 tree 8.16 mW
+Static drop, TT (estimate)       ``VDD`` 1.14% (7.99 mV), ``VSS`` 1.58% (11.1 mV)
+Bench                            556-cycle iteration (bound 560), 0.992 vertices
+                                 per lane and cycle, 14,665-cycle tile
+Coverage                         100% of lines and branches, one point excluded
+===============================  ==================================================
+
+7. Worst paths and loop slack
+=============================
+
+The worst setup path at SS and the worst hold path at FF of each mode, from
+the sign-off run's reports (``timing/MODE/CORNER``):
+
+=====  ======  =======  ===============================================  ==========
+Mode   Corner  Check    Path                                             Slack (ps)
+=====  ======  =======  ===============================================  ==========
+func   SS      setup    ``amp_tready`` to ``u_divider.amp_tdata[4]/D``   +5.8
+func   FF      hold     ``u_integrator.read_delay[2]/QN`` to             +9.3
+                        ``g_lane[1].u_lane.diagonal_1x[3]/SI``
+shift  SS      setup    ``scan_lockup_5_0`` (``axil_clk``) to            +2077.9
+                        ``g_lane[0].u_lane.error_line[255]/SI``
+shift  FF      hold     ``u_integrator.read_delay[2]/QN`` to             +9.3
+                        ``g_lane[1].u_lane.diagonal_1x[3]/SI``
+=====  ======  =======  ===============================================  ==========
+
+The func setup path is the amplitude stream's ready input, with its
+420 ps input budget, into the divider's output register ``amp_tdata[4]``. It
+passes ``input52``, a NOR2 and an AO21, a fanout buffer (``place5920``, 34
+loads) and an AOI21, OAI21 and OAI21 chain, and eight hold buffers
+(``hold10651`` to ``hold10344``) take 223 ps of it. They hold the path
+against the input's minimum outside delay of 0 ps. The next worst are a lane-0 update register
+(``g_lane[0].u_lane.stage[141]`` to ``u_update.force_x[17]``, +11.1 ps) and
+three more ``amp_tready`` paths (+11.7 to +11.9 ps). The path touches no
+SRAM, unlike release-e's worst setup path.
+
+.. code-block:: text
+
+   0.7989 ^ input external delay
+   0.8012 ^ amp_tready (in)
+   0.8283 ^ input52/Y (BUFx2_ASAP7_75t_L)
+   0.8499 v _183736_/Y (NOR2x1_ASAP7_75t_L)
+   0.9379 v _183737_/Y (AO21x2_ASAP7_75t_L)
+   1.0177 v place5920/Y (BUFx6f_ASAP7_75t_SL)
+   1.1958 ^ _188232_/Y (OAI21x1_ASAP7_75t_L)
+   1.2207 ^ u_divider.amp_tdata[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+            0.0058   slack (MET)
+
+The hold path, the same in both modes, is a scan link from the
+integrator's gated branch (``clkbuf_leaf_1_gclk_integrator``, 186.9 ps at
+FF) to lane 1's (``clkbuf_leaf_275_g_lane[1].gclk_lane``, 235.8 ps) through
+one hold buffer:
+
+.. code-block:: text
+
+   0.1869 ^ clkbuf_leaf_1_gclk_integrator/Y (BUFx12_ASAP7_75t_L)
+   0.2343 v u_integrator.read_delay[2]$_SDFF_PP0_/QN (SDFHx3_ASAP7_75t_L)
+   0.2536 v hold12122/Y (BUFx2_ASAP7_75t_L)
+   0.2538 v g_lane[1].u_lane.diagonal_1x[3]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+   0.2358 ^ clkbuf_leaf_275_g_lane[1].gclk_lane/Y (capture)
+   0.2445   data required time (8 ps uncertainty, 5.3 ps hold time)
+   0.0093   slack (MET)
+
+The loop-slack report beside the final database
+(``eco5/6_loop_slack.rpt``, the flow's extraction at both corners):
+
+.. code-block:: text
+
+   slow  lane 0   32 loop registers  worst setup slack   153.53 ps  met
+   slow  lane 1   32 loop registers  worst setup slack   147.87 ps  met
+   fast  lane 0   32 loop registers  worst setup slack   500.15 ps  met
+   fast  lane 1   32 loop registers  worst setup slack   502.37 ps  met
+   loop slack: pass (build/flow/results/asap7/tulameen_lss/eco5/6_final.odb)
+
+8. Release run and views check
+==============================
+
+``make views-check views-check-fault NUM_CORES=7`` ran in the run's
+checkout after the sign-off run, beside the ``--release`` run, and ended
+exit 0 at 03:16 UTC. It read every view back: both models have 430
+ports and 585 arc sets (42 ports without arcs), and the abstract is
+244.08 x 187.92 um with 428 signal pins, 2 supply pins and 15
+obstructions, its 11 ``VDD`` and 12 ``VSS`` M9 shapes equal to the grid's
+straps. The port timing of each model was compared with the block's own
+timing at the same corner, from the sign-off run's parasitics:
+
+.. code-block:: text
+
+   ss  setup and hold   worst difference   -0.000 ps  (axil_wvalid setup to axil_clk rise, data rise)
+   ss  clock to output  worst difference   -3.674 ps  (scan_out[15] from clk rise, data rise)
+   ss  1154 values compared, parasitics equal to sign-off's: yes
+   ff  setup and hold   worst difference   +0.000 ps  (axil_wdata[2] setup to axil_clk rise, data fall)
+   ff  clock to output  worst difference   -4.422 ps  (scan_out[15] from clk rise, data fall)
+   ff  1154 values compared, parasitics equal to sign-off's: yes
+   views-check: port timing of both models matches the block
+
+``scan_en`` has no path in the functional mode with ``scan_en`` held low
+and was not compared. The fault run moved the SS setup arc of
+``target_tlast`` from -43.749 to -23.749 ps, and the check rejected that
+arc and only that one.
+
+``signoff run --release -j 6`` from a checkout of ``3bce315`` started at
+03:02 UTC and had not ended when this record was committed.

@@ -30,7 +30,7 @@ release-b    2      global route   +0.05     not read  +10.0      0         not 
 release-c    2      GDS, ECO, own  -1.2      -1.2      -4.5       0         0        45,868 die
 release-d    2      GDS, ECO, own  -11.8     -72.4     +9.5       not read  0        45,868 die
 release-e    2      GDS, ECO, own  +4.2      0         +9.5       not read  0        45,868 die
-release-f    2      running        not yet   not yet   not yet    not yet   not yet  45,868 die
+release-f    2      GDS, ECO, own  +5.8      0         +9.3       not read  0        45,868 die
 ===========  =====  =============  ========  ========  =========  ========  =======  ============
 
 Area includes the macros. place-b's slack is after a repair pass on the
@@ -56,8 +56,10 @@ rounds' incremental global routes were not read for overflow. release-e is
 the third ECO round and its swap stage on release-d's database, and its
 sign-off run ends SIGNOFF PASS.
 release-f is ``make signoff`` from a clean checkout of ``b60599d``, the
-release build; it had not ended when its row was written, and its
-routed and final databases before the ECO equal release-c's bit for bit.
+release build (version 1.0); its routed and final databases before the
+ECO equal release-c's bit for bit, the session's end stopped it once in
+the third ECO round, after which the remaining targets ran by name, and
+its figures come from its complete sign-off run, which ends SIGNOFF PASS.
 eco-a to eco-c stopped before a routed database.
 Records:
 ``2026-12-22-synth-lanes.rst``, ``2026-12-22-place.rst``,

@@ -8,9 +8,9 @@ blurred field that pattern produces, and sends min(1, target/field) to the
 amplitude modulator. It is one flat hard macro, `tulameen_lss`, on ASAP7 at
 1.0625 GHz, built here with two relaxation lanes and eight SRAM macros.
 
-![Routed block, run release-e](doc/figures/routed.png)
+![Routed block, run release-f](doc/figures/routed.png)
 
-The picture shows the cells of the final database of run release-e
+The picture shows the cells of the final database of run release-f
 (241.9 x 185.8 um core), drawn by `make picture`. Registers carry their unit's name, and
 every other cell takes the unit that most of its nearest named neighbours on
 signal and clock nets have. Lane 0 is blue and
@@ -21,50 +21,50 @@ fill, and the dark boxes are the SRAM macros.
 
 ## Status
 
-The block is signed off: run release-e's complete sign-off run, from commit
-`c41aca1` with the lock compared, ends SIGNOFF PASS (30 checks pass, four
-are not applicable, `signoff/pending` is empty), and every own check passes
-on the same database. `signoff run --release` on the same database, from a
-checkout of `b60599d` (records only after `c41aca1`), also ends SIGNOFF
-PASS (31 pass, three not applicable; run record, section 6). Release-e is
-the third ECO round and its swap stage (`make eco3`) on the database of run
-release-d, which ran the first two ECO rounds and the first swap stage on
-run release-c's routed database; the run records
-(`runs/2026-12-24-release-e.rst`, `runs/2026-12-24-release-d.rst`) say how
-this differs from one `make signoff` from a clean checkout.
+Version 1.0 is to be run release-f at commit `3bce315`
+(`runs/2026-12-24-release-f.rst`). Run release-f is `make signoff
+NUM_CORES=7 ROUTE_CORES=12` from a clean checkout of `b60599d`: synthesis,
+floorplan, placement, clock trees, routing, GDS, three ECO rounds with two
+swap stages, the views and the own checks. The end of a session stopped it
+once, in the third ECO round, and the remaining targets ran by name in the
+same checkout (record, section 4). `1d5c6ca` commits its views to
+`release/`, and `3bce315` the `runs/signoff.csv` of its sign-off run; no
+input of any flow stage differs from `b60599d`.
 
-Version 1.0 is not yet declared. The views in `release/` are release-e's,
-a release candidate that passes both runs; version 1.0 is the database of
-one `make signoff` from a clean checkout, run release-f
-(`runs/2026-12-24-release-f.rst`), which had not ended at this commit.
+- The complete `signoff run`, from a checkout of `1d5c6ca` with the lock
+  compared, ends SIGNOFF PASS: 30 checks pass, four are not applicable,
+  `signoff/pending` is empty (record, section 6).
+- `signoff run --release` from a checkout of `3bce315` was running at this
+  commit (record, section 8); version 1.0 is declared only if it passes.
+- Every own check and the views check pass on the same database (record,
+  sections 5 and 8).
 
 The following table gives the targets of the specification against what was
-measured on run release-e, with its complete sign-off run, except where
-another run is named.
+measured on run release-f, with its complete sign-off run.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 941 ps at SS, 5% OCV | setup +4.2 ps at SS (one SRAM write-data pin, estimate), +134.1 ps at TT, +184.1 ps at FF | release-e, signoff `slack` |
-| Hold | met at every corner, +6 ps kept for the chip | +19.0 ps at SS, +15.3 ps at TT, +9.5 ps at FF, both modes | release-e, signoff `slack` |
-| Lane loop, every lane | met, no exception | SS +153.5 and +147.8 ps, FF +500.2 and +502.3 ps | release-e, loop-slack stage |
-| Clock slew | 60 ps at TT | worst 38.3 ps | release-e, signoff `clocks` |
-| Clocks matched | `axil_clk` with `clk` | -4.6 ps apart at SS, +2.6 ps at FF (own limit 30) | release-e, `make clock-report` |
-| SRAM clocks | within 50 ps of their registers | worst +37.1 ps at SS | release-e, `make clock-report` |
-| Pin slew | 288 ps in both SDCs | worst 284.7 ps at SS | release-e, signoff `electrical` |
-| Pin capacitance | Liberty's limits | every pin within | release-e, signoff `electrical` |
-| Iteration length | at most 1024/N + 48 = 560 cycles | 556 cycles | release-e, signoff `bench` |
-| Vertex rate | one per lane per cycle | 0.992 per lane per cycle over relaxation | release-e, signoff `bench` |
-| Bit-exact outputs | against the Python model | all bench runs on RTL (16 items) and on both netlists (24 items) | release-e, signoff `bench`, `gatesim` |
-| RTL against netlist | registers matched | pass, six product bits on random runs | release-e, signoff `rtl` |
-| Coverage | 90% of lines and branches | pass, one exclusion | release-e, signoff `coverage` |
-| Utilisation | at least 56%, routed | 57.1% | release-e, `make check-floorplan` |
-| Outline | 1.3 : 1, die at most 47,600 um2 | 241.9 x 185.8 um core (1.302), die 244.08 x 187.92 um (45,868 um2) | release-e |
-| SLVT share | at most 25% | 0.54% of logic cell area | release-e, `make vt-share` |
-| Scan | 16 chains within 10% | 16 chains of 984 to 985 flip-flops, all flush | release-e, `make scan-flush` |
-| Static IR drop | 3% a rail | 1.14% VDD, 1.58% VSS by sign-off; 1.08% VDD, 1.54% VSS by `make power-ir` (estimates) | release-e, signoff `ir`, `make power-ir` |
-| Power | at the workload | 90.0 mW by sign-off, which adds the SRAM figures to the SRAM Liberty share; 62.8 mW by `make power-ir`, of which 40 mW SRAMs (estimates) | release-e, signoff `power`, `make power-ir` |
-| LVS, routing, DRC | kit deck | pass, pass, pass | release-e, signoff |
-| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC | built; committed views equal the build (5 of 5); views check: Liberty setup and hold within 0.000 ps of the block's own timing, clock-to-output within 4.42 ps (run record, section 5) | release-e, `make views`, signoff `rebuilt` |
+| Core clock | 941 ps at SS, 5% OCV | setup +5.8 ps at SS (input `amp_tready`), +133.2 ps at TT, +187.9 ps at FF | signoff `slack` |
+| Hold | met at every corner, +6 ps kept for the chip | +18.4 ps at SS, +15.0 ps at TT, +9.3 ps at FF, both modes | signoff `slack` |
+| Lane loop, every lane | met, no exception | SS +153.5 and +147.9 ps, FF +500.2 and +502.4 ps | loop-slack stage |
+| Clock slew | 60 ps at TT | worst 38.3 ps | signoff `clocks` |
+| Clocks matched | `axil_clk` with `clk` | -4.7 ps apart at SS, +2.4 ps at FF (own limit 30) | `make clock-report` |
+| SRAM clocks | within 50 ps of their registers | worst +36.3 ps at SS | `make clock-report` |
+| Pin slew | 288 ps in both SDCs | worst 284.7 ps at SS | signoff `electrical` |
+| Pin capacitance | Liberty's limits | every pin within | signoff `electrical` |
+| Iteration length | at most 1024/N + 48 = 560 cycles | 556 cycles | signoff `bench` |
+| Vertex rate | one per lane per cycle | 0.992 per lane per cycle over relaxation | signoff `bench` |
+| Bit-exact outputs | against the Python model | all bench runs on RTL (16 items) and on both netlists (24 items) | signoff `bench`, `gatesim` |
+| RTL against netlist | registers matched | pass, six product bits on random runs | signoff `rtl` |
+| Coverage | 90% of lines and branches | 100% and 100%, one point excluded | signoff `coverage` |
+| Utilisation | at least 56%, routed | 57.1% | `make check-floorplan` |
+| Outline | 1.3 : 1, die at most 47,600 um2 | 241.9 x 185.8 um core (1.302), die 244.08 x 187.92 um (45,868 um2) | signoff `goals` |
+| SLVT share | at most 25% | 0.54% of logic cell area | `make vt-share` |
+| Scan | 16 chains within 10% | 16 chains of 984 to 985 flip-flops, all flush | `make scan-flush` |
+| Static IR drop | 3% a rail | 1.14% VDD, 1.58% VSS by sign-off; 1.08% VDD, 1.54% VSS by `make power-ir` (estimates) | signoff `ir`, `make power-ir` |
+| Power | at the workload | 90.0 mW by sign-off, which adds the SRAM figures to the SRAM Liberty share; 62.8 mW by `make power-ir`, of which 40 mW SRAMs (estimates) | signoff `power`, `make power-ir` |
+| LVS, routing, DRC | kit deck | pass, pass, pass (0 DRC violations) | signoff |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC | built; committed views equal the build (5 of 5); views check: Liberty setup and hold within 0.000 ps of the block's own timing at SS and FF (1,154 values a corner), clock-to-output within 4.42 ps; fault run's edited arc rejected | `make views`, `make views-check`, signoff `rebuilt` |
 
 ## Closed and open
 
@@ -74,37 +74,40 @@ testbench with its coverage and mutants, placement, clock trees, routing,
 the ECO stages and GDS of the full block, sign-off (SIGNOFF PASS with the
 lock compared, `runs/signoff.csv` recorded from it), the hand-off hold
 margin of +6 ps and slew limit of 288 ps, every own check on the final
-database, and the hand-off views.
+database, the hand-off views with their check, the integration notes
+(`doc/integration.rst`) and the release build from a clean checkout.
 
-Open:
-- Version 1.0: the clean rebuild (run release-f, `make signoff
-  NUM_CORES=7 ROUTE_CORES=12` from a clean checkout of `b60599d`) had not
-  ended at this commit, so the release is not declared (run record of
-  release-f). Its views will differ from release-e's Liberty models, so
-  they are committed before its sign-off and `--release` runs.
-- The final database was not built by one `make signoff` from a clean
-  checkout. Release-e's third ECO round ran on release-d's database, whose
-  first two rounds ran before the ECO read the SPEF ahead of the SDC, and
-  release-d reused release-c's routed database; the stages ran as separate
-  make targets in one checkout (run records of release-d and release-e,
-  section 1). A clean `make signoff` of this commit runs all three rounds
-  with the current script and would give another database.
+Open, and known weaknesses:
+- The release build was not one uninterrupted `make signoff`. The end of a
+  session stopped it in the third ECO round's detailed route; the remaining
+  targets then ran by name in the same checkout and build folder, and the
+  third round ran again from its unchanged starting database with the same
+  repair counts. The checkout's own `signoff-run` target was not run, since
+  it would have compared release-e's committed views; the complete sign-off
+  run ran from a checkout of the commit with release-f's views instead
+  (record, section 4).
 - The block's own static drop exceeds the 1% of the 3% limit that the plan
-  (section 14) keeps for the block (1.14% on `VDD` and 1.58% on `VSS` by sign-off), so the chip has less than 2%
-  for its own grid (integration notes, section 6.2). The sign-off limit of
-  3% is met.
+  (section 14) keeps for the block (1.14% on `VDD` and 1.58% on `VSS` by
+  sign-off), so the chip has less than 2% for its own grid (integration
+  notes, section 6.2). The sign-off limit of 3% is met.
+- Power and drop rest on the SRAM abstracts and the specification's SRAM
+  figures, so they are estimates. Paths through the SRAMs rest on their
+  typical-only views at SS and FF; the worst setup path at SS (+5.8 ps) is
+  an input port path that touches no SRAM, and the SRAM paths' own slack was
+  not read apart from the sign-off's worst paths.
 - The netlist is not committed to `release/`, since the project commits no
   netlist; it is listed by size and checksum in the run record with the GDS
   and both SPEFs.
 - The rtl check leaves six bits of the forward model's products on its
   random runs (closure record, section 3).
-- Setup at SS (+4.2 ps) rests on the SRAMs' typical-only timing views at an
-  SRAM write-data pin, so it is an estimate.
 - The design is 2.6 times the 50,000-cell estimate. The divider and the
   forward model run four pixels a cycle and are far over their estimates.
-- The control mutant bar is met exactly (14 of 20). The survivors showed no
-  difference at the ports in a side-by-side bench, and the reasons found are
-  in `doc/design_review.rst`, section 2. They are not proved equivalent.
+- Seven mutants survive (2 of 30 of the whole design, 5 of 20 of the
+  control logic, against bars of 85% and 70%). The reasons found for six
+  are reasoning from the RTL, not proofs (`doc/design_review.rst`, section
+  2); for survivor 107 (`write_last` inverted) no reason was found. No test
+  was added for them, since a new test changes the bench of the signed-off
+  release.
 - The scan-enable tree's buffers and their nets share names, so a netlist
   written before placement repair cannot be read by Yosys.
 
@@ -120,6 +123,13 @@ Open:
 | `make views`, `views-check`, `release-views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in `build/views`, their check against the sign-off timing, and the copy of the text views into `release/` |
 | `make vectors`, `bench` | the bench vectors from the reference model, and the bench through `signoff` |
 | `make picture` | the README's picture from a database |
+
+`make signoff NUM_CORES=7 ROUTE_CORES=12` in a clean checkout rebuilds
+version 1.0; at these thread counts the stages before the ECO rounds gave
+the same databases bit for bit in two clean runs (release-f record, section
+2). The ECO targets are phony, so a build that stops part way is resumed by
+naming the remaining targets in the order of the `signoff` target, not by
+`make signoff` again.
 
 `.ci/run` installs what it needs and calls `make ci`.
 
