@@ -17,7 +17,8 @@ The end of a session stopped the run once, in the third ECO round's
 detailed route; the remaining targets then ran by name in the same
 checkout and build folder (section 4). Its final database (``eco5``) ends
 SIGNOFF PASS in the complete sign-off run with the lock compared (section
-6), and ``signoff run --release`` had not ended when this record was committed (section 8).
+6), and ``signoff run --release`` ends SIGNOFF PASS (section 8). It is
+version 1.0.
 
 ========================  ==================================================
 Item                      Value
@@ -29,7 +30,7 @@ Run time                  synthesis to the first ECO round 15:06 to 18:34
                           UTC; ECO rounds and swap stages 18:34 to 22:40
                           and 23:33 to 01:13 UTC; views and own checks to
                           01:54; sign-off run 01:54 to 03:02;
-                          ``--release`` from 03:02
+                          ``--release`` 03:02 to 04:28 UTC
 Release commits           ``1d5c6ca`` (views), ``3bce315``
                           (``runs/signoff.csv``)
 Earlier run with the      release-c (``make signoff`` at the same thread
@@ -435,5 +436,20 @@ and was not compared. The fault run moved the SS setup arc of
 ``target_tlast`` from -43.749 to -23.749 ps, and the check rejected that
 arc and only that one.
 
-``signoff run --release -j 6`` from a checkout of ``3bce315`` started at
-03:02 UTC and had not ended when this record was committed.
+``signoff run signoff/tulameen_lss.toml -D work=build/flow -D
+variant=eco5 --release -j 6 --out build/signoff/release`` ran from a
+checkout of ``3bce315`` with release-f's build folder, from 03:02 to 04:28
+UTC on 25 December, exit 0. Every check passed as in the sign-off run, and
+its last lines were:
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 1401 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS tulameen_lss: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal the sign-off run's (setup +5.83 ps, hold +9.269 ps,
+power 90.039 mW, die 45,868 um2), and ``record`` compared them with
+``runs/signoff.csv``. Version 1.0 is this database, its views in
+``release/`` at ``3bce315`` and the files listed in section 5.

@@ -21,7 +21,7 @@ fill, and the dark boxes are the SRAM macros.
 
 ## Status
 
-Version 1.0 is to be run release-f at commit `3bce315`
+Version 1.0 is run release-f at commit `3bce315`
 (`runs/2026-12-24-release-f.rst`). Run release-f is `make signoff
 NUM_CORES=7 ROUTE_CORES=12` from a clean checkout of `b60599d`: synthesis,
 floorplan, placement, clock trees, routing, GDS, three ECO rounds with two
@@ -34,8 +34,8 @@ input of any flow stage differs from `b60599d`.
 - The complete `signoff run`, from a checkout of `1d5c6ca` with the lock
   compared, ends SIGNOFF PASS: 30 checks pass, four are not applicable,
   `signoff/pending` is empty (record, section 6).
-- `signoff run --release` from a checkout of `3bce315` was running at this
-  commit (record, section 8); version 1.0 is declared only if it passes.
+- `signoff run --release` from a checkout of `3bce315` ends SIGNOFF
+  PASS: 31 checks pass, three are not applicable (record, section 8).
 - Every own check and the views check pass on the same database (record,
   sections 5 and 8).
 
