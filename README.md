@@ -95,9 +95,10 @@ Open, and known weaknesses:
   typical-only views at SS and FF; the worst setup path at SS (+5.8 ps) is
   an input port path that touches no SRAM, and the SRAM paths' own slack was
   not read apart from the sign-off's worst paths.
-- The netlist is not committed to `release/`, since the project commits no
-  netlist; it is listed by size and checksum in the run record with the GDS
-  and both SPEFs.
+- The netlist is not committed to `release/`, although the hand-off list
+  names it there: the project's rules for what it commits exclude netlists,
+  GDS and SPEF. `make views` builds it, and the run record of release-f
+  (section 5) lists it by size and SHA-256 with the GDS and both SPEFs.
 - The rtl check leaves six bits of the forward model's products on its
   random runs (closure record, section 3).
 - The design is 2.6 times the 50,000-cell estimate. The divider and the
