@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route gds eco eco2 eco-swap eco3 ci-place check-floorplan check-placed loop-slack early clean-flow
+.PHONY: synth floorplan place cts grt route gds eco eco-run eco2 eco-swap eco-swap-run eco3 ci-place check-floorplan check-placed loop-slack early clean-flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -99,7 +99,29 @@ ECO2_HOLD_MARGIN = 11
 # gate. Removing a buffer stopped the incremental global route with
 # GRT-0703 (release-c), and a cloned gate's net, which has no global route,
 # stopped the repair after it with RSZ-0074 (release-d's third round).
+
+# Each ECO target runs only when its stamp no longer matches: a build that
+# stops part way is resumed by the same make command, and a round whose
+# starting database, scripts and settings are unchanged is not run again.
+ECO_INPUTS  = $(addprefix $(ECO_START)/6_final.,odb sdc spef) flow/eco.tcl flow/eco_route.tcl flow/config.mk
+ECO_VALUES  = DONT_USE="$(DONT_USE)" NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES) \
+              HOLD=$(ECO_HOLD_MARGIN) SETUP=$(ECO_SETUP_MARGIN) CAP=$(ECO_CAP_MARGIN)
+ECO_OUTPUTS = $(addprefix $(ECO_RESULTS)/6_final.,odb sdc spef gds) $(ECO_RESULTS)/6_loop_slack.rpt
+STAMP       = python3 scripts/stage_stamp.py
+
 eco: $(ECO_START)/6_final.odb
+	@if $(STAMP) check $(ECO_RESULTS)/stage.stamp --inputs $(ECO_INPUTS) --values $(ECO_VALUES) \
+			--outputs $(ECO_OUTPUTS); then \
+		echo "eco $(ECO_VARIANT): up to date"; \
+	else \
+		$(MAKE) --no-print-directory eco-run ECO_START=$(ECO_START) ECO_VARIANT=$(ECO_VARIANT) \
+			ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES) && \
+		$(STAMP) write $(ECO_RESULTS)/stage.stamp --inputs $(ECO_INPUTS) --values $(ECO_VALUES) \
+			--outputs $(ECO_OUTPUTS); \
+	fi
+
+eco-run:
+	rm -f $(ECO_RESULTS)/stage.stamp
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
@@ -127,7 +149,23 @@ SWAP_VARIANT ?= eco3
 ECO2_RESULTS  = $(WORK)/results/asap7/tulameen_lss/$(SWAP_FROM)
 SWAP_RESULTS  = $(WORK)/results/asap7/tulameen_lss/$(SWAP_VARIANT)
 
+SWAP_INPUTS  = $(addprefix $(ECO2_RESULTS)/6_final.,odb sdc spef) flow/eco_swap.tcl flow/config.mk
+SWAP_VALUES  = DONT_USE="$(DONT_USE)" NUM_CORES=$(NUM_CORES)
+SWAP_OUTPUTS = $(addprefix $(SWAP_RESULTS)/6_final.,odb sdc spef gds) $(SWAP_RESULTS)/6_loop_slack.rpt
+
 eco-swap: $(ECO2_RESULTS)/6_final.odb
+	@if $(STAMP) check $(SWAP_RESULTS)/stage.stamp --inputs $(SWAP_INPUTS) --values $(SWAP_VALUES) \
+			--outputs $(SWAP_OUTPUTS); then \
+		echo "eco-swap $(SWAP_VARIANT): up to date"; \
+	else \
+		$(MAKE) --no-print-directory eco-swap-run SWAP_FROM=$(SWAP_FROM) SWAP_VARIANT=$(SWAP_VARIANT) \
+			WORK=$(WORK) NUM_CORES=$(NUM_CORES) && \
+		$(STAMP) write $(SWAP_RESULTS)/stage.stamp --inputs $(SWAP_INPUTS) --values $(SWAP_VALUES) \
+			--outputs $(SWAP_OUTPUTS); \
+	fi
+
+eco-swap-run:
+	rm -f $(SWAP_RESULTS)/stage.stamp
 	mkdir -p $(SWAP_RESULTS)
 	cp $(ECO2_RESULTS)/6_final.odb $(SWAP_RESULTS)/eco_start.odb
 	cp $(ECO2_RESULTS)/6_final.sdc $(SWAP_RESULTS)/eco_start.sdc

@@ -128,9 +128,11 @@ Open, and known weaknesses:
 `make signoff NUM_CORES=7 ROUTE_CORES=12` in a clean checkout rebuilds
 version 1.0; at these thread counts the stages before the ECO rounds gave
 the same databases bit for bit in two clean runs (release-f record, section
-2). The ECO targets are phony, so a build that stops part way is resumed by
-naming the remaining targets in the order of the `signoff` target, not by
-`make signoff` again.
+2). A build that stops part way is resumed by the same `make signoff`. The
+stages to GDS are redone only where an input is newer, and each ECO round and
+swap stage keeps a stamp (`stage.stamp` beside its database) of the SHA-256
+of its starting database, scripts and settings and of its outputs, so that
+it is run again only when one of them differs.
 
 `.ci/run` installs what it needs and calls `make ci`.
 
