@@ -409,6 +409,37 @@ The loop-slack report beside the final database
    fast  lane 1   32 loop registers  worst setup slack   502.37 ps  met
    loop slack: pass (build/flow/results/asap7/tulameen_lss/eco5/6_final.odb)
 
+The SRAM paths were read afterwards, on 25 December, from the same sign-off
+run's endpoint table of the timing check (``timing/func/SS`` and
+``timing/func/FF``, one worst path for each endpoint). The following table
+gives the worst endpoint at each macro's input pins, and the worst endpoint
+whose worst path starts at one of its output pins. The second kind is an
+upper bound, since an endpoint whose worst path starts elsewhere hides its
+SRAM path, and it is missing where no endpoint's worst path starts at that
+macro. Every figure rests on the typical-only SRAM views and is an
+estimate.
+
+===================================  ================  ================  ================  ================
+Macro                                Setup in, SS      Hold in, FF       Setup out, SS     Hold out, FF
+===================================  ================  ================  ================  ================
+``u_field_ram_odd``                  +14.8 ps          +16.0 ps          +322.2 ps         +216.1 ps
+``u_field_ram_even``                 +23.5 ps          +16.7 ps          +321.9 ps
+``u_target_ram_even``                +208.8 ps         +23.9 ps
+``u_target_ram_odd``                 +229.2 ps         +24.2 ps
+``u_flux_ram``                       +304.1 ps         +24.4 ps          +392.2 ps
+``u_phase_ram``                      +382.0 ps         +19.6 ps
+``g_lane[0].g_bank.u_mesh_bank``     +226.8 ps         +48.6 ps          +419.4 ps         +157.7 ps
+``g_lane[1].g_bank.u_mesh_bank``     +222.9 ps         +51.1 ps          +491.6 ps         +170.3 ps
+===================================  ================  ================  ================  ================
+
+The two field memories' write data are the thin SRAM paths at SS:
+``u_forward.write_odd_right[3]`` to ``u_field_ram_odd`` pin
+``wd_in[102]`` (+14.8 ps) and ``u_forward.write_even_right[0]`` to
+``u_field_ram_even`` pin ``wd_in[75]`` (+23.5 ps). The setup margin of the
+block at SS (+5.8 ps) is an input port path, and these are the next thin
+margin that depends on the SRAM model. Hold into every macro at FF is
+between +16.0 and +51.1 ps.
+
 8. Release run and views check
 ==============================
 

@@ -92,9 +92,11 @@ Open, and known weaknesses:
   notes, section 6.2). The sign-off limit of 3% is met.
 - Power and drop rest on the SRAM abstracts and the specification's SRAM
   figures, so they are estimates. Paths through the SRAMs rest on their
-  typical-only views at SS and FF; the worst setup path at SS (+5.8 ps) is
-  an input port path that touches no SRAM, and the SRAM paths' own slack was
-  not read apart from the sign-off's worst paths.
+  typical-only views at SS and FF. The worst setup path at SS (+5.8 ps) is
+  an input port path that touches no SRAM. The thinnest SRAM paths are the
+  field memories' write data at SS (+14.8 and +23.5 ps) and hold into the
+  macros at FF (+16.0 ps at worst), read from the sign-off run's endpoint
+  table (release-f record, section 7).
 - The netlist is not committed to `release/`, although the hand-off list
   names it there: the project's rules for what it commits exclude netlists,
   GDS and SPEF. `make views` builds it, and the run record of release-f
