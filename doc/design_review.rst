@@ -191,44 +191,75 @@ from the first phase beat to the first amplitude beat of a flat tile.
 
 The mutant check of the complete sign-off run of run release-f caught 28 of
 30 mutants of the whole design (at least 85% needed) and 15 of 20 of the
-control logic (at least 70%); of the control draw the command proved one
+control logic (at least 70%). Of the control draw the command proved one
 more equivalent (95, ``pair_valid`` stuck at 1 in ``part_tag``) and set one
-aside by its rule (100, a RAM's idle pins). The draw depends on the
-netlist, so it differs from the draw of the earlier runs for which an
-earlier version of this table was written (28 of 30 and 14 of 20, eight
-survivors), and the survivors below were not run beside the design in a
-scratch bench. The reasons in the table are reasoning from the RTL, not
-proofs, and the command's own equivalence search did not settle them.
+aside by its rule (100, a RAM's idle pins). The seven survivors below were
+each proved unable to change what the rest of the design reads from the
+mutated register, on a model of the RTL lines around it
+(``tests/mutants``, ``make survivor-proofs``, SymbiYosys with ``abc pdr``).
+The models are copied from the RTL by hand and cut the design at free
+inputs, and two proofs rest on assumptions, so they are not proofs on the
+design itself. Every model has damaged copies that must fail, and all eight
+fail. No test can catch these mutants, so none was added.
 
-========  ===========================================================
+The unmutated RTL and the mutated design were also run side by side in a
+scratch bench, with every output port compared in every cycle: over the
+twelve bench runs and 75 more seeds of the same tests (``reset_core``,
+``reset_both`` from zero and from random starts, ``backpressure``,
+``config``, ``power_up``, ``reset_axil``, ``regs``), no output of any
+survivor differed, and mutant 1 (caught) differed in all twelve runs. That
+bench is not kept in the repository.
+
+========  ==============================================================
 Survivor  Change, and why no output changes
-========  ===========================================================
-22        ``rest_row`` stuck at 0 in lane 1's ``corner_e``. Lane 1 is
-          the last lane, where the row below is zero whenever stage 7 is
-          not an update pass, so ``corner_e`` is zero either way.
+========  ==============================================================
+22        ``rest_row`` stuck at 0 in lane 1's ``corner_e``. Lane 1's error
+          does differ inside the design, after resets and from random
+          starts. It never reaches an update, because lane 1 is the last
+          lane: its first row takes its errors from lane 0 over the link,
+          column 0 masks the left inputs, and the loop output of an
+          inactive vertex is zero whatever its error. Proved with reset
+          and relaxation start free (``lane_slice``).
 25        Bit 14 of ``column_sum``'s next value inverted, outside the
-          clear. The register then takes the inverted bit at each load
-          and inverts it again at every cycle in which it holds. It is
-          read only at row starts, an even number of cycles after its
-          load, so the bit is right whenever it is read.
+          clear. The register takes the inverted bit at each load and
+          inverts it again in every cycle in which it holds, and it is
+          read an even number of cycles after every load (8 after the
+          clear, 16 between row starts). Proved on the assumption that an
+          integration starts only with the mesh read pipeline empty, which
+          the sequencer gives (``column_slice`` fails at step 10
+          without it).
 93, 111   The load of ``rmw_even_right`` (93, condition inverted) or
           ``rmw_even_left`` (111, condition stuck at 1) no longer waits
-          for ``product_valid``. Both are read only in the gap state,
-          two cycles after ``product_valid``, and the product and
-          footprint registers that feed them load only with the next
-          product, so the value read is the same.
-105       ``read_pending`` stuck at 1. At a window shift it is 0 only in
-          the three blur steps that only shift, where slot 0 then takes
-          the memory's read data; those steps no longer use slot 0.
-107       ``write_last`` inverted. Not traced: the flag ends the splat
-          through ``splat_finished``, and why the bench sees no change
-          was not found.
-110       ``blur_read`` stuck at 1. The field memories are then also
-          read in cycles without a blur read, a write still takes the
-          address first, ``read_pending`` is as in 105, and
-          ``read_pending_bank`` takes ``read_row[0]``, which is constant
-          over a step, so slot 0 gets the same word.
-========  ===========================================================
+          for ``product_valid``. The gap state, in which they are read,
+          never follows ``product_valid`` directly, and the product
+          registers load only with it, so the value read is the same.
+          Proved without assumptions (``rmw_slice``).
+105       ``read_pending`` stuck at 1. Slot 0 of the blur window then
+          differs only in the last three blur steps and in stale slots,
+          which the taps never select, and the next tile flushes them.
+          Proved without assumptions (``window_slice``).
+107       ``write_last`` inverted. The inversion also lies on the
+          register's hold path, so the register toggles while it holds.
+          ``write_now`` comes exactly two cycles after each load with no
+          load between, so the value read is right. Proved without
+          assumptions (``rmw_slice``).
+110       ``blur_read`` stuck at 1. As 105, with extra field memory reads
+          whose data nothing uses. Proved on the assumptions that the
+          splat never ends while the blur steps or writes, and that both
+          copies hold the same memory contents (``window110_slice``).
+========  ==============================================================
+
+A second run of the mutant check on the same draw (``--only
+lock,design,bench,coverage,mutants`` on release-f's build) also caught 28 of
+30 and 15 of 20, with another survivor set: mutant 100's set-aside proof
+stopped at its time limit (19 s) where the release run took 11.1 s, so 100
+stayed a survivor and 111 was not drawn. Mutant 100 (``own_divide`` stuck
+at 0 in ``u_field_ram_odd.we``) showed no output difference in the twelve
+bench runs of the scratch bench, since the forward model does not write
+the field memory while the divider runs. The control score therefore
+depends on the command's proof time. The earlier reasons given in this
+table for survivors 22 and 107 were wrong or missing, and survivor 25's
+needed the sequencer's assumption.
 
 Mutant 14 (the divider's clock gate shut during reset) is caught only from
 a random start, by the power_up run. It was caught from 22 of 30 random

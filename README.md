@@ -106,11 +106,13 @@ Open, and known weaknesses:
 - The design is 2.6 times the 50,000-cell estimate. The divider and the
   forward model run four pixels a cycle and are far over their estimates.
 - Seven mutants survive (2 of 30 of the whole design, 5 of 20 of the
-  control logic, against bars of 85% and 70%). The reasons found for six
-  are reasoning from the RTL, not proofs (`doc/design_review.rst`, section
-  2); for survivor 107 (`write_last` inverted) no reason was found. No test
-  was added for them, since a new test changes the bench of the signed-off
-  release.
+  control logic, against bars of 85% and 70%). Each is proved unable to
+  change what the design reads from it, but on a hand-copied model of the
+  RTL around it (`make survivor-proofs`), and two of the proofs rest on
+  assumptions about the sequencer and the splat (`doc/design_review.rst`,
+  section 2). No test can catch them, so the bench is unchanged. Whether
+  mutant 100 is set aside depends on the command's proof time (11.1 s in
+  the release run, stopped at 19 s in a second run).
 - The scan-enable tree's buffers and their nets share names, so a netlist
   written before placement repair cannot be read by Yosys.
 
@@ -126,6 +128,7 @@ Open, and known weaknesses:
 | `make views`, `views-check`, `release-views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in `build/views`, their check against the sign-off timing, and the copy of the text views into `release/` |
 | `make vectors`, `bench` | the bench vectors from the reference model, and the bench through `signoff` |
 | `make picture` | the README's picture from a database |
+| `make survivor-proofs` | the proofs that the surviving mutants change nothing that the design reads, and their damaged copies, which must fail (SymbiYosys) |
 
 `make signoff NUM_CORES=7 ROUTE_CORES=12` in a clean checkout rebuilds
 version 1.0; at these thread counts the stages before the ECO rounds gave
@@ -144,8 +147,8 @@ The project needs the machine's `signoff` command, which is its sign-off: only
 SIGNOFF PASS from it counts as signed off. The flow uses
 OpenROAD-flow-scripts with Yosys (`read_slang`), OpenROAD and the ASAP7 kit in
 `$FLOW_HOME`. The bench, the scan flush and the power workload use Verilator,
-the reset X-check Icarus Verilog, and the reference model Python 3 with
-pytest.
+the reset X-check Icarus Verilog, the reference model Python 3 with
+pytest, and the survivor proofs SymbiYosys with ABC's PDR engine.
 
 The block is flat, so there is no hierarchy to time flat and no flat-timing
 script.
