@@ -31,6 +31,7 @@ release-c    2      GDS, ECO, own  -1.2      -1.2      -4.5       0         0   
 release-d    2      GDS, ECO, own  -11.8     -72.4     +9.5       not read  0        45,868 die
 release-e    2      GDS, ECO, own  +4.2      0         +9.5       not read  0        45,868 die
 release-f    2      GDS, ECO, own  +5.8      0         +9.3       not read  0        45,868 die
+release-g    2      ECO, 1st       not read  not read  not read   not read  not run  45,868 die
 ===========  =====  =============  ========  ========  =========  ========  =======  ============
 
 Area includes the macros. place-b's slack is after a repair pass on the
@@ -60,10 +61,14 @@ release build (version 1.0); its routed and final databases before the
 ECO equal release-c's bit for bit, the session's end stopped it once in
 the third ECO round, after which the remaining targets ran by name, and
 its figures come from its complete sign-off run, which ends SIGNOFF PASS.
+release-g repeats release-f by ``make signoff`` with the stamped ECO stages
+from a clean checkout of ``6d994fb``; its figures are the flow's own, and
+its databases equal release-f's as far as it ran.
 eco-a to eco-c stopped before a routed database.
 Records:
 ``2026-12-22-synth-lanes.rst``, ``2026-12-22-place.rst``,
 ``2026-12-23-clock-tree.rst``, ``2026-12-23-signoff.rst``,
 ``2026-12-23-rebuild.rst``, ``2026-12-23-closure.rst``,
 ``2026-12-24-release-c.rst``, ``2026-12-24-release-d.rst``,
-``2026-12-24-release-e.rst`` and ``2026-12-24-release-f.rst``.
+``2026-12-24-release-e.rst``, ``2026-12-24-release-f.rst`` and
+``2026-12-25-release-g.rst``.

@@ -85,7 +85,10 @@ Open, and known weaknesses:
   repair counts. The checkout's own `signoff-run` target was not run, since
   it would have compared release-e's committed views; the complete sign-off
   run ran from a checkout of the commit with release-f's views instead
-  (record, section 4).
+  (record, section 4). Run release-g repeats the build by `make signoff`
+  with the stamped ECO stages, which resume by the same command; its
+  databases equal release-f's through the first ECO round, and it had not
+  ended at this commit (`runs/2026-12-25-release-g.rst`).
 - The block's own static drop exceeds the 1% of the 3% limit that the plan
   (section 14) keeps for the block (1.14% on `VDD` and 1.58% on `VSS` by
   sign-off), so the chip has less than 2% for its own grid (integration
