@@ -7,7 +7,7 @@
 
 import argparse
 import collections
-import re
+import os
 import struct
 import sys
 import zlib
@@ -16,34 +16,17 @@ import klayout.db as kdb
 import odb
 
 # ----------------------------------------------------------------------------
-# Units and colours
+# Colours
 # ----------------------------------------------------------------------------
 
-UNITS = [
-    ("lane 0", r"g_lane\[0\]", (66, 133, 244)),
-    ("lane 1", r"g_lane\[1\]", (52, 168, 83)),
-    ("lane 2", r"g_lane\[2\]", (0, 172, 193)),
-    ("lane 3", r"g_lane\[3\]", (124, 179, 66)),
-    ("forward model", r"u_forward", (251, 140, 0)),
-    ("divider", r"u_divider", (229, 57, 53)),
-    ("integrator", r"u_integrator", (142, 36, 170)),
-    ("loader", r"u_loader", (121, 85, 72)),
-    ("control", r"u_(sequencer|axil_regs|rst_sync|axil_rst_sync)", (255, 214, 0)),
-]
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from unit_attribution import UNITS, attribute  # noqa: E402
+
 UNATTRIBUTED = (150, 150, 150)
 MACRO = (60, 60, 60)
 MACRO_EDGE = (0, 0, 0)
 BACKGROUND = (255, 255, 255)
 TEXT = (0, 0, 0)
-
-NOT_DRAWN = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP_PRE", "ENDCAP_POST")
-
-
-def unit_of(name):
-    for index, (_, pattern, _) in enumerate(UNITS):
-        if re.match(pattern, name):
-            return index
-    return None
 
 
 def write_png(path, pixels, width, height):
@@ -70,61 +53,16 @@ odb.read_db(db, args.odb)
 block = db.getChip().getBlock()
 
 # ----------------------------------------------------------------------------
-# Cells and their signal nets
+# Cells and their units
 # ----------------------------------------------------------------------------
 
 # Fill, decap and tap cells are left out, so they show as background.
-cells = []
-macros = []
-nets_of_cell = []
-cells_of_net = collections.defaultdict(list)
-for inst in block.getInsts():
-    master = inst.getMaster()
-    if master.isBlock():
-        macros.append(inst)
-        continue
-    if master.getType() in NOT_DRAWN or not inst.isPlaced():
-        continue
-    index = len(cells)
-    cells.append(inst)
-    nets = set()
-    for iterm in inst.getITerms():
-        net = iterm.getNet()
-        if net is not None and net.getSigType() not in ("POWER", "GROUND"):
-            nets.add(net.getId())
-    for net in nets:
-        cells_of_net[net].append(index)
-    nets_of_cell.append(list(nets))
-
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+cells, label, named, passes = attribute(block)
 if not cells:
     sys.exit("layout_picture: no placed cell")
-
-# ----------------------------------------------------------------------------
-# Attribution
-# ----------------------------------------------------------------------------
-
-# Flat synthesis keeps the unit name only on registers. Every other cell
-# takes the majority unit of its nearest labelled neighbours on signal and
-# clock nets, in passes outward from the registers, so a clock buffer takes
-# the unit of its loads.
-label = [unit_of(inst.getName().replace("\\", "")) for inst in cells]
-named = sum(unit is not None for unit in label)
 if named == 0:
     sys.exit("layout_picture: no cell carries a unit name")
-active = {net for index, unit in enumerate(label) if unit is not None for net in nets_of_cell[index]}
-passes = 0
-while active:
-    votes = collections.defaultdict(collections.Counter)
-    for net in active:
-        members = cells_of_net[net]
-        counts = collections.Counter(label[index] for index in members if label[index] is not None)
-        for index in members:
-            if label[index] is None:
-                votes[index].update(counts)
-    for index, counts in votes.items():
-        label[index] = counts.most_common(1)[0][0]
-    active = {net for index in votes for net in nets_of_cell[index]}
-    passes += 1
 
 # ----------------------------------------------------------------------------
 # Shares
