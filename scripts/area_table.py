@@ -38,8 +38,8 @@ def drives_clock(inst):
 
 # Clock gates and every buffer or inverter on a clock net count as the tree,
 # including the tree builder's dummy loads (clkload). Hold buffers carry the
-# repair's "hold" prefix, and any other buffer outside the tree came from
-# design or timing repair, since synthesis maps to no buffer.
+# repair's "hold" prefix. Buffers that ABC maps keep its "_N_" names and
+# count as logic, and every other buffer came from design or timing repair.
 def kind_of(inst):
     master = inst.getMaster().getName()
     name = inst.getName()
@@ -49,7 +49,7 @@ def kind_of(inst):
         return "clock tree"
     if SEQUENTIAL.match(master):
         return "flip-flops"
-    if BUFFER.match(master):
+    if BUFFER.match(master) and not name.startswith("_"):
         return "hold buffers" if name.startswith("hold") else "repair buffers"
     if ADDER.match(master):
         return "adder cells"
