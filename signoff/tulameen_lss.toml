@@ -134,6 +134,28 @@ reason = "DLLx1 lockup latches where a scan chain changes clock"
 # [[extra_bench]] entries of the testbench go here.
 
 # ----------------------------------------------------------------------------
+# Goals of release 1.1
+# ----------------------------------------------------------------------------
+
+# The same block in a smaller die, at no more power or drop than release 1.0
+# (run release-f: 90.04 mW at the workload, worst rail 1.584% of VDD).
+[[goal]]
+figure = "die_area_um2"
+max    = 40000
+
+[[goal]]
+figure = "utilisation_pct"
+min    = 56
+
+[[goal]]
+figure = "power_mw"
+max    = 90.04
+
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.584
+
+# ----------------------------------------------------------------------------
 # Faults of the own checks
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,105 @@
+======================================
+Area recovery runs of 25 December 2026
+======================================
+
+1. Release 1.0 by unit and kind
+===============================
+
+Release 1.0 is the final database of run release-f (``eco5/6_final.odb``).
+``scripts/area_table.py`` sums its cell area by unit and by kind. Units
+follow the layout picture's attribution: registers carry their unit's
+name, and every other cell takes the unit of most of its nearest named
+neighbours. Kinds are scan flip-flops, adder cells (XOR, XNOR, majority,
+full and half adders), other logic, buffers added by design and timing
+repair, hold buffers (the repair's ``hold`` prefix), the clock tree (clock
+gates and every cell that drives a clock net, with the tree builder's
+dummy loads) and taps. Fill and decap cells are left out.
+
+The following table gives release 1.0's final database in um2:
+
+==============  ==========  ======  =======  =======  =======  ======  =====  =======  =======
+Unit            Flip-flops  Adders  Logic    Repair   Hold     Clock   Taps   Total    Cells
+==============  ==========  ======  =======  =======  =======  ======  =====  =======  =======
+Lane 0          1,474.6     551.9   1,220.6  83.1     141.2    109.5   0      3,580.9  25,763
+Lane 1          1,462.8     560.2   1,133.3  78.6     125.6    105.7   0      3,466.2  24,627
+Forward model   1,173.2     1,332.7 2,171.6  138.8    176.8    110.6   0      5,103.7  41,683
+Divider         869.2       406.4   1,092.2  37.7     105.2    74.8    0      2,585.6  20,063
+Integrator      235.7       189.9   286.6    17.3     93.3     23.4    0      846.1    6,876
+Loader          378.7       67.2    307.7    52.9     116.4    32.8    0      955.7    7,343
+Control         156.5       9.6     176.9    22.8     83.5     21.9    0      471.2    4,056
+No unit         0           0       0.8      0        0        0       209.8  210.6    7,212
+Total           5,750.7     3,117.8 6,389.7  431.3    841.9    478.6   209.8  17,219.9 137,623
+Cells           15,758      20,141  76,572   4,117    10,964   2,877   7,194
+==============  ==========  ======  =======  =======  =======  ======  =====  =======  =======
+
+The same script on the synthesised netlist (``1_synth.odb``, 14,434.7 um2)
+and on the placed database (``3_place.odb``, 15,640.2 um2 without taps)
+shows where the area came in. The following table gives the totals by
+kind at each stage in um2:
+
+==========  ==========  =======  =======  ======  =====  =====  ========
+Stage       Flip-flops  Adders   Logic    Repair  Hold   Clock  Total
+==========  ==========  =======  =======  ======  =====  =====  ========
+Synthesis   4,592.7     3,117.7  6,722.7  0       0      1.6    14,434.7
+Placement   5,750.4     3,117.7  6,385.9  384.7   0      1.6    15,640.2
+Final       5,750.7     3,117.8  6,389.7  431.3   841.9  478.6  17,010.1
+==========  ==========  =======  =======  ======  =====  =====  ========
+
+Synthesis counts ABC's own buffers as logic, and placement's repair
+replaced them. The scan cells add 1,158 um2 to the flip-flops, and the
+hold buffers (10,964 cells, 842 um2), all added at the clock tree stage or
+after routing, are the largest single addition after placement.
+
+The registers with the most bits are the lanes' line buffers
+(``current_line`` 1,088, ``above_line`` 801 and ``error_line`` 512 a lane,
+1,751 um2 as scan cells for both lanes), then the divider's stage
+registers (``skid_data`` 480, ``divisor`` 448, ``remainder`` 448,
+``triple`` 408, ``shift`` 336) and the forward model's blur window
+(``slot`` 512).
+
+The cell mix is dominated by x1 and x2 cells: 15,645 NOR2, 5,418 NAND2,
+13,004 XOR2 and 3,230 XNOR2, 3,907 MAJ, and 17,986 inverters. The block's
+cell list bars every fractional-strength cell (xp33, xp5, xp67), as the
+platform does, so NOR2x1 (0.0875 um2) stands where NOR2xp33 (0.0583 um2)
+would do, and XOR2x2 (0.1604 um2) where XOR2xp5 (0.1312 um2) would.
+
+2. Synthesis mapping
+====================
+
+Release 1.0 maps with ABC's area script (``ABC_AREA = 1``), which is a
+delay-oriented ``map`` throughout, over Kogge-Stone prefix adders, with the
+platform's adder cells unused. Four synthesis runs of release 1.0's RTL
+tried the alternatives, each ``make synth`` in a folder of its own, and
+``scripts/area_table.py --all`` measured each ``1_synth.odb``:
+
+- map-a: ABC's speed script for the whole design at the 941 ps target
+  (``ABC_AREA = 0``), the mapping that release 1.0 gave up because it turns
+  the prefix adders into ripple chains.
+- map-b: the adders, subtractors, comparators and multipliers moved into a
+  module of their own (Yosys ``submod``) and mapped by the area script,
+  and the rest mapped by the speed script.
+- map-c: release 1.0's mapping with the fractional-strength cells allowed.
+- map-d: as map-c, with Yosys's full- and half-adder extraction onto the
+  platform's FAx1 and HAxp5 cells (``ADDER_MAP_FILE``).
+
+The following table gives the synthesised cell area without macros in um2:
+
+=========  ==========  =======  =======  ========  =======  =========
+Run        Flip-flops  Adders   Logic    Total     Cells    Change
+=========  ==========  =======  =======  ========  =======  =========
+1.0        4,592.7     3,117.7  6,722.7  14,434.7  116,935
+map-a      4,592.7     3,564.0  5,007.5  13,165.8  99,095   -8.8%
+map-b      4,630.6     3,512.0  6,549.3  14,693.4  117,769  +1.8%
+map-c      4,592.7     1,446.1  6,260.3  12,300.7  127,190  -14.8%
+map-d      4,592.7     2,229.3  4,709.4  11,533.0  108,553  -20.1%
+=========  ==========  =======  =======  ========  =======  =========
+
+Mapping the adders apart (map-b) gained nothing: the speed script saves
+area mainly by turning the prefix adders into ripple chains, which map-a
+shows in its 7,102 majority cells against release 1.0's 3,907, and the
+rest of the logic maps to about the same area either way. The split
+mapping was not kept. The cell list is the larger lever: map-c saves
+2,134 um2 of the 1.0 netlist with its mapping unchanged, and map-d
+another 768 um2. Runs area-a (map-c) and area-b (map-d) carry the two
+netlists through placement, with the clock-tree edits moved before
+routing (section 4), to judge their timing and pin access.
