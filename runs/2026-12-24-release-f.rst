@@ -93,7 +93,8 @@ Setup repair, margin 5 ps                132 endpoints, 4 buffers, 87 cells
                                          resized (60 by Vt)
 Hold repair, margin 10 ps                580 endpoints, 310 buffers (RSZ-0064:
                                          not all within the margin), then 5
-                                         buffers in front of data pins
+                                         buffers in front of data pins (580
+                                         and 5 by comparing the databases)
 Capacitance pass                         ``_160711_/Y`` at 25.36 fF against
                                          23.04 fF, its net taken over by
                                          ``eco_cap_1``
@@ -116,7 +117,8 @@ Step                                     Round two
 =======================================  ============================================
 Design repair                            6 slew found
 Setup repair, margin 5 ps                12 endpoints, 10 cells resized (5 by Vt)
-Hold repair, margin 11 ps                869 endpoints, 320 buffers
+Hold repair, margin 11 ps                869 endpoints, 320 buffers (861 by
+                                         comparing the databases)
 Long wires                               two split (270.8 and 291.0 ps at the
                                          load, 99 and 103 um from the driver)
 Nets routed again                        1,741
@@ -132,7 +134,8 @@ flow's worst hold stayed +9.503 ps, and loop slack was unchanged (pass).
 The third round (``eco4``, first started at 21:40 UTC) read the swap
 stage's database with its SPEF at setup +7.0 ps (TNS 0) and hold +10.4 ps at
 the flow's corners; it found 3 slew pins and 26 hold endpoints under its
-11 ps margin, inserted 5 hold buffers and routed 44 nets again. The end of
+11 ps margin, inserted 5 hold buffers (22 by comparing the databases)
+and routed 44 nets again. The end of
 the session stopped that attempt in its detailed route (22:40 UTC, 64
 violations at 80% of the first optimisation pass). ``make eco3 NUM_CORES=7
 ROUTE_CORES=12`` then ran in the same checkout from 23:33 UTC; it ran the

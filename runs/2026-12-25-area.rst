@@ -103,3 +103,70 @@ mapping was not kept. The cell list is the larger lever: map-c saves
 another 768 um2. Runs area-a (map-c) and area-b (map-d) carry the two
 netlists through placement, with the clock-tree edits moved before
 routing (section 4), to judge their timing and pin access.
+
+3. Hold buffers of release 1.0
+==============================
+
+The hold buffers of release-f were counted by comparing the instances of
+one stage's database with the next (``hold*`` names; none is ever removed).
+The repair's own RSZ-0032 line gives only the last pass of a stage, so the
+log counts are low after the clock tree stage. The following table gives
+the count of each stage:
+
+=================================  ======  =============  ==============
+Stage                              Added   Cell           RSZ-0032 line
+=================================  ======  =============  ==============
+Placement repair                   0
+Clock tree stage (post_cts.tcl)    8,614   BUFx2, LVT     8,614
+Repair after global route          887     BUFx2, LVT     63
+ECO round one                      585     HB4xp67, RVT   310 and 5
+ECO round two                      861     HB4xp67, RVT   320
+ECO round three                    22      HB4xp67, RVT   5
+=================================  ======  =============  ==============
+
+The ECO rounds took the RVT hold cell because ``flow/eco.tcl``, run by
+itself, never barred the cell list: the final database holds 1,463
+HB4xp67 RVT cells and 23 other barred cells. Each HB4xp67 adds about 45 ps
+where 1 to 11 ps was missing.
+
+Each buffer was given to the endpoint that it reaches with the worst hold
+slack once every hold buffer is taken out, and a sample path of each large
+group was read at FF. The following table gives the groups:
+
+==================================  =======  ==============================================
+Endpoints                           Buffers  Cause at FF
+==================================  =======  ==============================================
+Scan inputs (SI)                    4,927    762 links between clock gates' branches (2,140
+                                             buffers, skew); links within one branch on
+                                             different leaves (2,684, slack +10.0 ps median
+                                             without buffers, so bought by the 10 ps margin)
+SRAM inputs                         4,385    SRAM clock 50 to 85 ps after the launching
+                                             gated leaf, with the macros' flat 50 ps hold
+Loader ``target_even_wr_data``      485      input with 0 ps minimum delay from the mean
+                                             arrival (200.1 ps), captured at 245.0 ps
+Divider amplitude port registers    452      port registers at 285.8 ps against the
+                                             divider's gated leaf at 195.6 ps
+Integrator ``phase_tdata``          220      as the amplitude port registers
+Other                               500
+==================================  =======  ==============================================
+
+The tree builder puts the ungated registers on a net of their own
+(``clk_regs``) behind four delay buffers that it sized to match the gated
+branches on its own estimate, and that tree ended about 40 ps after the
+gated leaves at FF. The SRAM clock pins, the port registers and the scan
+links into the ungated registers all pay for it.
+
+The worst setup path of release 1.0 (``amp_tready`` to
+``u_divider.amp_tdata[4]``, +5.8 ps at SS) carries eight hold buffers
+(222.6 ps at SS). All eight were added at the clock tree stage, not after
+routing: its repair saw the port registers' leaf 90 ps after the divider's
+gated leaf and put the buffers on the nets that the ready input shares
+with the data path (the ``out_open`` enable and the output mux chain). With
+every hold buffer taken out, the path's setup slack at SS would be +185.6 ps
+(estimate on the final database).
+
+About 1,400 of the clock tree stage's buffers were bought by its 10 ps
+margin alone (endpoints between +0 and +10 ps before repair), against the
++6 ps that the hand-off needs. These figures come from release-f's
+databases with ``constraints/func.sdc`` and the scan enable free, as the
+flow times them; attribution to endpoints is an estimate.
