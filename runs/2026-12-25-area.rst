@@ -170,3 +170,32 @@ margin alone (endpoints between +0 and +10 ps before repair), against the
 +6 ps that the hand-off needs. These figures come from release-f's
 databases with ``constraints/func.sdc`` and the scan enable free, as the
 flow times them; attribution to endpoints is an estimate.
+
+4. Fractional cells at placement
+================================
+
+Runs area-a (map-c) and area-b (map-d) ran ``make place NUM_CORES=4``
+and ``make placed-timing NUM_CORES=4`` from release 1.0's RTL and flow, the
+cell list aside, each in a clean build folder. ``flow/floorplan.py`` sized
+each core from its own netlist at 54% first placement. The placed-timing
+target repairs a copy of the placed database and reports setup at SS and
+the lanes' loop slack. The following table gives the figures:
+
+========================  ==============  ==============  ==============
+Figure                    Release 1.0     area-a (map-c)  area-b (map-d)
+========================  ==============  ==============  ==============
+Core (um)                 241.92 x 185.76 231.12 x 177.66 226.80 x 174.42
+Cells at placement (um2)  15,640.2        13,834.1        12,983.3
+Repair buffers (um2)      384.7           593.6           504.6
+Setup at SS, repaired     not run         +0.11 ps        -123.56 ps
+TNS at SS, repaired       not run         0               -1,409.3 ps
+Loop slack at SS          not run         +106.7, +112.6  +96.6, +9.1
+========================  ==============  ==============  ==============
+
+The full-adder cells sit on the lanes' update paths, where a ripple of
+FAx1 cells starts 577 ps short before repair and stays 124 ps short after
+it, so map-d is not used. Map-c meets setup at SS after a repair of 132
+resized cells and 33 buffers, and keeps both loops over 100 ps. The flow
+uses the fractional cells from here on, and the routed database is to show
+whether their pin access costs any violation. Its core is still 5% above
+the 39,100 um2 that a die of 40,000 um2 allows.
