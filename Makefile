@@ -17,8 +17,12 @@ FLOORPLAN_DIR = $(WORK)/floorplan
 
 # The platform's own list is replaced on the command line. DFFHQx4 has no scan
 # twin, and RVT cells other than the RTL's clock gates are barred. Synthesis
-# maps to LVT only, so SLVT enters through timing repair alone.
-DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+# maps to LVT only, so SLVT enters through timing repair alone. The
+# platform also bars the fractional-strength cells (xp33, xp5, xp67) for
+# their pin access. They are a third smaller than the x1 cells of the same
+# function and are allowed here, so detailed routing's pin access is judged
+# on the routed database.
+DONT_USE       = *x1p*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 SYNTH_DONT_USE = $(DONT_USE) SDF* *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
