@@ -199,3 +199,40 @@ resized cells and 33 buffers, and keeps both loops over 100 ps. The flow
 uses the fractional cells from here on, and the routed database is to show
 whether their pin access costs any violation. Its core is still 5% above
 the 39,100 um2 that a die of 40,000 um2 allows.
+
+5. Forward model region
+=======================
+
+Release 1.0 left the forward model to the placer, which spread it over the
+loader's corner west of the field pair and the centre of the north band.
+Two regions were tried on the map-c netlist (release 1.0's RTL), both with
+the member list taken from the layout picture's attribution (36,381 cells),
+because the floorplan's own clustering joins the forward model's logic to
+the rest of the south band and kept only 3,148 cells.
+
+Run area-c gave the region two parts: the south band from the flux memory
+to the target pair, around the field pair, and the north band east of the
+lane strips above the target pair. The global placer kept the cells only to
+the region's bounding box, which spans the lane strips, and put the
+forward model over lane 1's strip and the target pair:
+
+.. code-block:: text
+
+   [INFO FLW-0913] Region forward released before detailed placement, 26294 cells moved into it
+
+Run area-d made the region one rectangle, the south band from the flux
+memory to the field pair's east side, and gave it 85% of the band's spare
+width (45% in release 1.0). At 66% density in the region, 6,307 cells were
+left outside it by global placement, and the detailed placer could not
+legalise them once they were moved inside:
+
+.. code-block:: text
+
+   [INFO FLW-0913] Region forward released before detailed placement, 6307 cells moved into it
+   [INFO DPL-0034] Detailed placement failed on the following 281 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+Both runs were stopped there. The region needs a density near the lane
+strips' 55%, which the smaller forward model of release 1.1 and a wider
+share of the band are to give; until then the flow keeps release 1.0's
+floorplan, and the region stays open.
