@@ -37,19 +37,26 @@ module lss_divider (
     // ------------------------------------------------------------------------
 
     // The pipeline never stalls. A beat is issued only while the beats in
-    // flight, the skid buffer and the port register stay within CAPACITY,
-    // so amp_tready reaches no pipeline enable. Issue to port register is
-    // ten cycles, and CAPACITY = 11 keeps one beat a cycle.
+    // flight, the beat queue and the port register stay within CAPACITY.
+    // Issue to port register is ten cycles, and CAPACITY = 11 keeps one beat
+    // a cycle.
     localparam int CAPACITY = 11;
-    localparam int SKID     = CAPACITY - 1;
+    localparam int QUEUE    = CAPACITY - 1;
 
     logic       issuing;
     logic [9:0] issue_beat;
     logic       issue;
+    logic [3:0] unsent;
     logic [3:0] occupancy;
-    logic       pop;
+    logic       out_valid;
+    logic       taken;
     logic [7:0] word_addr;
 
+    // unsent counts beats issued and not yet loaded into the port register,
+    // with the load of the last cycle still in it. The beat in the port
+    // register is added back, so occupancy is the count of beats issued and
+    // not yet accepted, and amp_tready stays out of the issue path.
+    assign occupancy = unsent - {3'd0, taken} + {3'd0, out_valid};
     assign issue     = issuing & (32'(occupancy) < CAPACITY);
     assign word_addr = {issue_beat[9:5], issue_beat[3:1]};
 
@@ -68,9 +75,9 @@ module lss_divider (
 
     always_ff @(posedge gclk) begin
         if (rst) begin
-            occupancy <= 4'd0;
+            unsent <= 4'd0;
         end else begin
-            occupancy <= occupancy + {3'd0, issue} - {3'd0, pop};
+            unsent <= unsent + {3'd0, issue} - {3'd0, taken};
         end
     end
 
@@ -124,9 +131,8 @@ module lss_divider (
     // ------------------------------------------------------------------------
 
     // Stage 0 holds 4095 t split into the starting remainder (bits 27:12)
-    // and the dividend bits still to shift in (bits 11:0), with g and 3 g.
-    // Stages 1 to 6 each retire two quotient bits into the low end of the
-    // shift field.
+    // and the dividend bits still to shift in (bits 11:0), with g. Stages 1
+    // to 6 each retire two quotient bits into the low end of the shift field.
     localparam int STAGES = 6;
 
     // Stage registers are packed arrays. Unpacked ones are taken for
@@ -135,25 +141,24 @@ module lss_divider (
     logic [STAGES:0][3:0][15:0]     remainder;
     logic [STAGES:0][3:0][11:0]     shift;
     logic [STAGES:0][3:0][15:0]     divisor;
-    logic [STAGES-1:0][3:0][17:1]   triple;
-    logic [STAGES:0][3:0]           saturate;
-    logic [18:0]                    triple_full [4];
     logic [27:0]                    dividend [4];
+    logic                           saturate [4];
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             dividend[i] = {target_pixels[16*i +: 16], 12'd0} - {12'd0, target_pixels[16*i +: 16]};
-            triple_full[i] = {1'b0, field_pixels[16*i +: 16], 1'b0} + {2'b00, field_pixels[16*i +: 16]};
+            saturate[i] = (target_pixels[16*i +: 16] >= field_pixels[16*i +: 16]);
         end
     end
 
+    // For t >= g the divisor is set to zero instead of carrying a flag down
+    // the stages. Every quotient bit then comes out set, which the rounding
+    // below reads as 4095.
     always_ff @(posedge gclk) begin
         for (int i = 0; i < 4; i++) begin
             remainder[0][i] <= dividend[i][27:12];
             shift[0][i]     <= dividend[i][11:0];
-            divisor[0][i]   <= field_pixels[16*i +: 16];
-            triple[0][i]    <= triple_full[i][17:1];
-            saturate[0][i]  <= (target_pixels[16*i +: 16] >= field_pixels[16*i +: 16]);
+            divisor[0][i]   <= saturate[i] ? 16'd0 : field_pixels[16*i +: 16];
         end
     end
 
@@ -173,42 +178,33 @@ module lss_divider (
     end
 
     // ------------------------------------------------------------------------
-    // Radix-4 restoring division
+    // Restoring division, two steps a stage
     // ------------------------------------------------------------------------
 
-    // The three trial subtractions run side by side, so a stage is one
-    // subtractor deep. The remainder stays below the divisor whenever t < g.
-    // For t >= g the stages run on values that the saturate flag discards.
-    function automatic logic [17:0] divide_step(input logic [15:0] partial,
-                                                input logic [1:0]  dividend_bits,
-                                                input logic [15:0] denominator,
-                                                input logic [17:0] denominator_triple);
-        logic [18:0] shifted;
-        logic [18:0] minus_one;
-        logic [18:0] minus_two;
-        logic [18:0] minus_three;
-        shifted     = {1'b0, partial, dividend_bits};
-        minus_one   = shifted - {3'b000, denominator};
-        minus_two   = shifted - {2'b00, denominator, 1'b0};
-        minus_three = shifted - {1'b0, denominator_triple};
-        if (!minus_three[18]) begin
-            divide_step = {2'd3, 16'(minus_three)};
-        end else if (!minus_two[18]) begin
-            divide_step = {2'd2, 16'(minus_two)};
-        end else if (!minus_one[18]) begin
-            divide_step = {2'd1, 16'(minus_one)};
+    // The remainder stays below the divisor whenever t < g, so the
+    // difference of a taken step fits in 16 bits.
+    function automatic logic [16:0] restore_step(input logic [15:0] partial,
+                                                 input logic        dividend_bit,
+                                                 input logic [15:0] denominator);
+        logic [16:0] shifted;
+        logic [17:0] difference;
+        shifted    = {partial, dividend_bit};
+        difference = {1'b0, shifted} - {2'b00, denominator};
+        if (difference[17]) begin
+            restore_step = {1'b0, shifted[15:0]};
         end else begin
-            divide_step = {2'd0, 16'(shifted)};
+            restore_step = {1'b1, difference[15:0]};
         end
     endfunction
 
-    logic [17:0] digit_step [STAGES][4];
+    logic [16:0] first_step  [STAGES][4];
+    logic [16:0] second_step [STAGES][4];
 
     always_comb begin
         for (int s = 0; s < STAGES; s++) begin
             for (int i = 0; i < 4; i++) begin
-                digit_step[s][i] = divide_step(remainder[s][i], shift[s][i][11:10],
-                                               divisor[s][i], {triple[s][i], divisor[s][i][0]});
+                first_step[s][i]  = restore_step(remainder[s][i], shift[s][i][11], divisor[s][i]);
+                second_step[s][i] = restore_step(first_step[s][i][15:0], shift[s][i][10], divisor[s][i]);
             end
         end
     end
@@ -216,15 +212,9 @@ module lss_divider (
     always_ff @(posedge gclk) begin
         for (int s = 0; s < STAGES; s++) begin
             for (int i = 0; i < 4; i++) begin
-                remainder[s+1][i] <= digit_step[s][i][15:0];
-                shift[s+1][i]     <= {shift[s][i][9:0], digit_step[s][i][17:16]};
+                remainder[s+1][i] <= second_step[s][i][15:0];
+                shift[s+1][i]     <= {shift[s][i][9:0], first_step[s][i][16], second_step[s][i][16]};
                 divisor[s+1][i]   <= divisor[s][i];
-                saturate[s+1][i]  <= saturate[s][i];
-            end
-        end
-        for (int s = 0; s < STAGES - 1; s++) begin
-            for (int i = 0; i < 4; i++) begin
-                triple[s+1][i] <= triple[s][i];
             end
         end
     end
@@ -234,7 +224,8 @@ module lss_divider (
     // ------------------------------------------------------------------------
 
     // Round up when twice the remainder exceeds the divisor, or equals it
-    // with an odd quotient. The result stays within 4095 because t < g.
+    // with an odd quotient. A zero divisor marks a saturated pixel, whose
+    // quotient bits are all set, and it is not rounded up.
     logic [17:0] round_difference [4];
     logic        round_up [4];
     logic [11:0] amplitude [4];
@@ -244,55 +235,56 @@ module lss_divider (
         for (int i = 0; i < 4; i++) begin
             round_difference[i] = {1'b0, remainder[STAGES][i], 1'b0} - {2'b00, divisor[STAGES][i]};
             round_up[i]         = ~round_difference[i][17]
-                                & ((round_difference[i][16:0] != 17'd0) | shift[STAGES][i][0]);
-            amplitude[i]        = saturate[STAGES][i] ? 12'd4095
-                                                      : shift[STAGES][i] + {11'd0, round_up[i]};
+                                & ((round_difference[i][16:0] != 17'd0) | shift[STAGES][i][0])
+                                & (divisor[STAGES][i] != 16'd0);
+            amplitude[i]        = shift[STAGES][i] + {11'd0, round_up[i]};
         end
     end
 
     assign result = {amplitude[3], amplitude[2], amplitude[1], amplitude[0]};
 
     // ------------------------------------------------------------------------
-    // Skid buffer
+    // Beat queue
     // ------------------------------------------------------------------------
 
-    logic        arrive;
-    logic        out_valid;
-    logic        out_open;
-    logic [SKID-1:0][47:0] skid_data;
-    logic [3:0]  skid_head;
-    logic [3:0]  skid_tail;
-    logic [3:0]  skid_count;
-    logic        skid_push;
-    logic        skid_pop;
-    logic        skid_empty;
+    // Every result is written at the tail. The port register takes the head,
+    // or the arriving result when nothing is queued. A load is seen here one
+    // cycle late through taken, so the head in use is one past the stored
+    // head after a load.
+    logic                   arrive;
+    logic [QUEUE-1:0][47:0] queue_data;
+    logic [3:0]             queue_head;
+    logic [3:0]             queue_tail;
+    logic [3:0]             queue_count;
+    logic [3:0]             next_head;
+    logic                   queued;
+    logic                   beat_ready;
+    logic [47:0]            next_beat;
 
     assign arrive     = stage_valid[STAGES];
-    assign skid_empty = (skid_count == 4'd0);
-    assign out_open   = ~out_valid | amp_tready;
-    assign pop        = out_valid & amp_tready;
-    assign skid_pop   = out_open & ~skid_empty;
-    assign skid_push  = arrive & ~(out_open & skid_empty);
+    assign next_head  = ~taken ? queue_head
+                      : (32'(queue_head) == QUEUE - 1) ? 4'd0 : queue_head + 4'd1;
+    assign queued     = (queue_count > {3'd0, taken});
+    assign beat_ready = queued | arrive;
+    assign next_beat  = queued ? queue_data[next_head] : result;
 
     always_ff @(posedge gclk) begin
-        if (skid_push) begin
-            skid_data[skid_tail] <= result;
+        if (arrive) begin
+            queue_data[queue_tail] <= result;
         end
     end
 
     always_ff @(posedge gclk) begin
         if (rst) begin
-            skid_head  <= 4'd0;
-            skid_tail  <= 4'd0;
-            skid_count <= 4'd0;
+            queue_head  <= 4'd0;
+            queue_tail  <= 4'd0;
+            queue_count <= 4'd0;
         end else begin
-            if (skid_pop) begin
-                skid_head <= (32'(skid_head) == SKID - 1) ? 4'd0 : skid_head + 4'd1;
+            queue_head <= next_head;
+            if (arrive) begin
+                queue_tail <= (32'(queue_tail) == QUEUE - 1) ? 4'd0 : queue_tail + 4'd1;
             end
-            if (skid_push) begin
-                skid_tail <= (32'(skid_tail) == SKID - 1) ? 4'd0 : skid_tail + 4'd1;
-            end
-            skid_count <= skid_count + {3'd0, skid_push} - {3'd0, skid_pop};
+            queue_count <= queue_count + {3'd0, arrive} - {3'd0, taken};
         end
     end
 
@@ -300,29 +292,37 @@ module lss_divider (
     // Stream port registers
     // ------------------------------------------------------------------------
 
-    logic        out_load;
-    logic [47:0] out_data;
-    logic [9:0]  out_count;
+    // amp_tready reaches only the load enable of these registers, taken and
+    // div_done. The beat count is kept one load behind in sent_count, and
+    // restarted drops the load of a div_start cycle as the count is cleared.
+    logic       out_open;
+    logic       out_load;
+    logic       pop;
+    logic       restarted;
+    logic [9:0] sent_count;
+    logic [9:0] beat_count;
 
-    assign out_load   = out_open & (~skid_empty | arrive);
-    assign out_data   = skid_empty ? result : skid_data[skid_head];
+    assign out_open   = ~out_valid | amp_tready;
+    assign out_load   = out_open & beat_ready;
+    assign pop        = out_valid & amp_tready;
+    assign beat_count = sent_count + {9'd0, taken & ~restarted};
     assign amp_tvalid = out_valid & ~rst;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             out_valid <= 1'b0;
         end else if (out_open) begin
-            out_valid <= ~skid_empty | arrive;
+            out_valid <= beat_ready;
         end
     end
 
     always_ff @(posedge clk) begin
         if (out_load) begin
             for (int i = 0; i < 4; i++) begin
-                amp_tdata[16*i +: 16] <= {4'd0, out_data[12*i +: 12]};
+                amp_tdata[16*i +: 16] <= {4'd0, next_beat[12*i +: 12]};
             end
-            amp_tlast    <= (out_count == 10'd1023);
-            amp_tuser[0] <= (out_count == 10'd0);
+            amp_tlast    <= (beat_count == 10'd1023);
+            amp_tuser[0] <= (beat_count == 10'd0);
         end
     end
 
@@ -332,13 +332,18 @@ module lss_divider (
         end
     end
 
+    // taken is on the ungated clock so that it clears itself once the unit
+    // goes idle. The gate stays open for the cycle of div_done, which is
+    // the last cycle in which the queue and unsent read it.
     always_ff @(posedge clk) begin
         if (rst) begin
-            out_count <= 10'd0;
-        end else if (div_start) begin
-            out_count <= 10'd0;
-        end else if (out_load) begin
-            out_count <= out_count + 10'd1;
+            taken      <= 1'b0;
+            restarted  <= 1'b0;
+            sent_count <= 10'd0;
+        end else begin
+            taken      <= out_load;
+            restarted  <= div_start;
+            sent_count <= div_start ? 10'd0 : beat_count;
         end
     end
 
