@@ -266,7 +266,7 @@ module lss_integrator (
     // ------------------------------------------------------------------------
 
     // Reads are issued ahead of the port from registered counts alone. A read
-    // in flight, the skid buffer and the port register hold at most three
+    // in flight, the beat queue and the port register hold at most three
     // beats, which keeps one beat a cycle without phase_tready in the path.
     localparam int CAPACITY = 3;
 
@@ -274,10 +274,17 @@ module lss_integrator (
     logic [7:0] read_addr;
     logic       issue;
     logic       arrive;
+    logic [1:0] unsent;
     logic [1:0] occupancy;
-    logic       pop;
+    logic       out_valid;
+    logic       taken;
 
-    assign issue = streaming & (32'(occupancy) < CAPACITY);
+    // unsent counts beats issued and not yet loaded into the port register,
+    // with the load of the last cycle still in it. The beat in the port
+    // register is added back, so occupancy is the count of beats issued and
+    // not yet accepted.
+    assign occupancy = unsent - {1'b0, taken} + {1'b0, out_valid};
+    assign issue     = streaming & (32'(occupancy) < CAPACITY);
 
     always_ff @(posedge gclk) begin
         if (rst) begin
@@ -302,9 +309,9 @@ module lss_integrator (
 
     always_ff @(posedge gclk) begin
         if (rst) begin
-            occupancy <= 2'd0;
+            unsent <= 2'd0;
         end else begin
-            occupancy <= occupancy + {1'b0, issue} - {1'b0, pop};
+            unsent <= unsent + {1'b0, issue} - {1'b0, taken};
         end
     end
 
@@ -313,37 +320,41 @@ module lss_integrator (
     assign phase_addr = write_valid ? write_addr : read_addr;
 
     // ------------------------------------------------------------------------
-    // Skid buffer
+    // Beat queue
     // ------------------------------------------------------------------------
 
-    logic        out_valid;
-    logic        out_open;
-    logic [1:0][63:0] skid_data;
-    logic        skid_head;
-    logic [1:0]  skid_count;
-    logic        skid_push;
-    logic        skid_pop;
-    logic        skid_tail;
+    // Every word read is written at the tail. The port register takes the
+    // head, or the arriving word when nothing is queued. A load is seen here
+    // one cycle late through taken, so the head in use is one past the
+    // stored head after a load.
+    logic [1:0][63:0] queue_data;
+    logic             queue_head;
+    logic [1:0]       queue_count;
+    logic             queue_tail;
+    logic             next_head;
+    logic             queued;
+    logic             beat_ready;
+    logic [63:0]      next_beat;
 
-    assign out_open  = ~out_valid | phase_tready;
-    assign pop       = out_valid & phase_tready;
-    assign skid_pop  = out_open & (skid_count != 2'd0);
-    assign skid_push = arrive & ~(out_open & (skid_count == 2'd0));
-    assign skid_tail = skid_head ^ skid_count[0];
+    assign queue_tail = queue_head ^ queue_count[0];
+    assign next_head  = queue_head ^ taken;
+    assign queued     = (queue_count > {1'b0, taken});
+    assign beat_ready = queued | arrive;
+    assign next_beat  = queued ? queue_data[next_head] : phase_rdata;
 
     always_ff @(posedge gclk) begin
-        if (skid_push) begin
-            skid_data[skid_tail] <= phase_rdata;
+        if (arrive) begin
+            queue_data[queue_tail] <= phase_rdata;
         end
     end
 
     always_ff @(posedge gclk) begin
         if (rst) begin
-            skid_head  <= 1'b0;
-            skid_count <= 2'd0;
+            queue_head  <= 1'b0;
+            queue_count <= 2'd0;
         end else begin
-            skid_head  <= skid_head ^ skid_pop;
-            skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+            queue_head  <= next_head;
+            queue_count <= queue_count + {1'b0, arrive} - {1'b0, taken};
         end
     end
 
@@ -351,25 +362,36 @@ module lss_integrator (
     // Stream port registers
     // ------------------------------------------------------------------------
 
+    // phase_tready reaches only the load enable of these registers, taken
+    // and phase_stream_done. The beat count is kept one load behind in
+    // sent_count, and restarted drops the load of an integ_start cycle as
+    // the count is cleared.
+    logic       out_open;
     logic       out_load;
-    logic [7:0] out_count;
+    logic       pop;
+    logic       restarted;
+    logic [7:0] sent_count;
+    logic [7:0] beat_count;
 
-    assign out_load     = out_open & ((skid_count != 2'd0) | arrive);
+    assign out_open     = ~out_valid | phase_tready;
+    assign out_load     = out_open & beat_ready;
+    assign pop          = out_valid & phase_tready;
+    assign beat_count   = sent_count + {7'd0, taken & ~restarted};
     assign phase_tvalid = out_valid & ~rst;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             out_valid <= 1'b0;
         end else if (out_open) begin
-            out_valid <= (skid_count != 2'd0) | arrive;
+            out_valid <= beat_ready;
         end
     end
 
     always_ff @(posedge clk) begin
         if (out_load) begin
-            phase_tdata    <= (skid_count != 2'd0) ? skid_data[skid_head] : phase_rdata;
-            phase_tlast    <= (out_count == 8'd255);
-            phase_tuser[0] <= (out_count == 8'd0);
+            phase_tdata    <= next_beat;
+            phase_tlast    <= (beat_count == 8'd255);
+            phase_tuser[0] <= (beat_count == 8'd0);
         end
     end
 
@@ -379,13 +401,18 @@ module lss_integrator (
         end
     end
 
+    // taken is on the ungated clock so that it clears itself once the unit
+    // goes idle. The gate stays open for the cycle of phase_stream_done,
+    // which is the last cycle in which the queue and unsent read it.
     always_ff @(posedge clk) begin
         if (rst) begin
-            out_count <= 8'd0;
-        end else if (integ_start) begin
-            out_count <= 8'd0;
-        end else if (out_load) begin
-            out_count <= out_count + 8'd1;
+            taken      <= 1'b0;
+            restarted  <= 1'b0;
+            sent_count <= 8'd0;
+        end else begin
+            taken      <= out_load;
+            restarted  <= integ_start;
+            sent_count <= integ_start ? 8'd0 : beat_count;
         end
     end
 
