@@ -43,19 +43,17 @@ module lss_forward (
     // Carry-save reduction
     // ========================================================================
 
-    // Reduces up to 36 rows to two or three words with levels of 3:2
-    // compressors. The carry-propagate add follows in the next stage. Bits
-    // above 31 are dropped, which is exact because every final sum fits
-    // 32 bits.
-    function automatic logic [95:0] carry_save(input logic [31:0] rows [36], input int count,
-                                               input int words);
-        logic [31:0] current [36];
-        logic [31:0] next    [36];
+    // Reduces up to 37 rows to two words with levels of 3:2 compressors, for
+    // one carry-propagate add after it. Bits above 31 are dropped, which is
+    // exact because every final sum fits 32 bits.
+    function automatic logic [63:0] carry_save(input logic [31:0] rows [37], input int count);
+        logic [31:0] current [37];
+        logic [31:0] next    [37];
         int          remaining;
         current   = rows;
         remaining = count;
-        for (int level = 0; level < 8; level++) begin
-            if (remaining <= words)
+        for (int level = 0; level < 9; level++) begin
+            if (remaining <= 2)
                 break;
             next = '{default: '0};
             for (int group = 0; group < 12; group++) begin
@@ -73,7 +71,7 @@ module lss_forward (
             remaining = 2 * (remaining / 3) + remaining % 3;
             current   = next;
         end
-        carry_save = {current[2], current[1], current[0]};
+        carry_save = {current[1], current[0]};
     endfunction
 
     // ========================================================================
@@ -413,8 +411,8 @@ module lss_forward (
     end
 
     // Pops fall on even cycles only, and a straddling cell skips the next
-    // even cycle. Every field read then lands on an even cycle and every
-    // write on an odd one, so the single-port banks never see both at once.
+    // even cycle. Every field read then lands on an odd cycle and every
+    // write on an even one, so the single-port banks never see both at once.
     assign head          = fifo_entry[fifo_read_ptr[1:0]];
     assign head_x0       = head[45:39];
     assign head_straddle = !head_x0[6] && (head_x0[2:0] == 3'd7) && (head_x0[5:3] != 3'd7);
@@ -441,54 +439,9 @@ module lss_forward (
     // With a = f (256 - fy) and b = f fy, the four products f w(i, j) are
     // a (256 - fx), a fx, b (256 - fx) and b fx.
 
-    // Popped cell
-    logic        popped_valid;
-    logic [6:0]  popped_x0;
-    logic [6:0]  popped_y0;
-    logic [7:0]  popped_fx;
-    logic [7:0]  popped_fy;
-    logic [15:0] popped_flux;
-
-    always_ff @(posedge gclk) begin
-        if (rst)
-            popped_valid <= 1'b0;
-        else
-            popped_valid <= pop;
-    end
-
-    always_ff @(posedge gclk) begin
-        if (pop)
-            {popped_x0, popped_y0, popped_fx, popped_fy, popped_flux} <= head;
-    end
-
-    // Flux times fy, two halves
-    logic        fy_valid;
-    logic [6:0]  fy_x0;
-    logic [6:0]  fy_y0;
-    logic [7:0]  fy_fx;
-    logic [15:0] fy_flux;
-    logic [19:0] fy_part_low;
-    logic [19:0] fy_part_high;
-
-    always_ff @(posedge gclk) begin
-        if (rst)
-            fy_valid <= 1'b0;
-        else
-            fy_valid <= popped_valid;
-    end
-
-    always_ff @(posedge gclk) begin
-        if (popped_valid) begin
-            fy_x0        <= popped_x0;
-            fy_y0        <= popped_y0;
-            fy_fx        <= popped_fx;
-            fy_flux      <= popped_flux;
-            fy_part_low  <= 20'(popped_flux) * 20'(popped_fy[3:0]);
-            fy_part_high <= 20'(popped_flux) * 20'(popped_fy[7:4]);
-        end
-    end
-
-    // Row shares a and b
+    // Share b in one tree from the FIFO head. Share a = 256 f - b is summed
+    // from the same two carry-save words, so its adder runs beside the one
+    // of b and not after it (256 f + ~w0 + ~w1 + 2).
     logic        share_valid;
     logic [6:0]  share_x0;
     logic [6:0]  share_y0;
@@ -496,35 +449,61 @@ module lss_forward (
     logic [8:0]  share_gx;
     logic [23:0] share_upper;
     logic [23:0] share_lower;
+    logic [6:0]  head_y0;
+    logic [7:0]  head_fx;
+    logic [7:0]  head_fy;
+    logic [15:0] head_flux;
+    logic [63:0] lower_tree;
+    logic [63:0] upper_tree;
+
+    assign {head_y0, head_fx, head_fy, head_flux} = head[38:0];
+
+    always_comb begin
+        logic [31:0] rows  [37];
+        logic [31:0] terms [37];
+        rows  = '{default: '0};
+        terms = '{default: '0};
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+            rows[bit_index] = head_fy[bit_index] ? (32'(head_flux) << bit_index) : 32'd0;
+        lower_tree = carry_save(rows, 8);
+        terms[0]   = 32'(head_flux) << 8;
+        terms[1]   = ~lower_tree[31:0];
+        terms[2]   = ~lower_tree[63:32];
+        terms[3]   = 32'd2;
+        upper_tree = carry_save(terms, 4);
+    end
 
     always_ff @(posedge gclk) begin
         if (rst)
             share_valid <= 1'b0;
         else
-            share_valid <= fy_valid;
+            share_valid <= pop;
     end
 
     always_ff @(posedge gclk) begin
-        if (fy_valid) begin
-            share_x0    <= fy_x0;
-            share_y0    <= fy_y0;
-            share_fx    <= fy_fx;
-            share_gx    <= 9'd256 - 9'(fy_fx);
-            share_upper <= {fy_flux, 8'd0} - 24'(fy_part_low) - {fy_part_high, 4'd0};
-            share_lower <= 24'(fy_part_low) + {fy_part_high, 4'd0};
+        if (pop) begin
+            share_x0    <= head_x0;
+            share_y0    <= head_y0;
+            share_fx    <= head_fx;
+            share_gx    <= 9'd256 - 9'(head_fx);
+            share_upper <= 24'(upper_tree[31:0] + upper_tree[63:32]);
+            share_lower <= 24'(lower_tree[31:0] + lower_tree[63:32]);
         end
     end
 
-    // Shares times 256 - fx and fx, in carry-save form
-    logic        weighted_valid;
-    logic [6:0]  weighted_x0;
-    logic [6:0]  weighted_y0;
-    logic [3:0][63:1] weighted;
-    logic             weighted_lsb;
-    logic [95:0] share_product  [4];
+    // Products f w(i, j), Q14 above the contribution, each one tree with the
+    // rounding half as its last row, registered in carry-save form
+    localparam logic [31:0] SPLAT_HALF = 32'd1 << 13;
+
+    logic             weighted_valid;
+    logic [6:0]       weighted_x0;
+    logic [6:0]       weighted_y0;
+    logic [3:0][63:0] weighted;
+    logic [63:0]      product_tree [4];
+    logic [31:0]      product      [4];
 
     always_comb begin
-        logic [31:0] rows [4][36];
+        logic [31:0] rows [4][37];
         rows = '{default: '{default: '0}};
         for (int bit_index = 0; bit_index < 9; bit_index++) begin
             rows[0][bit_index] = share_gx[bit_index] ? (32'(share_upper) << bit_index) : 32'd0;
@@ -534,8 +513,14 @@ module lss_forward (
             rows[1][bit_index] = share_fx[bit_index] ? (32'(share_upper) << bit_index) : 32'd0;
             rows[3][bit_index] = share_fx[bit_index] ? (32'(share_lower) << bit_index) : 32'd0;
         end
-        for (int index = 0; index < 4; index++)
-            share_product[index] = carry_save(rows[index], 9, 2);
+        rows[0][9] = SPLAT_HALF;
+        rows[1][8] = SPLAT_HALF;
+        rows[2][9] = SPLAT_HALF;
+        rows[3][8] = SPLAT_HALF;
+        product_tree[0] = carry_save(rows[0], 10);
+        product_tree[1] = carry_save(rows[1], 9);
+        product_tree[2] = carry_save(rows[2], 10);
+        product_tree[3] = carry_save(rows[3], 9);
     end
 
     always_ff @(posedge gclk) begin
@@ -549,50 +534,27 @@ module lss_forward (
         if (share_valid) begin
             weighted_x0 <= share_x0;
             weighted_y0 <= share_y0;
-            weighted_lsb <= share_product[0][0];
             for (int index = 0; index < 4; index++)
-                weighted[index] <= share_product[index][63:1];
+                weighted[index] <= product_tree[index];
         end
     end
 
-    // Products f w(i, j), Q14 above the contribution
-    logic        product_valid;
-    logic [6:0]  product_x0;
-    logic [6:0]  product_y0;
-    logic [31:0] product_00;
-    logic [31:0] product_01;
-    logic [31:0] product_10;
-    logic [31:0] product_11;
-
-    always_ff @(posedge gclk) begin
-        if (rst)
-            product_valid <= 1'b0;
-        else
-            product_valid <= weighted_valid;
+    always_comb begin
+        for (int index = 0; index < 4; index++)
+            product[index] = weighted[index][31:0] + weighted[index][63:32];
     end
 
-    always_ff @(posedge gclk) begin
-        if (weighted_valid) begin
-            product_x0 <= weighted_x0;
-            product_y0 <= weighted_y0;
-            product_00 <= {weighted[0][31:1], weighted_lsb} + weighted[0][63:32];
-            product_01 <= {weighted[1][31:1], weighted_lsb} + weighted[1][63:32];
-            product_10 <= {weighted[2][31:1], weighted_lsb} + weighted[2][63:32];
-            product_11 <= {weighted[3][31:1], weighted_lsb} + weighted[3][63:32];
-        end
-    end
-
-    // Contribution rounded to nearest even, capped at 65535. The cap does not
-    // change the saturated field sum.
+    // Contribution rounded to nearest even, capped at 65535. The half is
+    // already added, so a tie shows as zero low bits and only clears bit 0.
+    // The cap does not change the saturated field sum.
     function automatic logic [15:0] splat_round(input logic [31:0] value);
         logic [17:0] kept;
-        logic        round_up;
-        kept     = value[31:14];
-        round_up = value[13] && ((value[12:0] != 13'd0) || value[14]);
-        if (kept[17:16] != 2'd0 || (kept[15:0] == 16'hFFFF && round_up))
+        kept    = value[31:14];
+        kept[0] = kept[0] && (value[13:0] != 14'd0);
+        if (kept[17:16] != 2'd0)
             splat_round = 16'hFFFF;
         else
-            splat_round = kept[15:0] + 16'(round_up);
+            splat_round = kept[15:0];
     endfunction
 
     logic [15:0] contribution_00;
@@ -600,10 +562,10 @@ module lss_forward (
     logic [15:0] contribution_10;
     logic [15:0] contribution_11;
 
-    assign contribution_00 = splat_round(product_00);
-    assign contribution_01 = splat_round(product_01);
-    assign contribution_10 = splat_round(product_10);
-    assign contribution_11 = splat_round(product_11);
+    assign contribution_00 = splat_round(product[0]);
+    assign contribution_01 = splat_round(product[1]);
+    assign contribution_10 = splat_round(product[2]);
+    assign contribution_11 = splat_round(product[3]);
 
     // ========================================================================
     // Splat read-modify-write
@@ -620,13 +582,13 @@ module lss_forward (
     logic [7:0]  first_lane_left;
     logic [7:0]  first_lane_right;
 
-    assign left_inside      = (product_x0 != 7'h7F);
-    assign right_inside     = (product_x0 != 7'd63);
-    assign right_x          = product_x0[5:0] + 6'd1;
-    assign below_pair       = product_y0[5:1] + 5'(product_y0[0]);
-    assign straddle         = left_inside && right_inside && (product_x0[2:0] == 3'd7);
-    assign first_word       = left_inside ? product_x0[5:3] : right_x[5:3];
-    assign first_lane_left  = left_inside ? (8'd1 << product_x0[2:0]) : 8'd0;
+    assign left_inside      = (weighted_x0 != 7'h7F);
+    assign right_inside     = (weighted_x0 != 7'd63);
+    assign right_x          = weighted_x0[5:0] + 6'd1;
+    assign below_pair       = weighted_y0[5:1] + 5'(weighted_y0[0]);
+    assign straddle         = left_inside && right_inside && (weighted_x0[2:0] == 3'd7);
+    assign first_word       = left_inside ? weighted_x0[5:3] : right_x[5:3];
+    assign first_lane_left  = left_inside ? (8'd1 << weighted_x0[2:0]) : 8'd0;
     assign first_lane_right = (right_inside && !straddle) ? (8'd1 << right_x[2:0]) : 8'd0;
 
     // Each word is read, registered, and written three cycles after its
@@ -658,7 +620,7 @@ module lss_forward (
     always_ff @(posedge gclk) begin
         if (rst)
             rmw_state <= RMW_IDLE;
-        else if (product_valid)
+        else if (weighted_valid)
             rmw_state <= RMW_READ;
         else if (rmw_state == RMW_READ)
             rmw_state <= RMW_GAP;
@@ -669,19 +631,19 @@ module lss_forward (
     end
 
     always_ff @(posedge gclk) begin
-        if (product_valid) begin
+        if (weighted_valid) begin
             rmw_straddle    <= straddle;
-            rmw_even_enable <= (product_y0 != 7'd63);
-            rmw_odd_enable  <= (product_y0 != 7'h7F);
+            rmw_even_enable <= (weighted_y0 != 7'd63);
+            rmw_odd_enable  <= (weighted_y0 != 7'h7F);
             rmw_even_pair   <= below_pair;
-            rmw_odd_pair    <= product_y0[5:1];
+            rmw_odd_pair    <= weighted_y0[5:1];
             rmw_word        <= first_word;
             rmw_lane_left   <= first_lane_left;
             rmw_lane_right  <= first_lane_right;
-            rmw_even_left   <= product_y0[0] ? contribution_10 : contribution_00;
-            rmw_even_right  <= product_y0[0] ? contribution_11 : contribution_01;
-            rmw_odd_left    <= product_y0[0] ? contribution_00 : contribution_10;
-            rmw_odd_right   <= product_y0[0] ? contribution_01 : contribution_11;
+            rmw_even_left   <= weighted_y0[0] ? contribution_10 : contribution_00;
+            rmw_even_right  <= weighted_y0[0] ? contribution_11 : contribution_01;
+            rmw_odd_left    <= weighted_y0[0] ? contribution_00 : contribution_10;
+            rmw_odd_right   <= weighted_y0[0] ? contribution_01 : contribution_11;
         end else if (rmw_state == RMW_GAP && rmw_straddle) begin
             rmw_straddle   <= 1'b0;
             rmw_word       <= rmw_word + 3'd1;
@@ -1013,21 +975,27 @@ module lss_forward (
         end
     end
 
-    // Filter products in carry-save form, 36 rows
-    logic        part_valid;
-    blur_tag_t   part_tag;
-    logic [3:0][95:0] part;
-    logic [95:0] pair_product [4];
+    // Filter products and their sum, one tree per pixel with the rounding
+    // half as row 36, registered in carry-save form. Bit 31 of each word is
+    // not kept, since only the low 31 bits of the sum are used.
+    localparam logic [31:0] BLUR_HALF = 32'd1 << 11;
+
+    logic             part_valid;
+    blur_tag_t        part_tag;
+    logic [3:0][61:0] part;
+    logic [63:0]      filter_tree  [4];
+    logic [30:0]      filter_total [4];
 
     always_comb begin
         for (int index = 0; index < 4; index++) begin
-            logic [31:0] rows [36];
+            logic [31:0] rows [37];
             for (int bit_index = 0; bit_index < 12; bit_index++) begin
                 rows[bit_index]      = blur_c0[bit_index] ? (32'(pair_centre[index]) << bit_index) : 32'd0;
                 rows[12 + bit_index] = blur_c1[bit_index] ? (32'(pair_near[index]) << bit_index) : 32'd0;
                 rows[24 + bit_index] = blur_c2[bit_index] ? (32'(pair_far[index]) << bit_index) : 32'd0;
             end
-            pair_product[index] = carry_save(rows, 36, 3);
+            rows[36]           = BLUR_HALF;
+            filter_tree[index] = carry_save(rows, 37);
         end
     end
 
@@ -1042,75 +1010,48 @@ module lss_forward (
         if (pair_valid) begin
             part_tag <= pair_tag;
             for (int index = 0; index < 4; index++)
-                part[index] <= pair_product[index];
+                part[index] <= {filter_tree[index][62:32], filter_tree[index][30:0]};
         end
     end
 
-    // Filter sum
-    logic        sum_valid;
-    blur_tag_t   sum_tag;
-    logic [3:0][30:0] sum_total;
-
-    always_ff @(posedge gclk) begin
-        if (rst)
-            sum_valid <= 1'b0;
-        else
-            sum_valid <= part_valid;
-    end
-
-    always_ff @(posedge gclk) begin
-        if (part_valid) begin
-            sum_tag <= part_tag;
-            for (int index = 0; index < 4; index++)
-                sum_total[index] <= 31'(part[index][31:0] + part[index][63:32] + part[index][95:64]);
-        end
-    end
-
-    // Rounding and saturation
+    // Rounding and saturation. The half is already in the total, so a tie
+    // shows as zero low bits and only clears bit 0.
     function automatic logic [15:0] blur_round(input logic [30:0] total);
         logic [18:0] kept;
-        logic        round_up;
-        kept     = total[30:12];
-        round_up = total[11] && ((total[10:0] != 11'd0) || total[12]);
-        if (kept[18:16] != 3'd0 || (kept[15:0] == 16'hFFFF && round_up))
+        kept    = total[30:12];
+        kept[0] = kept[0] && (total[11:0] != 12'd0);
+        if (kept[18:16] != 3'd0)
             blur_round = 16'hFFFF;
         else
-            blur_round = kept[15:0] + 16'(round_up);
+            blur_round = kept[15:0];
     endfunction
 
-    logic        out_valid;
-    blur_tag_t   out_tag;
+    // Carry-propagate add and rounding, straight into the write data. The
+    // output has no register of its own, so reads and writes keep their
+    // cycles apart with two stages after the window.
     logic [63:0] out_pixels;
     logic [63:0] out_first_half;
     logic        blur_write;
     logic        blur_write_bank;
     logic [7:0]  blur_write_addr;
 
-    always_ff @(posedge gclk) begin
-        if (rst)
-            out_valid <= 1'b0;
-        else
-            out_valid <= sum_valid;
-    end
-
-    always_ff @(posedge gclk) begin
-        if (sum_valid) begin
-            out_tag <= sum_tag;
-            for (int index = 0; index < 4; index++)
-                out_pixels[16 * index +: 16] <= blur_round(sum_total[index]);
+    always_comb begin
+        for (int index = 0; index < 4; index++) begin
+            filter_total[index]          = part[index][30:0] + part[index][61:31];
+            out_pixels[16 * index +: 16] = blur_round(filter_total[index]);
         end
     end
 
     always_ff @(posedge gclk) begin
-        if (out_valid && !out_tag.half)
+        if (part_valid && !part_tag.half)
             out_first_half <= out_pixels;
     end
 
     // Write back on the second half word
-    assign blur_write      = out_valid && out_tag.half;
-    assign blur_write_bank = out_tag.row[0];
-    assign blur_write_addr = {out_tag.row[5:1], out_tag.word};
-    assign blur_finished   = blur_write && out_tag.last;
+    assign blur_write      = part_valid && part_tag.half;
+    assign blur_write_bank = part_tag.row[0];
+    assign blur_write_addr = {part_tag.row[5:1], part_tag.word};
+    assign blur_finished   = blur_write && part_tag.last;
 
     // ========================================================================
     // Field memory ports
