@@ -105,8 +105,8 @@ yosys tee -q -o $::env(OUT).stat stat
 # ----------------------------------------------------------------------------
 
 # A multiplier operand held constant leaves shifted copies of the other
-# operand, which minisat settles in seconds where the free product is not
-# decided in 15 minutes.
+# operand. Each share case is proved in 0.1 to 9 s, where the free product
+# was not decided in 15 minutes.
 if {[string trim $::env(CASES)] eq ""} {
     yosys techmap
     yosys opt -fast
