@@ -7,7 +7,8 @@ Tulameen-LSS design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second review of the plan added DR-14 to
-DR-16. Each finding below was fixed in the plan or the specification as
+DR-16, and the review of the release 1.1 plan (area recovery) added DR-17 to
+DR-21. Each finding below was fixed in the plan or the specification as
 stated, and the last column names the test or run that covers it. A bench run
 is named as ``+test=NAME`` of the top-level testbench, and its result stands
 in section 2.
@@ -162,6 +163,59 @@ in section 2.
        ``phase_tuser`` and ``amp_tuser`` return both on every beat.
      - ``+test=reset_core`` (cut tiles, tile numbers after the reset),
        ``+test=extremes`` (tile numbers)
+
+   * - DR-17
+     - high
+     - Registering ``amp_tready`` behind its pin makes the port register act
+       on the previous cycle's ready: with ready low in cycle 2 only, beat A2
+       is dropped at the end of cycle 2 and A3 is sent twice.
+     - Release 1.1 keeps both ready inputs unregistered. Each reaches only
+       its port register's load enable and one registered flag, and the
+       next beat waits in registers. The hold buffers on the ready path are
+       removed at their cause in the clock tree (area record, section 3).
+     - Locked bench backpressure runs on both outputs; the divider's unit
+       test (four ready patterns); ``make divider-equiv`` and ``make
+       integrator-equiv`` (ports equal to release 1.0 every cycle)
+   * - DR-18
+     - (none)
+     - One merged tree per blur output would round once where the
+       specification might round each product.
+     - Not a fault: the specification rounds each blur output once after
+       its 31-bit sum and each splat contribution once after its product,
+       and no merged tree crosses a rounding point.
+     - Locked bench and vectors; ``make forward-equiv`` (splat product
+       check not finished, section 3)
+   * - DR-19
+     - medium
+     - Three chained restoring steps do not fit a 941 ps stage at SS with
+       OCV and uncertainty, and the last stage also carries the rounding and
+       saturation.
+     - Two steps a stage; rounding and saturation keep their own stage.
+     - Placed timing at SS (run record of the area runs); divider area
+       before and after in the same record
+   * - DR-20
+     - medium
+     - Every functional rewrite changes latency, so a formal check only
+       where latency is kept covers none of them, and the locked vectors
+       hold few divider ties (t = 1, g = 8190 gives exactly one half).
+     - Unit-level formal checks against release 1.0 with the latency lined
+       up or the stage registers taken out, and directed tie and saturation
+       cases in the divider's unit test.
+     - ``make unit-checks`` in CI (divider test, divider and integrator
+       proofs, forward model's damaged copies); ``make forward-equiv``
+       outside CI
+   * - DR-21
+     - medium
+     - With the same macro powers and a 13% smaller core, release 1.0's
+       strap pattern gives about 15% more drop (about 1.31% ``VDD`` and
+       1.82% ``VSS``), so a 1% share and a 40,000 um2 die can conflict on M5
+       to M7 tracks.
+     - The grid is sized for the new outline on release 1.0's database and
+       the ``VSS`` asymmetry's cause (unfed rail ends) is fixed; the drop
+       target is release 1.0's per rail, and the 1% share where M8 and M9
+       reach.
+     - Grid study record; ``make power-ir`` and sign-off ``ir`` on the final
+       database of release 1.1 (not yet run)
 
 2. Results
 ==========

@@ -17,20 +17,20 @@ dummy loads) and taps. Fill and decap cells are left out.
 
 The following table gives release 1.0's final database in um2:
 
-==============  ==========  ======  =======  =======  =======  ======  =====  =======  =======
-Unit            Flip-flops  Adders  Logic    Repair   Hold     Clock   Taps   Total    Cells
-==============  ==========  ======  =======  =======  =======  ======  =====  =======  =======
-Lane 0          1,474.6     551.9   1,220.6  83.1     141.2    109.5   0      3,580.9  25,763
-Lane 1          1,462.8     560.2   1,133.3  78.6     125.6    105.7   0      3,466.2  24,627
-Forward model   1,173.2     1,332.7 2,171.6  138.8    176.8    110.6   0      5,103.7  41,683
-Divider         869.2       406.4   1,092.2  37.7     105.2    74.8    0      2,585.6  20,063
-Integrator      235.7       189.9   286.6    17.3     93.3     23.4    0      846.1    6,876
-Loader          378.7       67.2    307.7    52.9     116.4    32.8    0      955.7    7,343
-Control         156.5       9.6     176.9    22.8     83.5     21.9    0      471.2    4,056
-No unit         0           0       0.8      0        0        0       209.8  210.6    7,212
-Total           5,750.7     3,117.8 6,389.7  431.3    841.9    478.6   209.8  17,219.9 137,623
-Cells           15,758      20,141  76,572   4,117    10,964   2,877   7,194
-==============  ==========  ======  =======  =======  =======  ======  =====  =======  =======
+=============  ==========  =======  =======  ======  ======  =====  =====  ========  =======
+Unit           Flip-flops  Adders   Logic    Repair  Hold    Clock  Taps   Total     Cells
+=============  ==========  =======  =======  ======  ======  =====  =====  ========  =======
+Lane 0         1,474.6     551.9    1,220.6  83.1    141.2   109.5  0      3,580.9   25,763
+Lane 1         1,462.8     560.2    1,133.3  78.6    125.6   105.7  0      3,466.2   24,627
+Forward model  1,173.2     1,332.7  2,171.6  138.8   176.8   110.6  0      5,103.7   41,683
+Divider        869.2       406.4    1,092.2  37.7    105.2   74.8   0      2,585.6   20,063
+Integrator     235.7       189.9    286.6    17.3    93.3    23.4   0      846.1     6,876
+Loader         378.7       67.2     307.7    52.9    116.4   32.8   0      955.7     7,343
+Control        156.5       9.6      176.9    22.8    83.5    21.9   0      471.2     4,056
+No unit        0           0        0.8      0       0       0      209.8  210.6     7,212
+Total          5,750.7     3,117.8  6,389.7  431.3   841.9   478.6  209.8  17,219.9  137,623
+Cells          15,758      20,141   76,572   4,117   10,964  2,877  7,194
+=============  ==========  =======  =======  ======  ======  =====  =====  ========  =======
 
 The same script on the synthesised netlist (``1_synth.odb``, 14,434.7 um2)
 and on the placed database (``3_place.odb``, 15,640.2 um2 without taps)
@@ -181,16 +181,16 @@ each core from its own netlist at 54% first placement. The placed-timing
 target repairs a copy of the placed database and reports setup at SS and
 the lanes' loop slack. The following table gives the figures:
 
-========================  ==============  ==============  ==============
-Figure                    Release 1.0     area-a (map-c)  area-b (map-d)
-========================  ==============  ==============  ==============
-Core (um)                 241.92 x 185.76 231.12 x 177.66 226.80 x 174.42
-Cells at placement (um2)  15,640.2        13,834.1        12,983.3
-Repair buffers (um2)      384.7           593.6           504.6
-Setup at SS, repaired     not run         +0.11 ps        -123.56 ps
-TNS at SS, repaired       not run         0               -1,409.3 ps
-Loop slack at SS          not run         +106.7, +112.6  +96.6, +9.1
-========================  ==============  ==============  ==============
+========================  ===============  ===============  ===============
+Figure                    Release 1.0      area-a (map-c)   area-b (map-d)
+========================  ===============  ===============  ===============
+Core (um)                 241.92 x 185.76  231.12 x 177.66  226.80 x 174.42
+Cells at placement (um2)  15,640.2         13,834.1         12,983.3
+Repair buffers (um2)      384.7            593.6            504.6
+Setup at SS, repaired     not run          +0.11 ps         -123.56 ps
+TNS at SS, repaired       not run          0                -1,409.3 ps
+Loop slack at SS (ps)     not run          +106.7, +112.6   +96.6, +9.1
+========================  ===============  ===============  ===============
 
 The full-adder cells sit on the lanes' update paths, where a ripple of
 FAx1 cells starts 577 ps short before repair and stays 124 ps short after
