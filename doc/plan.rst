@@ -739,6 +739,29 @@ The reasons are given in the run record of the closure runs. Any further
 change to the RTL must give its reason from a report, a review finding or a
 failing test, in its commit message and in the run record that follows it.
 
+Release 1.1 changes three units for area, each from the cell area table of
+release 1.0 (run record of the area runs), and keeps the function, the
+rates and every port's behaviour:
+
+=====================  =============================================  ==================================
+Unit                   Change                                         Shown equal to release 1.0 by
+=====================  =============================================  ==================================
+``lss_divider``        two chained restoring steps a stage in place   ``make divider-equiv`` (every
+                       of three trial subtractions, no stored 3g, a   port, every cycle), the divider
+                       zero divisor in place of the saturate flag;    unit test with exact ties and
+                       ``amp_tready`` reaches only the port register  saturation (``make divider-test``)
+                       load and one registered flag
+``lss_integrator``     ``phase_tready`` reaches only the port         ``make integrator-equiv``
+                       register load and one registered flag
+``lss_forward``        each blur output's products and sum, and each  ``make forward-equiv`` with the
+                       splat contribution, as one carry-save tree     stage registers taken out (the
+                       with one adder; five stage registers fewer;    splat product check is not
+                       field accesses three to five cycles earlier    finished)
+=====================  =============================================  ==================================
+
+The scripts of the two changes above prove release 1.0's RTL against its
+earlier commits and are run from a checkout of release 1.0.
+
 17. Hand-off margins
 ====================
 
