@@ -38,6 +38,7 @@ divider-cases:
 divider-test:
 	@command -v verilator >/dev/null || { echo "divider-test: verilator not found"; exit 1; }
 	rm -rf $(DIVIDER_TEST_DIR)
+	mkdir -p $(DIVIDER_TEST_DIR)
 	verilator --binary --timing -j $(NUM_CORES) --top-module divider_tb -Mdir $(DIVIDER_TEST_DIR) \
 		tests/unit/divider_tb.sv $(DIVIDER_TEST_RTL) > /dev/null
 	@timeout 60 $(DIVIDER_TEST_DIR)/Vdivider_tb > $(DIVIDER_TEST_DIR)/test.log 2>&1; \
