@@ -66,6 +66,38 @@ measured on run release-f, with its complete sign-off run.
 | LVS, routing, DRC | kit deck | pass, pass, pass (0 DRC violations) | signoff |
 | Hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC | built; committed views equal the build (5 of 5); views check: Liberty setup and hold within 0.000 ps of the block's own timing at SS and FF (1,154 values a corner), clock-to-output within 4.42 ps; fault run's edited arc rejected | `make views`, `make views-check`, signoff `rebuilt` |
 
+### Release 1.0 from its commit
+
+Version 1.0 stays buildable: `make signoff NUM_CORES=7 ROUTE_CORES=12` in a
+clean checkout of `3bce315` rebuilds it, and `signoff run
+signoff/tulameen_lss.toml --release` there judges it. The locked bench and
+vectors are the same files in that commit.
+
+### Release 1.1, in work
+
+Release 1.1 makes the same block smaller, with its function, rates and
+every target of version 1.0 unchanged, for a die of at most 40,000 um2
+(goals in `signoff/tulameen_lss.toml`). It is not built or signed off yet.
+The work so far is in `runs/2026-12-25-area.rst` and
+`runs/2026-12-25-grid-study.rst`. The following table gives its figures
+against version 1.0, each with the run that made it.
+
+| Figure | Release 1.0 (release-f) | Release 1.1 so far | Run |
+|---|---|---|---|
+| Synthesised cell area | 14,434.7 um2 | 11,348.6 um2 (-21.4%) | area-e synthesis |
+| Flip-flops | 15,750 | 14,750 | area-e synthesis |
+| Core from the netlist, 54% first placement | 241.92 x 185.76 um | 225.72 x 173.34 um (die 39,993 um2) | area-e floorplan |
+| Placed timing at SS, RTL of 1.0, fractional cells | not run | +0.11 ps, loops +106.7 and +112.6 ps | area-a |
+| Block static drop, grid for the smaller core | 1.30% VDD, 1.86% VSS (1.0 grid, power scaled 1.19) | 0.74% VDD, 0.72% VSS (estimate) | grid study |
+| Routed utilisation, timing, drop, power, DRC | as signed off | not run | |
+
+Landed: the area table of version 1.0 by unit and kind; the
+fractional-strength cells; the divider with two restoring steps a stage,
+the ready inputs on their port register loads only, and the forward
+model's merged adder trees, each checked against version 1.0 (`make
+unit-checks`, `make forward-equiv`); a grid with strap pairs at every rail
+end and M8 and M9 at 10.8 um; the goals of the release.
+
 ## Closed and open
 
 Closed: the specification, the review table, the bit-exact reference
@@ -101,9 +133,11 @@ Open, and known weaknesses:
   macros at FF (+16.0 ps at worst), read from the sign-off run's endpoint
   table (release-f record, section 7).
 - The netlist is not committed to `release/`, although the hand-off list
-  names it there: the project's rules for what it commits exclude netlists,
-  GDS and SPEF. `make views` builds it, and the run record of release-f
-  (section 5) lists it by size and SHA-256 with the GDS and both SPEFs.
+  names it there, because the Tulameen-LSS requirements (deliverable,
+  out-of-scope list) exclude committed netlists, routed databases, GDS and
+  SPEF from the repository. `make views` builds it, and the run record of
+  release-f (section 5) lists it by size and SHA-256 with the GDS and both
+  SPEFs.
 - The rtl check leaves six bits of the forward model's products on its
   random runs (closure record, section 3).
 - The design is 2.6 times the 50,000-cell estimate. The divider and the
@@ -118,12 +152,28 @@ Open, and known weaknesses:
   the release run, stopped at 19 s in a second run).
 - The scan-enable tree's buffers and their nets share names, so a netlist
   written before placement repair cannot be read by Yosys.
+- Version 1.0's final database holds 1,463 RVT hold buffers and 23 other
+  cells that its own cell list bars, because the ECO rounds did not bar the
+  list (area record, section 3). Sign-off does not restrict RVT and passed;
+  the ECO scripts now bar the list.
+- `make power-ir` sets the specification's SRAM power with the SRAM
+  Liberty views loaded, and the drop solver then adds the views' own power
+  (23.9 mW) as well, so its drop figures overstate the SRAM share (grid
+  study, section 2). The sign-off `ir` figure is not affected.
+- Release 1.1: the forward model's splat product proof has not finished
+  (294 of 774 cases passed when stopped), the forward model's placement
+  region failed in two runs (area record, section 5), and the survivor
+  proofs' hand-copied models (`tests/mutants`) follow version 1.0's RTL.
+- CI now runs the unit checks of release 1.1 (about 10 minutes more) and
+  takes about an hour at eight threads, against an aim of 20 minutes.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants through `signoff`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, the unit checks, bench, coverage and mutants through `signoff`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make unit-checks` | the divider's unit test with exact ties and saturation, the divider and integrator proofs against version 1.0, and the forward model's damaged copies, each of which must fail its proof |
+| `make forward-equiv` | the forward model's proofs against version 1.0 with the stage registers taken out (hours; outside CI) |
 | `make signoff` | the release build: from a clean checkout, the whole flow to GDS, the three ECO rounds and swap stages, the hand-off views, the own checks, the complete `signoff run` and the views check (hours; outside CI) |
 | `make place`, `cts`, `grt`, `route`, `gds` | the flow up to each stage under `build/flow` (`WORK=` another folder) |
 | `make eco`, `eco2`, `eco-swap`, `eco3` | setup, hold, slew and capacitance repair on the routed database (flow variants `eco` and `eco2`), the Vt swap of drivers still over a limit (`eco3`), and a third round with its swap (`eco4`, `eco5`) |
@@ -131,6 +181,7 @@ Open, and known weaknesses:
 | `make views`, `views-check`, `release-views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in `build/views`, their check against the sign-off timing, and the copy of the text views into `release/` |
 | `make vectors`, `bench` | the bench vectors from the reference model, and the bench through `signoff` |
 | `make picture` | the README's picture from a database |
+| `python3 scripts/area_table.py` | (through `openroad -python`) cell area of a database by unit and kind |
 | `make survivor-proofs` | the proofs that the surviving mutants change nothing that the design reads, and their damaged copies, which must fail (SymbiYosys) |
 
 `make signoff NUM_CORES=7 ROUTE_CORES=12` in a clean checkout rebuilds
