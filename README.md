@@ -181,7 +181,7 @@ Open, and known weaknesses:
 | `make views`, `views-check`, `release-views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in `build/views`, their check against the sign-off timing, and the copy of the text views into `release/` |
 | `make vectors`, `bench` | the bench vectors from the reference model, and the bench through `signoff` |
 | `make picture` | the README's picture from a database |
-| `python3 scripts/area_table.py` | (through `openroad -python`) cell area of a database by unit and kind |
+| `openroad -exit -python scripts/area_table.py --odb DB` | cell area of a database by unit and kind (`--all` for a synthesised one) |
 | `make survivor-proofs` | the proofs that the surviving mutants change nothing that the design reads, and their damaged copies, which must fail (SymbiYosys) |
 
 `make signoff NUM_CORES=7 ROUTE_CORES=12` in a clean checkout rebuilds
