@@ -5,6 +5,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
+
+# The flow's stages bar the cell list themselves, but a script run by
+# itself must do so: release 1.0's rounds put in 1,463 RVT hold buffers.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Parasitics and constraints. The SDC counts each port budget from the
@@ -48,180 +52,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# ----------------------------------------------------------------------------
-# axil_clk root stages
-# ----------------------------------------------------------------------------
-
-# The root stages were sized on wires estimated from placement, which put
-# the clk tree later than its extracted delay. Stages are taken out of the
-# chain, nearest the port first, while that brings the mean arrivals at the
-# registers of the two clocks closer.
-proc lss_mean_arrival {clock} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne "" && $arrival ne "INF"} {
-            set total [expr {$total + $arrival}]
-            incr count
-        }
-    }
-    if {$count == 0} {
-        error "eco: no clock arrival at the registers of $clock"
-    }
-    return [expr {$total / $count}]
-}
-
-proc lss_root_stage {} {
-    set net [[ord::get_db_block] findNet axil_clk]
-    foreach iterm [$net getITerms] {
-        if {[string match axil_clk_match_* [[$iterm getInst] getName]]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-# A stage is worth about 22 ps at SS (13 stages for 283 ps at the tree),
-# and one is taken out only while the gap exceeds half a stage.
-set gap [expr {[lss_mean_arrival axil_clk] - [lss_mean_arrival clk]}]
-set step 22.0
-puts [format "eco: axil_clk minus clk mean arrival %.1f ps" $gap]
-set removed 0
-while {$gap > 0.5 * $step} {
-    set stage [lss_root_stage]
-    if {$stage eq ""} {
-        break
-    }
-    set input  [[$stage findITerm A] getNet]
-    set output [[$stage findITerm Y] getNet]
-    $stage setDoNotTouch 0
-    foreach iterm [$output getITerms] {
-        set load [$iterm getInst]
-        if {$load ne $stage} {
-            set held [$load isDoNotTouch]
-            $load setDoNotTouch 0
-            $iterm disconnect
-            $iterm connect $input
-            $load setDoNotTouch $held
-        }
-    }
-    odb::dbInst_destroy $stage
-    odb::dbNet_destroy $output
-    estimate_parasitics -placement
-    read_spef $::env(ECO_SPEF)
-    set next [expr {[lss_mean_arrival axil_clk] - [lss_mean_arrival clk]}]
-    puts [format "eco: stage removed, axil_clk minus clk mean arrival %.1f ps" $next]
-    set step [expr {$gap - $next}]
-    set gap $next
-    incr removed
-}
-puts "eco: $removed axil_clk root stages removed"
-
-# ----------------------------------------------------------------------------
-# SRAM clock buffers
-# ----------------------------------------------------------------------------
-
-# An SRAM clock pin loads 25 fF, so a leaf that also drives registers, or
-# reaches a macro far from its driver, misses the clock slew limit. Each
-# SRAM gets a buffer of the tree's cell beside its pin, fed from the net
-# that feeds its leaf, so that it stays at the depth of the leaf's registers.
+# The clock trees are final before detailed routing (post_cts.tcl), so the
+# rounds here repair timing only.
 set micron [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set pin [$inst findITerm clk]
-    set leaf [$pin getNet]
-    set driver ""
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        error "eco: [$inst getName] has no clock buffer on its clock net"
-    }
-    if {[string match sram_clock_* [$driver getName]]} {
-        puts "eco: [$inst getName] already clocked through [$driver getName]"
-        continue
-    }
-    set parent [[$driver findITerm A] getNet]
-
-    set name "sram_clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    lassign [$pin getAvgXY] found x y
-    set box [$inst getBBox]
-    if {$x < ([$box xMin] + [$box xMax]) / 2} {
-        set x [expr {[$box xMin] - 3 * $micron}]
-    } else {
-        set x [expr {[$box xMax] + 3 * $micron}]
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $pin disconnect
-    $pin connect $net
-    puts "eco: [$inst getName] clocked from [$parent getName] through $name"
-}
-
-# ----------------------------------------------------------------------------
-# Registers on trunk nets
-# ----------------------------------------------------------------------------
-
-# The tree builder clusters the registers of a tree and hangs a cluster of
-# one straight on the branch above the leaves. On release-c,
-# u_divider.amp_tdata[11], 91 um from the rest of its tree, hung so on
-# clknet_3_5_0_clk_regs, a trunk net that drives ten leaf buffers, and its
-# clock pin saw 155 ps of slew at TT against the limit of 60 ps. Each
-# register on a net that also drives loaded tree buffers gets a leaf buffer
-# of the tree's cell beside it, which also puts it at its neighbours' depth.
-set trunk_leaves 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set branches 0
-    set registers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set load [$iterm getInst]
-        set name [[$load getMaster] getName]
-        if {[string match BUF* $name] || [string match INV* $name]} {
-            set output [$load findITerm Y]
-            if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getITermCount] > 1} {
-                incr branches
-            }
-        } elseif {[[$load getMaster] isSequential] && ![string match ICG* $name]} {
-            lappend registers $iterm
-        }
-    }
-    if {$branches == 0} {
-        continue
-    }
-    foreach pin $registers {
-        set inst [$pin getInst]
-        set name "trunk_leaf_[incr trunk_leaves]"
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        set box [$inst getBBox]
-        $buffer setLocation [$box xMax] [$box yMin]
-        $buffer setPlacementStatus PLACED
-        set leaf [odb::dbNet_create $block "${name}_net"]
-        $leaf setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $leaf
-        $pin disconnect
-        $pin connect $leaf
-        puts "eco: [$inst getName] hung on the trunk net [$net getName], now clocked through $name"
-    }
-}
-puts "eco: $trunk_leaves registers moved from trunk nets to leaf buffers"
 
 estimate_parasitics -placement
 read_spef $::env(ECO_SPEF)

@@ -13,6 +13,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
+
+# A script run by itself bars the cell list, as the flow's stages do, so that
+# no swap takes a barred twin.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # The SPEF comes before the SDC, whose port budgets count from the register

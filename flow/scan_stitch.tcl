@@ -39,6 +39,38 @@ proc lss_clock_root {net} {
     return ""
 }
 
+# First clock gate above a flop, or the clock root where none is
+proc lss_clock_branch {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        if {$input eq ""} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 proc lss_centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -64,7 +96,8 @@ foreach inst [$block getInsts] {
     if {$root ni {clk axil_clk}} {
         utl::error FLW 921 "[$inst getName]: clock traces to '$root', not to clk or axil_clk"
     }
-    lappend flops [list $inst {*}[lss_centre $inst] $root]
+    set branch [lss_clock_branch [[$inst findITerm CLK] getNet]]
+    lappend flops [list $inst {*}[lss_centre $inst] $root $branch]
 }
 
 set chains 0
@@ -84,6 +117,12 @@ if {$chains == 0 || [llength $flops] < $chains} {
 # through the west half of its slice and back north through the east half to
 # scan_out[i]. A DLLx1 lockup latch, clocked by the launching flop's clock,
 # stands wherever a chain changes clock.
+#
+# A link between two clock gates' branches sees their skew as hold, which
+# cost release 1.0 about 2,100 hold buffers on 762 such links. Each half
+# slice therefore takes its flops branch by branch, the west half in one
+# order of branches and the east half in the reverse, so that a chain
+# changes branch about twice for each branch in its slice.
 set flops [lsort -integer -index 1 $flops]
 set count [llength $flops]
 set order {}
@@ -95,8 +134,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set registers [lsort -integer -index 1 [lsearch -all -inline -index 3 $slice axil_clk]]
     set core      [lsearch -all -inline -index 3 $slice clk]
     set half      [expr {[llength $core] / 2}]
-    set west      [lsort -integer -decreasing -index 2 [lrange $core 0 [expr {$half - 1}]]]
-    set east      [lsort -integer -index 2 [lrange $core $half end]]
+    set branches  [lsort -unique [lmap flop $core {lindex $flop 4}]]
+    set west      {}
+    foreach branch $branches {
+        set group [lsearch -all -inline -exact -index 4 [lrange $core 0 [expr {$half - 1}]] $branch]
+        lappend west {*}[lsort -integer -decreasing -index 2 $group]
+    }
+    set east      {}
+    foreach branch [lreverse $branches] {
+        set group [lsearch -all -inline -exact -index 4 [lrange $core $half end] $branch]
+        lappend east {*}[lsort -integer -index 2 $group]
+    }
     set members   [concat $registers $west $east]
 
     # A synchroniser's flop never ends a chain, because the port it would
@@ -113,7 +161,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # ----------------------------------------------------------------------------
 
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
-puts $report [format "%-6s %6s %8s  %-40s %s" chain flops lockups head tail]
+puts $report [format "%-6s %6s %8s %8s  %-40s %s" chain flops lockups branches head tail]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lindex $order $chain]
@@ -132,6 +180,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$buffer findITerm Y] connect $net
 
     set lockups 0
+    set changes 0
     set previous ""
     foreach member $members {
         lassign $member inst x y domain
@@ -144,6 +193,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             set net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
             [$latch findITerm Q] connect $net
             incr lockups
+        }
+        if {$previous ne "" && [lindex $previous 4] ne [lindex $member 4]} {
+            incr changes
         }
         [$inst findITerm SI] connect $net
         set net [[$inst findITerm QN] getNet]
@@ -175,7 +227,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$buffer findITerm Y] connect $net
     $port connect $net
 
-    puts $report [format "%-6d %6d %8d  %-40s %s" $chain [llength $members] $lockups \
+    puts $report [format "%-6d %6d %8d %8d  %-40s %s" $chain [llength $members] $lockups $changes \
         [[lindex $members 0 0] getName] [[lindex $previous 0] getName]]
 }
 close $report
