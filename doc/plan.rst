@@ -658,8 +658,21 @@ delay.
 The tree builder would put the SRAMs on a tree of their own, clocked well
 before the registers that feed them, which costs hold buffers at every SRAM
 input. Their clock pins are taken off the clock net before the tree is built
-(``flow/pre_cts.tcl``) and each is then connected to the leaf net of the
-ungated branch whose driver lies nearest its pin (``flow/post_cts.tcl``).
+(``flow/pre_cts.tcl``). After the tree (``flow/post_cts.tcl``) each SRAM
+gets a buffer of the tree's cell beside its pin, fed from the net above the
+ungated leaf nearest the pin, because an SRAM clock pin loads 25 fF and
+slows the edges of registers on a shared leaf. The buffer then moves up the
+tree, a level at a time, while the SRAM is clocked later than the mean of
+the registers that launch its inputs, since the macros hold their inputs
+for a flat 50 ps.
+
+The tree builder puts the ungated registers on a net of their own
+(``clk_regs``) behind a chain of delay buffers that it sizes on its own
+estimate. The chain is shortened, nearest the port first, while the
+ungated registers' mean arrival is more than half a stage later than the
+gated registers'. A register that the tree builder hangs straight on a
+trunk net gets a leaf buffer of its own beside it. Every edit to the tree
+is made here, before routing, so the routed tree is the one the flow built.
 
 The two clocks are related at the chip's pins, so the ``axil_clk`` tree is
 matched to the ``clk`` tree. Its 148 registers need a much shorter tree, so
@@ -672,16 +685,12 @@ The port budgets count from the mean clock arrival at the port registers,
 which exists only once the tree is built. The functional constraints are
 therefore read again after the tree, before setup and hold repair.
 
-The clock wires estimated as M5 came out longer in delay than extracted, so
-on the routed database of run route-a the mean arrival of ``axil_clk`` is
-36.6 ps after that of ``clk`` at SS (25.3 ps at FF). The ECO stage
-(``flow/eco.tcl``) takes root stages out again on the routed database while
-that brings the two closer, and gives each SRAM a buffer of the tree's cell
-beside its pin, fed from the net that feeds its leaf, because an SRAM clock
-pin loads 25 fF and slowed the clock edges of the registers on a shared
-leaf. After the ECO of run rebuild-a, ``axil_clk`` lies 14.2 ps after
-``clk`` at SS and 11.8 ps at FF, and every SRAM is clocked within 24 ps of
-the registers around it.
+The clock wires estimated as M5 come out longer in delay than extracted,
+so on release 1.0's routed database the mean arrival of ``axil_clk`` was
+14 ps after that of ``clk`` at SS, within the 30 ps that the clock report
+allows. Release 1.0's ECO stage took root stages out again and added the
+SRAM and trunk buffers after routing. Release 1.1 makes those edits before
+routing, and the ECO stage changes no clock net.
 
 The ECO stage then repairs slew, setup and hold. The design repair sizes a
 net by its estimated wire, so a long two-pin net can pass there and miss
@@ -690,14 +699,8 @@ whose extracted slew exceeds 300 ps therefore gets a buffer halfway along
 its wire. On rebuild-a that split six nets, among them two wires of 104 and
 115 um from the loader to a target memory that had reached 329 ps.
 
-The tree builder clusters the registers of each tree and hangs a cluster of
-one straight on the branch above the leaves. On run release-c one port
-register, 91 um from the rest of its tree, hung so on a trunk net that drove
-ten leaf buffers, and its clock pin saw 155 ps of slew at TT against the
-limit of 60 ps. The ECO stage gives each register on a net that also drives
-tree buffers a leaf buffer of the tree's cell beside it, which also puts it
-at the depth of the registers around it. After its setup and hold repair
-the stage repairs slew, capacitance and fanout once more, since the
+After its setup and hold repair the stage repairs slew, capacitance and
+fanout once more, since the
 repairs' own buffers had left two pins over 288 ps and one output over its
 Liberty capacitance on release-c. A pin that the repair finds and still
 leaves over a limit gets a last stage after the second round
