@@ -4,12 +4,15 @@
 # ============================================================================
 
 # Outside CI. Every check must pass, and every damaged copy must fail its
-# check. The product check is the long one: each of its 510 cases with fx
-# above 0 took about 100 s with minisat, so it needs most of a day.
+# check. FORWARD_JOBS one-thread ABC proofs run side by side. With four,
+# forward-equiv takes about 10 minutes (splat_shares about 7 of them) and
+# forward-equiv-fault about 4.5 minutes.
+FORWARD_JOBS ?= 4
+
 .PHONY: forward-equiv forward-equiv-fault
 
 forward-equiv:
-	tests/equiv/forward_equiv.sh build/equiv/forward
+	JOBS=$(FORWARD_JOBS) tests/equiv/forward_equiv.sh build/equiv/forward
 
 forward-equiv-fault:
-	tests/equiv/forward_equiv.sh build/equiv/forward-fault fault
+	JOBS=$(FORWARD_JOBS) tests/equiv/forward_equiv.sh build/equiv/forward-fault fault

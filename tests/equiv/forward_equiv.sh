@@ -6,9 +6,11 @@
 
 # forward_equiv.sh OUT        every check must end PASS
 # forward_equiv.sh OUT fault  every damaged copy must end FAIL
+# JOBS sets how many one-thread ABC proofs run side by side (default 4).
 set -u
 out=${1:?usage: forward_equiv.sh OUT [fault]}
 mode=${2:-prove}
+jobs=${JOBS:-4}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 status=0
@@ -29,16 +31,24 @@ GATE_STAGES="weighted_valid weighted_x0 weighted_y0 weighted part_valid part_tag
 # out of both copies for this check alone, registers held at a value, and
 # the name of a case list (below) or nothing. The blur check holds
 # pair_valid, because release 1.0 rounds inside its enabled branch and
-# leaves its output stage undefined without it.
+# leaves its output stage undefined without it. The share_limits check is
+# not a miter. It proves on release 1.1 alone the limits that splat_products
+# assumes of the share registers.
 SHARES="share_valid share_x0 share_y0 share_fx share_gx share_upper share_lower"
 CHECKS=$(cat <<TABLE
 blur_pixels|out_first_half field_even_wdata field_odd_wdata||pair_valid=1'b1|
 splat_shares|$SHARES|||fy_cases
 rest|rest|||
+share_limits|limits|||
 splat_products|rmw_even_left rmw_even_right rmw_odd_left rmw_odd_right|||fx_cases
 TABLE
 )
 ARITHMETIC="out_first_half field_even_wdata field_odd_wdata $SHARES rmw_even_left rmw_even_right rmw_odd_left rmw_odd_right"
+
+# Each case holds one multiplier operand constant, which leaves shifted
+# copies of the other. ABC proves a share case in 0.1 to 21 s and a product
+# case in under 3 s, where the share miter with fy free was not decided in
+# 60 s.
 
 # The share check takes each value of fy in all four FIFO entries in turn,
 # from 255 down.
@@ -55,7 +65,11 @@ fy_cases() {
 # parity (release 1.0 adds the low bit of the first product to all four),
 # share_upper at most 0xFFFF00 and share_lower below 0xFF0000. The bounds
 # matter only at fx = 0, where a larger share would carry out of 32 bits.
+# share_limits proves that every load of the share registers meets these
+# limits. Without share_valid the registers may hold anything, so the first
+# case takes share_valid low with every share free.
 fx_cases() {
+    echo "in_share_valid.q=0"
     for parity in 0 1; do
         value=1
         while [ $value -lt 256 ]; do
@@ -76,9 +90,10 @@ fx_cases() {
     done
 }
 
-# One check in a folder of its own: the miter from yosys, then ABC's SAT
-# sweeping on its one output. A time-out, an error or an undecided proof
-# counts as neither PASS nor FAIL.
+# One check in a folder of its own: the miter (or the share limits) as an
+# AIGER file from yosys, then one ABC proof (iprove) for each case, with the
+# case's inputs turned into constants. A time-out, an error or an undecided
+# proof counts as neither PASS nor FAIL.
 run_check() {
     name=$1
     compare=$2
@@ -92,36 +107,40 @@ run_check() {
     else
         skip=""
     fi
+    if [ "$compare" = limits ]; then
+        script=forward_share_limits.tcl
+    else
+        script=forward_miter.tcl
+    fi
     start=$(date +%s)
     if ! GOLD="$here/forward_release10.sv" GATE="$gate" COMPARE="$compare" SKIP="$skip" \
             GOLD_STAGES="$GOLD_STAGES $both" GATE_STAGES="$GATE_STAGES $both" TIE="$tie" \
-            CASES="$($cases)" OUT="$folder/miter.aig" \
-            timeout 14400 yosys -q -l "$folder/yosys.log" -c "$here/forward_miter.tcl" > /dev/null 2>&1; then
-        echo "ERROR"
+            OUT="$folder/miter.aag" \
+            timeout 1800 yosys -q -l "$folder/yosys.log" -c "$here/$script" > /dev/null 2>&1; then
+        echo "ERROR" > "$folder/result"
+        echo "yosys failed" > "$folder/summary"
         return
     fi
+
+    # One case with every input free when there is no case list
     if [ -n "$cases" ]; then
-        total=$($cases | wc -l)
-        echo "seconds $(( $(date +%s) - start ))" >> "$folder/miter.aig"
-        if grep -q "^FAIL" "$folder/miter.aig"; then
-            echo "FAIL"
-        elif [ "$(grep -c "^PASS" "$folder/miter.aig")" = "$total" ]; then
-            echo "PASS"
-        else
-            echo "ERROR"
-        fi
-        cp "$folder/miter.aig" "$folder/abc.log"
-        return
-    fi
-    timeout 900 yosys-abc -c "read_aiger $folder/miter.aig; strash; print_stats; iprove -v" \
-        > "$folder/abc.log" 2>&1
-    echo "seconds $(( $(date +%s) - start ))" >> "$folder/abc.log"
-    if grep -q "^UNSATISFIABLE" "$folder/abc.log"; then
-        echo "PASS"
-    elif grep -q "^SATISFIABLE" "$folder/abc.log"; then
-        echo "FAIL"
+        $cases > "$folder/cases.txt"
+        limit=300
     else
-        echo "ERROR"
+        echo > "$folder/cases.txt"
+        limit=900
+    fi
+    timeout 14400 python3 "$here/forward_cases.py" "$folder/miter.aag" "$folder/cases.txt" \
+        "$folder/results.txt" "$jobs" "$limit" > "$folder/cases.log" 2>&1
+    total=$(wc -l < "$folder/cases.txt")
+    proved=$(grep -c "^PASS" "$folder/results.txt" 2>/dev/null)
+    echo "$total cases, $proved proved, $(( $(date +%s) - start )) s" > "$folder/summary"
+    if grep -q "^FAIL" "$folder/results.txt" 2>/dev/null; then
+        echo "FAIL" > "$folder/result"
+    elif [ "$proved" = "$total" ]; then
+        echo "PASS" > "$folder/result"
+    else
+        echo "ERROR" > "$folder/result"
     fi
 }
 
@@ -134,8 +153,9 @@ if [ "$mode" = prove ]; then
         folder=$out/$name
         rm -rf "$folder"
         mkdir -p "$folder"
-        result=$(run_check "$name" "$compare" "$both" "$tie" "$cases" "$root/rtl/lss_forward.sv" "$folder")
-        echo "$result  $name ($(tail -1 "$folder/abc.log" 2>/dev/null))"
+        run_check "$name" "$compare" "$both" "$tie" "$cases" "$root/rtl/lss_forward.sv" "$folder"
+        result=$(cat "$folder/result")
+        echo "$result  $name ($(cat "$folder/summary"))"
         [ "$result" = PASS ] || echo 1 > "$out/prove.status"
     done
     if [ -f "$out/prove.status" ]; then
@@ -154,6 +174,7 @@ fi
 faults=$(cat <<'TABLE'
 blur_row_dropped|blur_pixels|rows[12 + bit_index] = blur_c1[bit_index] ?|rows[12 + bit_index] = (blur_c1[bit_index] && bit_index != 5) ?
 share_row_dropped|splat_shares|rows[bit_index] = head_fy[bit_index] ?|rows[bit_index] = (head_fy[bit_index] && bit_index != 7) ?
+share_upper_high|share_limits|terms[3]   = 32'd2;|terms[3]   = 32'd4;
 splat_ties_up|splat_products|kept[0] = kept[0] && (value[13:0] != 14'd0);|kept[0] = kept[0];
 blur_ties_up|blur_pixels|kept[0] = kept[0] && (total[11:0] != 12'd0);|kept[0] = kept[0];
 forward_enable_dropped|rest|assign forward_even = write_now && write_even_enable &&|assign forward_even = write_now &&
@@ -183,8 +204,9 @@ PY
     both=$(echo "$CHECKS" | grep "^$check|" | cut -d'|' -f3)
     tie=$(echo "$CHECKS" | grep "^$check|" | cut -d'|' -f4)
     cases=$(echo "$CHECKS" | grep "^$check|" | cut -d'|' -f5)
-    result=$(run_check "$check" "$compare" "$both" "$tie" "$cases" "$folder/lss_forward.sv" "$folder")
-    echo "$result  $fault ($check, $(tail -1 "$folder/abc.log" 2>/dev/null))"
+    run_check "$check" "$compare" "$both" "$tie" "$cases" "$folder/lss_forward.sv" "$folder"
+    result=$(cat "$folder/result")
+    echo "$result  $fault ($check, $(cat "$folder/summary"))"
     [ "$result" = FAIL ] || echo 1 > "$out/fault.status"
 done
 if [ -f "$out/fault.status" ]; then

@@ -5,9 +5,8 @@
 
 # Environment: GOLD and GATE (source files), GOLD_STAGES and GATE_STAGES
 # (registers taken out of each), COMPARE (registers and ports compared, or
-# "rest" for all but SKIP), TIE (register=value pairs held in both), CASES
-# (empty, or one line of input=value pairs for each case proved), OUT (AIGER
-# file, or the list of case results with CASES)
+# "rest" for all but SKIP), TIE (register=value pairs held in both), OUT
+# (ASCII AIGER file, with its input map in OUT.map)
 set here    [file dirname [info script]]
 set compare $::env(COMPARE)
 set skip    $::env(SKIP)
@@ -101,40 +100,10 @@ yosys opt -fast
 yosys tee -q -o $::env(OUT).stat stat
 
 # ----------------------------------------------------------------------------
-# One AIGER miter, or one SAT proof for each case
+# AIGER miter
 # ----------------------------------------------------------------------------
 
-# A multiplier operand held constant leaves shifted copies of the other
-# operand. Each share case is proved in 0.1 to 9 s, where the free product
-# was not decided in 15 minutes.
-if {[string trim $::env(CASES)] eq ""} {
-    yosys techmap
-    yosys opt -fast
-    yosys aigmap
-    yosys write_aiger -zinit $::env(OUT)
-    return
-}
-
-yosys flatten
-set results [open $::env(OUT) w]
-foreach case [split [string trim $::env(CASES)] "\n"] {
-    set sets {}
-    foreach pair $case {
-        lassign [split $pair =] slice value
-        lappend sets -set $slice $value
-    }
-    yosys tee -q -o $::env(OUT).case sat -prove trigger 0 {*}$sets -timeout 300 miter
-    set file [open $::env(OUT).case]
-    set text [read $file]
-    close $file
-    if {[string match "*no model found: SUCCESS!*" $text]} {
-        puts $results "PASS $case"
-    } elseif {[string match "*model found: FAIL!*" $text]} {
-        puts $results "FAIL $case"
-        break
-    } else {
-        puts $results "ERROR $case"
-    }
-    flush $results
-}
-close $results
+yosys techmap
+yosys opt -fast
+yosys aigmap
+yosys write_aiger -zinit -ascii -map $::env(OUT).map $::env(OUT)
