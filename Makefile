@@ -255,13 +255,12 @@ mutants:
 # ----------------------------------------------------------------------------
 
 # Unit checks of the units rewritten for release 1.1: the divider's unit
-# test, the proofs of the divider and integrator against release 1.0, and
-# the forward model's damaged copies. The forward model's own proof takes
-# hours and runs outside CI (make forward-equiv).
+# test, and the proofs of the divider, integrator and forward model against
+# release 1.0, each with its damaged copies (about 30 minutes).
 .PHONY: unit-checks
 
 unit-checks: divider-test divider-test-fault integrator-equiv integrator-equiv-fault \
-             divider-equiv divider-equiv-fault forward-equiv-fault
+             divider-equiv divider-equiv-fault forward-equiv forward-equiv-fault
 
 ci: test-model unit-checks mutants ci-place
 	signoff run signoff/tulameen_lss.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/early

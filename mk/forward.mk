@@ -3,7 +3,7 @@
 # Formal checks of the forward model against release 1.0
 # ============================================================================
 
-# Outside CI. Every check must pass, and every damaged copy must fail its
+# Run by make unit-checks. Every check must pass, and every damaged copy must fail its
 # check. FORWARD_JOBS one-thread ABC proofs run side by side. With four,
 # forward-equiv takes about 10 minutes (splat_shares about 7 of them) and
 # forward-equiv-fault about 4.5 minutes.

@@ -95,7 +95,7 @@ Landed: the area table of version 1.0 by unit and kind; the
 fractional-strength cells; the divider with two restoring steps a stage,
 the ready inputs on their port register loads only, and the forward
 model's merged adder trees, each checked against version 1.0 (`make
-unit-checks`, `make forward-equiv`); a grid with strap pairs at every rail
+unit-checks`); a grid with strap pairs at every rail
 end and M8 and M9 at 10.8 um; the goals of the release.
 
 ## Closed and open
@@ -160,20 +160,22 @@ Open, and known weaknesses:
   Liberty views loaded, and the drop solver then adds the views' own power
   (23.9 mW) as well, so its drop figures overstate the SRAM share (grid
   study, section 2). The sign-off `ir` figure is not affected.
-- Release 1.1: the forward model's splat product proof has not finished
-  (294 of 774 cases passed when stopped), the forward model's placement
-  region failed in two runs (area record, section 5), and the survivor
-  proofs' hand-copied models (`tests/mutants`) follow version 1.0's RTL.
-- CI now runs the unit checks of release 1.1 (about 10 minutes more) and
-  takes about an hour at eight threads, against an aim of 20 minutes.
+- Release 1.1: the forward model's placement region failed in two runs
+  (area record, section 5); the forward model's proof rests on three steps
+  argued by hand (the induction over corresponding registers, and that its
+  cases cover every reachable share state); the survivor proofs'
+  hand-copied models (`tests/mutants`) follow version 1.0's RTL, and the
+  mutant run of the new RTL leaves survivors 21, 24, 99, 104, 106 and 109,
+  which are not yet traced.
+- CI now runs the unit checks of release 1.1 (about 30 minutes more) and
+  takes well over an hour at eight threads, against an aim of 20 minutes.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, the unit checks, bench, coverage and mutants through `signoff`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make unit-checks` | the divider's unit test with exact ties and saturation, the divider and integrator proofs against version 1.0, and the forward model's damaged copies, each of which must fail its proof |
-| `make forward-equiv` | the forward model's proofs against version 1.0 with the stage registers taken out (hours; outside CI) |
+| `make unit-checks` | the divider's unit test with exact ties and saturation, and the divider, integrator and forward model proofs against version 1.0 (the forward model's with its stage registers taken out), each with damaged copies that must fail |
 | `make signoff` | the release build: from a clean checkout, the whole flow to GDS, the three ECO rounds and swap stages, the hand-off views, the own checks, the complete `signoff run` and the views check (hours; outside CI) |
 | `make place`, `cts`, `grt`, `route`, `gds` | the flow up to each stage under `build/flow` (`WORK=` another folder) |
 | `make eco`, `eco2`, `eco-swap`, `eco3` | setup, hold, slew and capacitance repair on the routed database (flow variants `eco` and `eco2`), the Vt swap of drivers still over a limit (`eco3`), and a third round with its swap (`eco4`, `eco5`) |
