@@ -183,8 +183,8 @@ in section 2.
      - Not a fault: the specification rounds each blur output once after
        its 31-bit sum and each splat contribution once after its product,
        and no merged tree crosses a rounding point.
-     - Locked bench and vectors; ``make forward-equiv`` (splat product
-       check not finished, section 3)
+     - Locked bench and vectors; ``make forward-equiv`` (blur outputs and
+       splat contributions against release 1.0, stage registers taken out)
    * - DR-19
      - medium
      - Three chained restoring steps do not fit a 941 ps stage at SS with
@@ -201,9 +201,8 @@ in section 2.
      - Unit-level formal checks against release 1.0 with the latency lined
        up or the stage registers taken out, and directed tie and saturation
        cases in the divider's unit test.
-     - ``make unit-checks`` in CI (divider test, divider and integrator
-       proofs, forward model's damaged copies); ``make forward-equiv``
-       outside CI
+     - ``make unit-checks`` in CI (divider test, divider, integrator and
+       forward model proofs, each with damaged copies)
    * - DR-21
      - medium
      - With the same macro powers and a 13% smaller core, release 1.0's

@@ -757,9 +757,9 @@ Unit                   Change                                         Shown equa
 ``lss_integrator``     ``phase_tready`` reaches only the port         ``make integrator-equiv``
                        register load and one registered flag
 ``lss_forward``        each blur output's products and sum, and each  ``make forward-equiv`` with the
-                       splat contribution, as one carry-save tree     stage registers taken out (the
-                       with one adder; five stage registers fewer;    splat product check is not
-                       field accesses three to five cycles earlier    finished)
+                       splat contribution, as one carry-save tree     stage registers taken out
+                       with one adder; five stage registers fewer;
+                       field accesses three to five cycles earlier
 =====================  =============================================  ==================================
 
 The scripts of the two changes above prove release 1.0's RTL against its
