@@ -236,3 +236,51 @@ Both runs were stopped there. The region needs a density near the lane
 strips' 55%, which the smaller forward model of release 1.1 and a wider
 share of the band are to give; until then the flow keeps release 1.0's
 floorplan, and the region stays open.
+
+6. Clock tree stage
+===================
+
+Two runs carried the map-c netlist (release 1.0's RTL, fractional cells)
+through the clock tree stage with ``make cts NUM_CORES=4`` and NUM_CORES=3
+(area-a) from their own placements. Run area-a used the flow with the SRAM
+clock buffers and trunk leaves moved before routing and nothing else. Run
+clock-a added the rest of the change of commit ``0a72b41``: scan chains by
+clock branch, the ungated tree matched to the gated branches, and each SRAM
+clock buffer moved up the tree while the SRAM is clocked later than its
+launch registers. Its log gave:
+
+.. code-block:: text
+
+   post_cts: clk_regs minus gated mean arrival -7.3 ps, 4 delay buffers
+   post_cts: g_lane\[0\].g_bank.u_mesh_bank.u_macro clock 360.8 ps, launch mean 377.3 ps, 1 levels up
+   post_cts: u_field_ram_even.u_macro clock 408.6 ps, launch mean 410.9 ps, 0 levels up
+   post_cts: u_phase_ram.u_macro clock 355.1 ps, launch mean 393.6 ps, 1 levels up
+
+At the placement estimate the ungated tree ended 7.3 ps before the gated
+branches, so no delay buffer was taken out, and five of the eight SRAM
+clock buffers moved up one level. The hold buffers were counted in each
+database by name. The following table gives the figures after the stage's
+repair:
+
+=============================  ===========  ===============  ===============
+Figure                         Release 1.0  area-a           clock-a
+=============================  ===========  ===============  ===============
+Hold buffers                   8,614        3,449            2,459
+Hold buffer area (um2)         628          352              251
+Scan chain branch changes      762 links    not counted      84
+Setup at the flow's corners    -6.2 ps      -91.9 ps         -65.0 ps
+Setup TNS                      -9.1 ps      -901.3 ps        -742.1 ps
+Hold at the flow's corners     +7.5 ps      +9.9 ps          +8.3 ps
+=============================  ===========  ===============  ===============
+
+The fractional cells let the repair use the HB4xp67 delay cell, so fewer
+and larger hold cells stand in for release 1.0's BUFx2 chains. The worst
+setup paths of clock-a are lane 0's update paths (``stage[84]`` to
+``diagonal_2x[17]``, -65.0 ps), through a chain of ten NOR2xp33 and
+INVxp33 gates of 27 to 89 ps each, with 53 ps of skew between two leaves of
+lane 0's gated tree. ABC's area script sizes gates against the design's
+slowest path in its wire-free model, so the lanes' paths were left on the
+weakest cells. Run area-e (the new RTL of section 7 with the same flow)
+started the stage's repair at -878.8 ps on the same lane paths and was
+stopped. Run area-f sizes the gates against a 700 ps target in the flow's
+own synthesis script (section 7).
