@@ -284,3 +284,48 @@ weakest cells. Run area-e (the new RTL of section 7 with the same flow)
 started the stage's repair at -878.8 ps on the same lane paths and was
 stopped. Run area-f sizes the gates against a 700 ps target in the flow's
 own synthesis script (section 7).
+
+7. RTL of release 1.1
+=====================
+
+The divider, the integrator and the forward model were rewritten as the
+plan's section 16 lists, and each was proved against its release 1.0 copy
+(``make unit-checks``). The locked bench passes on the merged RTL (16 of 16
+items), with ``bench_tile_cycles`` 14,660 against 14,665, since the
+forward model's field accesses come three to five cycles earlier. The
+mutant run passes its bars with survivors 21, 24, 99, 104, 106 and 109.
+
+Synthesis of the merged RTL with the fractional cells (run area-e) gave the
+following cell area by unit, in um2, against release 1.0's RTL with the
+same cell list (map-c):
+
+=============  ========  ========  ======
+Unit           map-c     area-e    Change
+=============  ========  ========  ======
+Lane 0         2,646.4   2,433.6   -212.8
+Lane 1         2,591.7   2,386.9   -204.8
+Forward model  3,775.4   3,568.0   -207.4
+Divider        1,804.9   1,495.4   -309.5
+Integrator     583.8     570.6     -13.2
+Loader         607.3     606.2     -1.1
+Control        291.2     287.9     -3.3
+Total          12,300.7  11,348.6  -952.1
+Flip-flops     15,750    14,750    -1,000
+=============  ========  ========  ======
+
+The lanes' RTL did not change, yet their area fell by about 210 um2 each.
+The divider's two-step stage raised the design's slowest wire-free path,
+and the area script recovers area on every shorter path up to it, so the
+lanes were mapped to weaker cells. Run area-e began the clock tree stage's
+repair at -878.8 ps on lane paths and was stopped.
+
+The change was reviewed by a reviewer who saw only the specification and
+the change (findings DR-22 to DR-25). Two findings are timing faults that
+the review showed on the stages alone, placed and repaired at SS: the
+divider's two-step stage (-21.1 ps, where release 1.0's radix-4 stage
+passes at +96.8 ps) and the forward model's chained share trees (-64.5 ps).
+The divider's stages go back to release 1.0's radix-4 step, and the share
+tree of a is built beside that of b. The review's lockstep simulations of
+both releases (36 divider tiles, 48 integrator tiles, 20 forward tiles, with
+resets in mid-stream and six ready patterns) found no functional
+difference.
