@@ -21,8 +21,12 @@ FLOORPLAN_DIR = $(WORK)/floorplan
 # platform also bars the fractional-strength cells (xp33, xp5, xp67) for
 # their pin access. They are a third smaller than the x1 cells of the same
 # function and are allowed here, so detailed routing's pin access is judged
-# on the routed database.
-DONT_USE       = *x1p*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+# on the routed database. The xp33 cells that have a stronger twin of the
+# same area are barred, since ABC's sizing put chains of them on the lanes'
+# update paths.
+WEAK_TWINS     = AOI21xp33_ASAP7* AOI22xp33_ASAP7* INVxp33_ASAP7* NAND2xp33_ASAP7* \
+                 OAI21xp33_ASAP7* OAI22xp33_ASAP7*
+DONT_USE       = *x1p*_ASAP7* $(WEAK_TWINS) ICG* SDFL* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 SYNTH_DONT_USE = $(DONT_USE) SDF* *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
