@@ -32,6 +32,17 @@ release-d    2      GDS, ECO, own  -11.8     -72.4     +9.5       not read  0   
 release-e    2      GDS, ECO, own  +4.2      0         +9.5       not read  0        45,868 die
 release-f    2      GDS, ECO, own  +5.8      0         +9.3       not read  0        45,868 die
 release-g    2      ECO, 1st       not read  not read  not read   not read  not run  45,868 die
+map-a        2      synthesis      not run   not run   not run    not run   none     13,165.8
+map-b        2      synthesis      not run   not run   not run    not run   none     14,693.4
+map-c        2      synthesis      not run   not run   not run    not run   none     12,300.7
+map-d        2      synthesis      not run   not run   not run    not run   none     11,533.0
+area-a       2      clock tree     -91.9     -901.3    +9.9       not run   not run  41,061 core
+area-b       2      placement      -123.56   -1,409.3  not run    not run   not run  39,559 core
+area-c       2      global place   not read  not read  not run    not run   not run  41,061 core
+area-d       2      DPL-0036       not run   not run   not run    not run   not run  41,061 core
+clock-a      2      clock tree     -65.0     -742.1    +8.3       not run   not run  41,061 core
+area-e       2      clock tree     -878.8    not read  not run    not run   not run  39,126 core
+map-e        2      synthesis      not run   not run   not run    not run   none     11,341.2
 ===========  =====  =============  ========  ========  =========  ========  =======  ============
 
 Area includes the macros. place-b's slack is after a repair pass on the
@@ -65,10 +76,17 @@ release-g repeats release-f by ``make signoff`` with the stamped ECO stages
 from a clean checkout of ``6d994fb``; its figures are the flow's own, and
 its databases equal release-f's as far as it ran.
 eco-a to eco-c stopped before a routed database.
+The map runs are synthesis runs of the area recovery, whose area is the
+synthesised cell area without macros; the area and clock-a runs are
+placements and clock-tree stages of it, whose area is the core that the
+floorplan gave, and whose slack is the flow's own after the stage's
+repair (area-a's and area-b's placement figures after a repair on a copy,
+area-e's before the stage's repair, when it was stopped).
 Records:
 ``2026-12-22-synth-lanes.rst``, ``2026-12-22-place.rst``,
 ``2026-12-23-clock-tree.rst``, ``2026-12-23-signoff.rst``,
 ``2026-12-23-rebuild.rst``, ``2026-12-23-closure.rst``,
 ``2026-12-24-release-c.rst``, ``2026-12-24-release-d.rst``,
-``2026-12-24-release-e.rst``, ``2026-12-24-release-f.rst`` and
-``2026-12-25-release-g.rst``.
+``2026-12-24-release-e.rst``, ``2026-12-24-release-f.rst``,
+``2026-12-25-release-g.rst``, ``2026-12-25-area.rst`` and
+``2026-12-25-grid-study.rst``.
