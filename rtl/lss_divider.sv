@@ -131,8 +131,9 @@ module lss_divider (
     // ------------------------------------------------------------------------
 
     // Stage 0 holds 4095 t split into the starting remainder (bits 27:12)
-    // and the dividend bits still to shift in (bits 11:0), with g. Stages 1
-    // to 6 each retire two quotient bits into the low end of the shift field.
+    // and the dividend bits still to shift in (bits 11:0), with g and 3 g.
+    // Stages 1 to 6 each retire two quotient bits into the low end of the
+    // shift field.
     localparam int STAGES = 6;
 
     // Stage registers are packed arrays. Unpacked ones are taken for
@@ -141,24 +142,28 @@ module lss_divider (
     logic [STAGES:0][3:0][15:0]     remainder;
     logic [STAGES:0][3:0][11:0]     shift;
     logic [STAGES:0][3:0][15:0]     divisor;
+    logic [STAGES-1:0][3:0][17:1]   triple;
+    logic [18:0]                    triple_full [4];
     logic [27:0]                    dividend [4];
     logic                           saturate [4];
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
-            dividend[i] = {target_pixels[16*i +: 16], 12'd0} - {12'd0, target_pixels[16*i +: 16]};
-            saturate[i] = (target_pixels[16*i +: 16] >= field_pixels[16*i +: 16]);
+            dividend[i]    = {target_pixels[16*i +: 16], 12'd0} - {12'd0, target_pixels[16*i +: 16]};
+            triple_full[i] = {1'b0, field_pixels[16*i +: 16], 1'b0} + {2'b00, field_pixels[16*i +: 16]};
+            saturate[i]    = (target_pixels[16*i +: 16] >= field_pixels[16*i +: 16]);
         end
     end
 
-    // For t >= g the divisor is set to zero instead of carrying a flag down
-    // the stages. Every quotient bit then comes out set, which the rounding
-    // below reads as 4095.
+    // For t >= g the divisor and 3 g are set to zero instead of carrying a
+    // flag down the stages. Every stage then takes digit 3, and the rounding
+    // below reads the zero divisor as 4095.
     always_ff @(posedge gclk) begin
         for (int i = 0; i < 4; i++) begin
             remainder[0][i] <= dividend[i][27:12];
             shift[0][i]     <= dividend[i][11:0];
             divisor[0][i]   <= saturate[i] ? 16'd0 : field_pixels[16*i +: 16];
+            triple[0][i]    <= saturate[i] ? 17'd0 : triple_full[i][17:1];
         end
     end
 
@@ -178,33 +183,42 @@ module lss_divider (
     end
 
     // ------------------------------------------------------------------------
-    // Restoring division, two steps a stage
+    // Radix-4 restoring division
     // ------------------------------------------------------------------------
 
-    // The remainder stays below the divisor whenever t < g, so the
-    // difference of a taken step fits in 16 bits.
-    function automatic logic [16:0] restore_step(input logic [15:0] partial,
-                                                 input logic        dividend_bit,
-                                                 input logic [15:0] denominator);
-        logic [16:0] shifted;
-        logic [17:0] difference;
-        shifted    = {partial, dividend_bit};
-        difference = {1'b0, shifted} - {2'b00, denominator};
-        if (difference[17]) begin
-            restore_step = {1'b0, shifted[15:0]};
+    // The three trial subtractions run side by side, so a stage is one
+    // subtractor deep. Chaining two restoring steps instead misses the core
+    // clock at SS. The remainder stays below the divisor whenever t < g.
+    function automatic logic [17:0] divide_step(input logic [15:0] partial,
+                                                input logic [1:0]  dividend_bits,
+                                                input logic [15:0] denominator,
+                                                input logic [17:0] denominator_triple);
+        logic [18:0] shifted;
+        logic [18:0] minus_one;
+        logic [18:0] minus_two;
+        logic [18:0] minus_three;
+        shifted     = {1'b0, partial, dividend_bits};
+        minus_one   = shifted - {3'b000, denominator};
+        minus_two   = shifted - {2'b00, denominator, 1'b0};
+        minus_three = shifted - {1'b0, denominator_triple};
+        if (!minus_three[18]) begin
+            divide_step = {2'd3, 16'(minus_three)};
+        end else if (!minus_two[18]) begin
+            divide_step = {2'd2, 16'(minus_two)};
+        end else if (!minus_one[18]) begin
+            divide_step = {2'd1, 16'(minus_one)};
         end else begin
-            restore_step = {1'b1, difference[15:0]};
+            divide_step = {2'd0, 16'(shifted)};
         end
     endfunction
 
-    logic [16:0] first_step  [STAGES][4];
-    logic [16:0] second_step [STAGES][4];
+    logic [17:0] digit_step [STAGES][4];
 
     always_comb begin
         for (int s = 0; s < STAGES; s++) begin
             for (int i = 0; i < 4; i++) begin
-                first_step[s][i]  = restore_step(remainder[s][i], shift[s][i][11], divisor[s][i]);
-                second_step[s][i] = restore_step(first_step[s][i][15:0], shift[s][i][10], divisor[s][i]);
+                digit_step[s][i] = divide_step(remainder[s][i], shift[s][i][11:10],
+                                               divisor[s][i], {triple[s][i], divisor[s][i][0]});
             end
         end
     end
@@ -212,9 +226,14 @@ module lss_divider (
     always_ff @(posedge gclk) begin
         for (int s = 0; s < STAGES; s++) begin
             for (int i = 0; i < 4; i++) begin
-                remainder[s+1][i] <= second_step[s][i][15:0];
-                shift[s+1][i]     <= {shift[s][i][9:0], first_step[s][i][16], second_step[s][i][16]};
+                remainder[s+1][i] <= digit_step[s][i][15:0];
+                shift[s+1][i]     <= {shift[s][i][9:0], digit_step[s][i][17:16]};
                 divisor[s+1][i]   <= divisor[s][i];
+            end
+        end
+        for (int s = 0; s < STAGES - 1; s++) begin
+            for (int i = 0; i < 4; i++) begin
+                triple[s+1][i] <= triple[s][i];
             end
         end
     end

@@ -126,12 +126,15 @@ module divider_miter (
     // Quotient step lemma
     // ------------------------------------------------------------------------
 
-    // One release 1.0 stage (a radix-4 digit from three trial subtractions)
-    // against two restoring steps of the new unit, on the same remainder,
-    // dividend bits and divisor, with the remainder below the divisor. The
-    // stage registers carry no reset, so in the first cycle they take every
-    // value and the lemma holds for all of them. The task that proves it
-    // checks nothing else, and the unit task assumes it.
+    // Both units take a radix-4 digit from three trial subtractions. The
+    // lemma states that the new stage agrees with release 1.0 on the same
+    // inputs, that it is a division step (digit times divisor plus the new
+    // remainder gives four times the remainder plus the two dividend bits,
+    // and the new remainder stays below the divisor), and that a zero
+    // divisor with a zero 3 g gives digit 3. The stage registers carry no
+    // reset, so in the first cycle they take every value and the lemma holds
+    // for all of them. The task that proves it checks nothing else, and the
+    // unit task assumes it.
 `ifdef STEP_LEMMA_PROVED
 `define STEP_LEMMA assume
 `else
@@ -140,22 +143,39 @@ module divider_miter (
 
     localparam int STAGES = 6;
 
+`ifndef PORTS_ONLY
+
     for (genvar s = 0; s < STAGES; s++) begin : step_lemma
         for (genvar i = 0; i < 4; i++) begin : lane
+            logic [15:0] divisor;
+            logic [1:0]  digit;
+            logic [15:0] next_remainder;
+
+            assign divisor        = new_unit.divisor[s][i];
+            assign digit          = new_unit.digit_step[s][i][17:16];
+            assign next_remainder = new_unit.digit_step[s][i][15:0];
+
             always_comb begin
-                if (old_unit.remainder[s][i] < old_unit.divisor[s][i]
-                        && {old_unit.triple[s][i], old_unit.divisor[s][i][0]} == 18'(3 * 18'(old_unit.divisor[s][i]))
-                        && new_unit.remainder[s][i] == old_unit.remainder[s][i]
-                        && new_unit.shift[s][i] == old_unit.shift[s][i]
-                        && new_unit.divisor[s][i] == old_unit.divisor[s][i]) begin
-                    `STEP_LEMMA (old_unit.digit_step[s][i] == {new_unit.first_step[s][i][16],
-                                                               new_unit.second_step[s][i][16],
-                                                               new_unit.second_step[s][i][15:0]});
-                    `STEP_LEMMA (new_unit.second_step[s][i][15:0] < new_unit.divisor[s][i]);
+                if (new_unit.remainder[s][i] == old_unit.remainder[s][i]
+                        && new_unit.shift[s][i][11:10] == old_unit.shift[s][i][11:10]
+                        && new_unit.divisor[s][i] == old_unit.divisor[s][i]
+                        && new_unit.triple[s][i] == old_unit.triple[s][i]) begin
+                    `STEP_LEMMA (new_unit.digit_step[s][i] == old_unit.digit_step[s][i]);
+                end
+                if (new_unit.remainder[s][i] < divisor
+                        && {new_unit.triple[s][i], divisor[0]} == 18'(3 * 18'(divisor))) begin
+                    `STEP_LEMMA (20'(digit) * 20'(divisor) + 20'(next_remainder)
+                                 == {2'b00, new_unit.remainder[s][i], new_unit.shift[s][i][11:10]});
+                    `STEP_LEMMA (next_remainder < divisor);
+                end
+                if (divisor == 16'd0 && new_unit.triple[s][i] == 17'd0) begin
+                    `STEP_LEMMA (digit == 2'd3);
                 end
             end
         end
     end
+
+`endif
 
 `ifndef STEP_LEMMA_ONLY
 
@@ -183,6 +203,8 @@ module divider_miter (
             end
         end
     end
+
+`ifndef PORTS_ONLY
 
     // ------------------------------------------------------------------------
     // Invariants for the induction
@@ -254,9 +276,10 @@ module divider_miter (
         end
     end
 
-    // Below saturation both units hold the same remainder, shift field and
-    // divisor, and the remainder is below the divisor. A saturated lane of
-    // the new unit has a zero divisor and every quotient bit set so far.
+    // Below saturation both units hold the same remainder, shift field,
+    // divisor and 3 g, and the remainder is below the divisor. A saturated
+    // lane of the new unit has a zero divisor and 3 g, and every quotient
+    // bit set so far.
     for (genvar s = 0; s <= STAGES; s++) begin : stage_check
         for (genvar i = 0; i < 4; i++) begin : lane
             always_comb begin
@@ -279,6 +302,11 @@ module divider_miter (
                     if (started && old_unit.stage_valid[s]) begin
                         assert ({old_unit.triple[s][i], old_unit.divisor[s][i][0]}
                                 == 18'(3 * 18'(old_unit.divisor[s][i])));
+                        if (old_unit.saturate[s][i]) begin
+                            assert (new_unit.triple[s][i] == 17'd0);
+                        end else begin
+                            assert (new_unit.triple[s][i] == old_unit.triple[s][i]);
+                        end
                     end
                 end
             end
@@ -339,6 +367,8 @@ module divider_miter (
             end
         end
     end
+
+`endif
 
 `endif
 

@@ -55,8 +55,8 @@ run_sby() {
 
 # Each line: task, and the assertions that its model must hold
 case $unit in
-    divider)    proofs="steps 49
-unit 254" ;;
+    divider)    proofs="steps 97
+unit 302" ;;
     integrator) proofs="unit 23" ;;
     *)          echo "ERROR  unknown unit $unit"; exit 1 ;;
 esac
@@ -83,7 +83,8 @@ fi
 
 # Each line: fault name, unit, task, text, and the text that replaces it
 faults=$(cat <<'TABLE'
-second_step_bit|divider|steps|restore_step(first_step[s][i][15:0], shift[s][i][10],|restore_step(first_step[s][i][15:0], shift[s][i][11],
+second_trial|divider|steps|minus_two   = shifted - {2'b00, denominator, 1'b0};|minus_two   = shifted - {3'b000, denominator};
+saturated_triple|divider|unit_bmc|saturate[i] ? 17'd0 : triple_full[i][17:1];|triple_full[i][17:1];
 ties_to_odd|divider|unit_bmc|shift[STAGES][i][0])|~shift[STAGES][i][0])
 head_held|integrator|unit_bmc|assign next_head  = queue_head ^ taken;|assign next_head  = queue_head;
 TABLE
