@@ -7,8 +7,9 @@ Tulameen-LSS design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second review of the plan added DR-14 to
-DR-16, and the review of the release 1.1 plan (area recovery) added DR-17 to
-DR-21. Each finding below was fixed in the plan or the specification as
+DR-16, the review of the release 1.1 plan (area recovery) added DR-17 to
+DR-21, and the review of release 1.1's RTL change, by a reviewer who saw
+only the specification and the change, added DR-22 to DR-25. Each finding below was fixed in the plan or the specification as
 stated, and the last column names the test or run that covers it. A bench run
 is named as ``+test=NAME`` of the top-level testbench, and its result stands
 in section 2.
@@ -170,8 +171,9 @@ in section 2.
        on the previous cycle's ready: with ready low in cycle 2 only, beat A2
        is dropped at the end of cycle 2 and A3 is sent twice.
      - Release 1.1 keeps both ready inputs unregistered. Each reaches only
-       its port register's load enable and one registered flag, and the
-       next beat waits in registers. The hold buffers on the ready path are
+       its port register's loads, the valid and done flags and one flag
+       that steers the queue a cycle later, and the next beat waits in
+       registers. The hold buffers on the ready path are
        removed at their cause in the clock tree (area record, section 3).
      - Locked bench backpressure runs on both outputs; the divider's unit
        test (four ready patterns); ``make divider-equiv`` and ``make
@@ -215,6 +217,47 @@ in section 2.
        reach.
      - Grid study record; ``make power-ir`` and sign-off ``ir`` on the final
        database of release 1.1 (not yet run)
+
+   * - DR-22
+     - high
+     - Release 1.1's divider stage of two chained restoring steps (17-bit
+       subtract and select, each borrow driving 13 to 20 loads) misses
+       941 ps at SS: the stage alone, placed and repaired with LVT cells,
+       arrives at 919.1 ps against 897.9 ps required (-21.1 ps, 25 cells;
+       -2.5 ps with SLVT), where release 1.0's radix-4 stage passes at
+       +96.8 ps.
+     - Each stage is release 1.0's radix-4 step again, with the stored 3g;
+       the zero divisor and the ready path stay.
+     - Stage timing of the review; ``make divider-equiv``; placed timing at
+       SS of the next run
+   * - DR-23
+     - high
+     - Release 1.1's splat share stage chains the tree of a = 256 f - b
+       after the tree of b = f fy and a 32-bit add: alone after placement
+       and repair it arrives at 970.9 ps against 906.4 ps required
+       (-64.5 ps), where the three stages it replaced pass at +195.8 ps.
+     - The tree of a is built from f and 256 - fy beside the tree of b.
+     - Stage timing; ``make forward-equiv``; placed timing at SS of the
+       next run
+   * - DR-24
+     - low
+     - The change's description gave the divider's rounding a stage of its
+       own, but the rounding is formed from the last stage's registers and
+       loaded straight into the queue and the port register, as in release
+       1.0.
+     - Description corrected: rounding and saturation follow the last
+       quotient stage in the cycle before the port register, as in release
+       1.0.
+     - ``make divider-equiv`` (latency equal to release 1.0)
+   * - DR-25
+     - low
+     - The change's description said each ready input reaches its port
+       register's load and one flag; ``amp_tready`` reaches 53 flip-flops
+       (the port register loads, ``out_valid``, ``taken`` and
+       ``div_done``) and ``phase_tready`` 69, against 558 and 209 in
+       release 1.0.
+     - Description corrected.
+     - Review's flip-flop count
 
 2. Results
 ==========

@@ -749,13 +749,13 @@ rates and every port's behaviour:
 =====================  =============================================  ==================================
 Unit                   Change                                         Shown equal to release 1.0 by
 =====================  =============================================  ==================================
-``lss_divider``        two chained restoring steps a stage in place   ``make divider-equiv`` (every
-                       of three trial subtractions, no stored 3g, a   port, every cycle), the divider
-                       zero divisor in place of the saturate flag;    unit test with exact ties and
+``lss_divider``        a zero divisor in place of the saturate        ``make divider-equiv`` (every
+                       flag; the quotient stages as in release 1.0    port, every cycle), the divider
+                       (finding DR-22);                               unit test with exact ties and
                        ``amp_tready`` reaches only the port register  saturation (``make divider-test``)
-                       load and one registered flag
-``lss_integrator``     ``phase_tready`` reaches only the port         ``make integrator-equiv``
-                       register load and one registered flag
+                       loads, the valid and done flags and one flag
+                       that steers the queue a cycle later
+``lss_integrator``     ``phase_tready`` likewise                      ``make integrator-equiv``
 ``lss_forward``        each blur output's products and sum, and each  ``make forward-equiv`` with the
                        splat contribution, as one carry-save tree     stage registers taken out
                        with one adder; five stage registers fewer;
