@@ -329,3 +329,20 @@ tree of a is built beside that of b. The review's lockstep simulations of
 both releases (36 divider tiles, 48 integrator tiles, 20 forward tiles, with
 resets in mid-stream and six ready patterns) found no functional
 difference.
+
+8. Gate sizing against the lanes' paths
+=======================================
+
+Two attempts followed the lanes' misses of section 7, both on the merged
+RTL with the divider's two-step stage. Run area-f gave the flow a
+synthesis script of its own whose ABC script sizes gates against a 700 ps
+target (``upsize -D`` and ``dnsize -D``) in place of the design's slowest
+path. It gave 11,317.3 um2, within 0.3% of area-e, and placement's repair
+started at -809.2 ps on lane 1's update paths, so ABC's mapping, not its
+sizing, set the lanes' depth; the run was stopped and the script not kept.
+Run map-e bars the xp33 cells whose stronger twin has the same area (AOI21,
+AOI22, INV, NAND2, OAI21 and OAI22), which the lanes' paths were made of:
+11,341.2 um2 against area-e's 11,348.6 um2. The cell list keeps that bar
+(commit ``ce33852``), and the divider's stages went back to radix 4
+(finding DR-22), which removes the slow stage that set the design's
+slowest path.
