@@ -6,7 +6,7 @@
 # Outside CI. Every check must pass, and every damaged copy must fail its
 # check. FORWARD_JOBS one-thread ABC proofs run side by side. With four,
 # forward-equiv takes about 10 minutes (splat_shares about 7 of them) and
-# forward-equiv-fault about 4.5 minutes.
+# forward-equiv-fault about 9.5 minutes.
 FORWARD_JOBS ?= 4
 
 .PHONY: forward-equiv forward-equiv-fault

@@ -439,9 +439,9 @@ module lss_forward (
     // With a = f (256 - fy) and b = f fy, the four products f w(i, j) are
     // a (256 - fx), a fx, b (256 - fx) and b fx.
 
-    // Share b in one tree from the FIFO head. Share a = 256 f - b is summed
-    // from the same two carry-save words, so its adder runs beside the one
-    // of b and not after it (256 f + ~w0 + ~w1 + 2).
+    // Shares b = f fy and a = f (256 - fy), each summed by its own tree from
+    // the FIFO head so that neither waits for the other. The tree of a takes
+    // 256 - fy as ~fy + 1, which needs no subtracter ahead of it.
     logic        share_valid;
     logic [6:0]  share_x0;
     logic [6:0]  share_y0;
@@ -459,18 +459,17 @@ module lss_forward (
     assign {head_y0, head_fx, head_fy, head_flux} = head[38:0];
 
     always_comb begin
-        logic [31:0] rows  [37];
-        logic [31:0] terms [37];
-        rows  = '{default: '0};
-        terms = '{default: '0};
-        for (int bit_index = 0; bit_index < 8; bit_index++)
-            rows[bit_index] = head_fy[bit_index] ? (32'(head_flux) << bit_index) : 32'd0;
-        lower_tree = carry_save(rows, 8);
-        terms[0]   = 32'(head_flux) << 8;
-        terms[1]   = ~lower_tree[31:0];
-        terms[2]   = ~lower_tree[63:32];
-        terms[3]   = 32'd2;
-        upper_tree = carry_save(terms, 4);
+        logic [31:0] lower_rows [37];
+        logic [31:0] upper_rows [37];
+        lower_rows = '{default: '0};
+        upper_rows = '{default: '0};
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            lower_rows[bit_index] = head_fy[bit_index] ? (32'(head_flux) << bit_index) : 32'd0;
+            upper_rows[bit_index] = head_fy[bit_index] ? 32'd0 : (32'(head_flux) << bit_index);
+        end
+        upper_rows[8] = 32'(head_flux);
+        lower_tree    = carry_save(lower_rows, 8);
+        upper_tree    = carry_save(upper_rows, 9);
     end
 
     always_ff @(posedge gclk) begin

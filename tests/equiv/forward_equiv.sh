@@ -46,7 +46,7 @@ TABLE
 ARITHMETIC="out_first_half field_even_wdata field_odd_wdata $SHARES rmw_even_left rmw_even_right rmw_odd_left rmw_odd_right"
 
 # Each case holds one multiplier operand constant, which leaves shifted
-# copies of the other. ABC proves a share case in 0.1 to 21 s and a product
+# copies of the other. ABC proves a share case in under 25 s and a product
 # case in under 3 s, where the share miter with fy free was not decided in
 # 60 s.
 
@@ -173,8 +173,9 @@ fi
 # that replaces it
 faults=$(cat <<'TABLE'
 blur_row_dropped|blur_pixels|rows[12 + bit_index] = blur_c1[bit_index] ?|rows[12 + bit_index] = (blur_c1[bit_index] && bit_index != 5) ?
-share_row_dropped|splat_shares|rows[bit_index] = head_fy[bit_index] ?|rows[bit_index] = (head_fy[bit_index] && bit_index != 7) ?
-share_upper_high|share_limits|terms[3]   = 32'd2;|terms[3]   = 32'd4;
+share_upper_row_dropped|splat_shares|upper_rows[bit_index] = head_fy[bit_index] ? 32'd0 :|upper_rows[bit_index] = (head_fy[bit_index] || bit_index == 7) ? 32'd0 :
+share_row_dropped|splat_shares|lower_rows[bit_index] = head_fy[bit_index] ?|lower_rows[bit_index] = (head_fy[bit_index] && bit_index != 7) ?
+share_upper_high|share_limits|upper_rows[8] = 32'(head_flux);|upper_rows[8] = 32'(head_flux) + 32'd2;
 splat_ties_up|splat_products|kept[0] = kept[0] && (value[13:0] != 14'd0);|kept[0] = kept[0];
 blur_ties_up|blur_pixels|kept[0] = kept[0] && (total[11:0] != 12'd0);|kept[0] = kept[0];
 forward_enable_dropped|rest|assign forward_even = write_now && write_even_enable &&|assign forward_even = write_now &&
