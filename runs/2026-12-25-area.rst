@@ -335,14 +335,51 @@ difference.
 
 Two attempts followed the lanes' misses of section 7, both on the merged
 RTL with the divider's two-step stage. Run area-f gave the flow a
-synthesis script of its own whose ABC script sizes gates against a 700 ps
-target (``upsize -D`` and ``dnsize -D``) in place of the design's slowest
-path. It gave 11,317.3 um2, within 0.3% of area-e, and placement's repair
-started at -809.2 ps on lane 1's update paths, so ABC's mapping, not its
-sizing, set the lanes' depth; the run was stopped and the script not kept.
+synthesis script of its own whose ABC script was to size gates against a
+700 ps target (``upsize -D {D}`` and ``dnsize -D {D}``) in place of the
+design's slowest path. It gave 11,317.3 um2, within 0.3% of area-e, and
+placement's repair started at -809.2 ps on lane 1's update paths. The run
+tested nothing: Yosys puts the target in place of ``{D}`` only in its own
+scripts, which a later run showed when ``map -D {D}`` stopped ABC with a
+command error. The run was stopped and the script not kept.
 Run map-e bars the xp33 cells whose stronger twin has the same area (AOI21,
 AOI22, INV, NAND2, OAI21 and OAI22), which the lanes' paths were made of:
 11,341.2 um2 against area-e's 11,348.6 um2. The cell list keeps that bar
 (commit ``ce33852``), and the divider's stages went back to radix 4
 (finding DR-22), which removes the slow stage that set the design's
 slowest path.
+
+9. RTL after the review
+=======================
+
+With the divider's radix-4 stages back and the share trees side by side,
+synthesis of the merged RTL (run area-i, commit ``7db93f1``, with the cell
+list of map-e) gave 12,275.3 um2 and 15,160 flip-flops, against 11,348.6
+um2 for area-e and 12,300.7 um2 for release 1.0's RTL with the fractional
+cells (map-c). The following table gives the units in um2:
+
+=============  ========  ========  ========
+Unit           map-c     area-e    area-i
+=============  ========  ========  ========
+Lane 0         2,646.4   2,433.6   2,551.3
+Lane 1         2,591.7   2,386.9   2,513.5
+Forward model  3,775.4   3,568.0   3,930.3
+Divider        1,804.9   1,495.4   1,809.5
+Integrator     583.8     570.6     573.3
+Loader         607.3     606.2     610.5
+Control        291.2     287.9     286.9
+Total          12,300.7  11,348.6  12,275.3
+=============  ========  ========  ========
+
+The divider alone gains 91 um2 on release 1.0 (its own synthesis, 2,341.5
+against 2,432.2 um2), and the forward model's second tree costs about
+52 um2. The rest of the change from area-e is ABC's mapping: the forward
+model's blur products, whose RTL did not change, came out 917 um2 larger
+in the forward model's own synthesis after the share fix. Two more
+synthesis runs of the same RTL gave the design's slowest path a fixed
+target, with the target written into the ABC script by the flow's own
+synthesis script: 12,251.9 um2 at 600 ps (map-f) and 12,221.6 um2 at 700 ps
+(map-g). Neither changes the area by more than 0.5%, so a fixed target is
+not kept either. The floorplan sizes area-i's core at 230.04 x 177.12 um
+(40,744.7 um2) at 54% first placement, against the 39,100 um2 that a die
+of 40,000 um2 allows.
