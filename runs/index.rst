@@ -43,6 +43,10 @@ area-d       2      DPL-0036       not run   not run   not run    not run   not 
 clock-a      2      clock tree     -65.0     -742.1    +8.3       not run   not run  41,061 core
 area-e       2      clock tree     -878.8    not read  not run    not run   not run  39,126 core
 map-e        2      synthesis      not run   not run   not run    not run   none     11,341.2
+area-f       2      placement      -809.2    not read  not run    not run   not run  39,126 core
+map-f        2      synthesis      not run   not run   not run    not run   none     12,251.9
+map-g        2      synthesis      not run   not run   not run    not run   none     12,221.6
+area-i       2      synthesis      not run   not run   not run    not run   none     12,275.3
 ===========  =====  =============  ========  ========  =========  ========  =======  ============
 
 Area includes the macros. place-b's slack is after a repair pass on the
@@ -81,7 +85,7 @@ synthesised cell area without macros; the area and clock-a runs are
 placements and clock-tree stages of it, whose area is the core that the
 floorplan gave, and whose slack is the flow's own after the stage's
 repair (area-a's and area-b's placement figures after a repair on a copy,
-area-e's before the stage's repair, when it was stopped).
+area-e's and area-f's before the stage's repair, when they were stopped).
 Records:
 ``2026-12-22-synth-lanes.rst``, ``2026-12-22-place.rst``,
 ``2026-12-23-clock-tree.rst``, ``2026-12-23-signoff.rst``,
