@@ -84,12 +84,19 @@ against version 1.0, each with the run that made it.
 
 | Figure | Release 1.0 (release-f) | Release 1.1 so far | Run |
 |---|---|---|---|
-| Synthesised cell area | 14,434.7 um2 | 11,348.6 um2 (-21.4%) | area-e synthesis |
-| Flip-flops | 15,750 | 14,750 | area-e synthesis |
-| Core from the netlist, 54% first placement | 241.92 x 185.76 um | 225.72 x 173.34 um (die 39,993 um2) | area-e floorplan |
-| Placed timing at SS, RTL of 1.0, fractional cells | not run | +0.11 ps, loops +106.7 and +112.6 ps | area-a |
+| Synthesised cell area | 14,434.7 um2 | 12,275.3 um2 (-15.0%) | area-i synthesis |
+| Flip-flops | 15,750 | 15,160 | area-i synthesis |
+| Core from the netlist, 54% first placement | 241.92 x 185.76 um | 230.04 x 177.12 um (die about 41,600 um2, goal 40,000) | area-i floorplan |
+| Hold buffers after the clock tree stage | 8,614 (628 um2) | 2,459 (251 um2), release 1.0's RTL | clock-a |
+| Setup after the clock tree stage | -6.2 ps | -65.0 ps, release 1.0's RTL | clock-a |
 | Block static drop, grid for the smaller core | 1.30% VDD, 1.86% VSS (1.0 grid, power scaled 1.19) | 0.74% VDD, 0.72% VSS (estimate) | grid study |
 | Routed utilisation, timing, drop, power, DRC | as signed off | not run | |
+
+Most of the area comes from the fractional-strength cells (-14.8% on
+version 1.0's RTL). The divider and forward model rewrites gave little
+once the review's two timing findings were fixed, and ABC's mapping moves
+the units by several percent from one run to the next. The die goal is not
+met at 54% first placement.
 
 Landed: the area table of version 1.0 by unit and kind; the
 fractional-strength cells; the divider with two restoring steps a stage,
