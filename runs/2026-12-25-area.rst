@@ -383,3 +383,7 @@ synthesis script: 12,251.9 um2 at 600 ps (map-f) and 12,221.6 um2 at 700 ps
 not kept either. The floorplan sizes area-i's core at 230.04 x 177.12 um
 (40,744.7 um2) at 54% first placement, against the 39,100 um2 that a die
 of 40,000 um2 allows.
+
+On this RTL the locked bench passes (16 of 16 items), and the coverage and
+mutant checks pass their bars (``make mutants NUM_CORES=2``), with
+survivors 22, 25, 99, 104, 106 and 109, which are not yet traced.

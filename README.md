@@ -172,7 +172,7 @@ Open, and known weaknesses:
   argued by hand (the induction over corresponding registers, and that its
   cases cover every reachable share state); the survivor proofs'
   hand-copied models (`tests/mutants`) follow version 1.0's RTL, and the
-  mutant run of the new RTL leaves survivors 21, 24, 99, 104, 106 and 109,
+  mutant run of the new RTL leaves survivors 22, 25, 99, 104, 106 and 109,
   which are not yet traced.
 - CI now runs the unit checks of release 1.1 (about 30 minutes more) and
   takes well over an hour at eight threads, against an aim of 20 minutes.
