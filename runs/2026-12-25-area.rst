@@ -387,3 +387,33 @@ of 40,000 um2 allows.
 On this RTL the locked bench passes (16 of 16 items), and the coverage and
 mutant checks pass their bars (``make mutants NUM_CORES=2``), with
 survivors 22, 25, 99, 104, 106 and 109, which are not yet traced.
+
+10. Placement of the reviewed RTL
+=================================
+
+Run area-i carried the reviewed RTL (commit ``7db93f1``) through
+``make place``, ``make placed-timing`` and ``make cts``, all at
+NUM_CORES=8. Global placement took 21 min 5 s. The following table gives
+the placed database against release 1.0's and area-a's:
+
+==========================  ===========  ========  ========
+Figure                      Release 1.0  area-a    area-i
+==========================  ===========  ========  ========
+Cells at placement (um2)    15,640.2     13,834.1  14,118.7
+Repair buffers (um2)        384.7        593.6     927.9
+Setup at SS, repaired copy  not run      +0.11 ps  -61.36 ps
+TNS at SS, repaired copy    not run      0         -453.4 ps
+Loop slack at SS, lane 0    not run      +106.7    +108.6
+Loop slack at SS, lane 1    not run      +112.6    +18.9
+==========================  ===========  ========  ========
+
+The repair on the copy started at -807.9 ps on 703 endpoints, all in the
+lanes (``g_lane[0].u_lane.diagonal_2y[16]`` first), and ended at -61.4 ps
+on ``g_lane[0].u_lane.cross_2_high[24]`` after 2,282 resized cells and 317
+buffers. Placement's design repair added 11,056 buffers (928 um2) for the
+slews and loads of the weaker cells. The lanes' RTL is unchanged since
+release 1.0, so their misses come from the mapping of their logic to the
+fractional cells, which differs from run to run (sections 7 and 9). The
+next step is to map the lanes' logic with release 1.0's cell list and the
+rest of the design with the fractional cells, so that the one-cycle loop
+keeps its margin, and to count what that costs.
