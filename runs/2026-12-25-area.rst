@@ -417,3 +417,31 @@ fractional cells, which differs from run to run (sections 7 and 9). The
 next step is to map the lanes' logic with release 1.0's cell list and the
 rest of the design with the fractional cells, so that the one-cycle loop
 keeps its margin, and to count what that costs.
+
+Area-i's clock tree stage took 2,041 s at NUM_CORES=8 (release 1.0's took
+1,073 s at NUM_CORES=7), most of it in the repair. After it, setup at the
+flow's corners was -51.7 ps (TNS -1,147.6 ps) and hold +9.5 ps, with 2,523
+hold buffers (257 um2) and 74 branch changes in the scan chains. The
+ungated tree ended 0.8 ps before the gated branches, so no delay buffer was
+taken out, and three SRAM clock buffers moved up one level. The cells then
+held 14,884.4 um2 without taps.
+
+Run area-j repeated area-i's placement with the first placement at 56.5%
+in place of 54% (``FIRST_PLACEMENT`` in ``flow/floorplan.py``), which sizes
+the core at 225.72 x 173.34 um, a die of 227.88 x 175.50 um (39,993 um2).
+The lane strips' density and the repair on the placed copy gave:
+
+============================  ========  ========
+Figure                        area-i    area-j
+============================  ========  ========
+Core (um2)                    40,744.7  39,126.3
+Cells at placement (um2)      14,118.7  14,177.5
+Setup at SS, repaired copy    -61.4 ps  -41.4 ps
+TNS at SS, repaired copy      -453.4    -84.8
+Loop slack at SS, lane 0      +108.6    +98.6
+Loop slack at SS, lane 1      +18.9     +2.8
+============================  ========  ========
+
+The smaller core places as well as the larger one, so the die goal can be
+met by utilisation once the lanes' timing is restored; neither run was
+routed, so congestion at 56.5% is not judged.

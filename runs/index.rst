@@ -46,7 +46,8 @@ map-e        2      synthesis      not run   not run   not run    not run   none
 area-f       2      placement      -809.2    not read  not run    not run   not run  39,126 core
 map-f        2      synthesis      not run   not run   not run    not run   none     12,251.9
 map-g        2      synthesis      not run   not run   not run    not run   none     12,221.6
-area-i       2      placement      -61.36    -453.4    not run    not run   not run  40,745 core
+area-i       2      clock tree     -51.7     -1,147.6  +9.5       not run   not run  40,745 core
+area-j       2      placement      -41.36    -84.8     not run    not run   not run  39,126 core
 ===========  =====  =============  ========  ========  =========  ========  =======  ============
 
 Area includes the macros. place-b's slack is after a repair pass on the
@@ -84,7 +85,7 @@ The map runs are synthesis runs of the area recovery, whose area is the
 synthesised cell area without macros; the area and clock-a runs are
 placements and clock-tree stages of it, whose area is the core that the
 floorplan gave, and whose slack is the flow's own after the stage's
-repair (area-a's, area-b's and area-i's placement figures after a repair
+repair (area-a's, area-b's and area-j's placement figures after a repair
 on a copy, area-e's and area-f's before the stage's repair, when they were
 stopped).
 Records:
