@@ -87,10 +87,11 @@ against version 1.0, each with the run that made it.
 | Synthesised cell area | 14,434.7 um2 | 12,275.3 um2 (-15.0%) | area-i synthesis |
 | Flip-flops | 15,750 | 15,160 | area-i synthesis |
 | Core from the netlist, 54% first placement | 241.92 x 185.76 um | 230.04 x 177.12 um (die about 41,600 um2, goal 40,000) | area-i floorplan |
+| Core at 56.5% first placement | not run | 225.72 x 173.34 um (die 39,993 um2), placed copy -41.4 ps after repair | area-j |
 | Setup at SS, placed copy repaired | not run | -61.4 ps on lane paths; loop slack +108.6 and +18.9 ps | area-i |
 | Repair buffers at placement | 384.7 um2 | 927.9 um2 | area-i |
 | Hold buffers after the clock tree stage | 8,614 (628 um2) | 2,459 (251 um2), release 1.0's RTL | clock-a |
-| Setup after the clock tree stage | -6.2 ps | -65.0 ps, release 1.0's RTL | clock-a |
+| Setup after the clock tree stage | -6.2 ps | -51.7 ps (2,523 hold buffers, 257 um2) | area-i |
 | Block static drop, grid for the smaller core | 1.30% VDD, 1.86% VSS (1.0 grid, power scaled 1.19) | 0.74% VDD, 0.72% VSS (estimate) | grid study |
 | Routed utilisation, timing, drop, power, DRC | as signed off | not run | |
 
