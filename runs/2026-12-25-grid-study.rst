@@ -235,9 +235,13 @@ stacks on M3 and M4 are not counted.
   M9 pins of that database as sources.
 * The 17% gap between the study and sign-off on ``VDD`` is not explained.
 * ``make power-ir`` sets the specification's macro power with Liberty
-  loaded, so by the behaviour in section 2 the solver carries the fakeram
-  Liberty power (23.9 mW) on top of the 40 mW that its report shows. Its
-  released drop of 1.08% and 1.54% rests on that sum.
+  loaded, so the behaviour of section 2 was suspected there too. It was tested on
+  release-f's final database on 26 December: with each macro's power set
+  lower by its Liberty share (about 3.0 mW a macro), the solver carried
+  38.9 mW in place of the block's 62.8 mW, and the script's own balance
+  check failed the run. For the macros that ``make power-ir`` sets, the
+  figure replaces the Liberty power, and its released 1.08% and 1.54%
+  stand. Why the case of section 2 doubled was not traced.
 * The study was not repeated with the power of ``make power-ir``'s
   activity. The table was written (``grid_study.tcl`` with ``STUDY_VCD``,
   62.8 mW with the macros at the specification's figures), and one run of

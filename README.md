@@ -167,10 +167,6 @@ Open, and known weaknesses:
   cells that its own cell list bars, because the ECO rounds did not bar the
   list (area record, section 3). Sign-off does not restrict RVT and passed;
   the ECO scripts now bar the list.
-- `make power-ir` sets the specification's SRAM power with the SRAM
-  Liberty views loaded, and the drop solver then adds the views' own power
-  (23.9 mW) as well, so its drop figures overstate the SRAM share (grid
-  study, section 2). The sign-off `ir` figure is not affected.
 - Release 1.1: the forward model's placement region failed in two runs
   (area record, section 5); the forward model's proof rests on three steps
   argued by hand (the induction over corresponding registers, and that its
