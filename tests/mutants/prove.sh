@@ -46,7 +46,7 @@ SBY
 # ----------------------------------------------------------------------------
 
 if [ "$mode" = prove ]; then
-    for name in rmw_slice column_slice window_slice window110_slice lane_slice; do
+    for name in rmw_slice column_slice window_slice window_read_slice lane_slice owner_slice; do
         folder=$out/$name
         rm -rf "$folder"
         mkdir -p "$folder"
@@ -64,14 +64,16 @@ fi
 
 # Each line: fault name, slice, text, and the text that replaces it
 faults=$(cat <<'TABLE'
-left_load_waits|rmw_slice|if (1'b1)|if (weighted_valid)
 last_holds_plain|rmw_slice|mutant_write_last_q <= mutant_write_last;|mutant_write_last_q <= mutant_write_last_q;
 start_in_flight|column_slice|assume (!mesh_rd_en|assume (1'b1 || !mesh_rd_en
 last_rows_checked|window_slice|if (!edge_last_row && !edge_next_last_row)|if (!edge_last_row)
 first_word_checked|window_slice|if (!blur_phase && !edge_first_word)|if (!blur_phase)
-extra_read_used|window110_slice|even_rdata_m <= read_even ? even_data : even_extra;|even_rdata_m <= even_extra;
+extra_read_used|window_read_slice|even_rdata_m <= read_even ? even_data : even_extra;|even_rdata_m <= even_extra;
+write_on_read_cycle|window_read_slice|assign write_even  = pipe_valid[1] && pipe_half[1]|assign write_even  = pipe_valid[1] && !pipe_half[1]
 column_zero_checked|lane_slice|if (stage[11].column != 5'd0) begin|if (1) begin
 link_never_taken|lane_slice|assign first_pass_link = stage[10].run && stage[10].row == '0;|assign first_pass_link = 1'b0;
+done_before_blur|owner_slice|mode <= MODE_BLUR;|begin mode <= MODE_BLUR; fwd_done <= 1'b1; end
+divide_without_done|owner_slice|(state == STATE_FORWARD) && fwd_done;|(state == STATE_FORWARD);
 TABLE
 )
 

@@ -1,53 +1,33 @@
 // ============================================================================
 // rmw_slice.sv
-// Splat write control, survivors 93, 107 and 111
+// Splat write control, survivor 106
 // ============================================================================
 
-// Splat read-modify-write control of lss_forward.sv, with the product
-// registers as one free word and straddle as a free input. Each mutated
-// register sits beside its original.
+// Splat read-modify-write control of lss_forward.sv, with weighted_valid and
+// straddle as free inputs. The mutated register sits beside its original.
 module rmw_slice (
-    input logic        gclk,
-    input logic        rst,
-    input logic        weighted_valid,
-    input logic [31:0] weighted_word,
-    input logic        straddle
+    input logic gclk,
+    input logic rst,
+    input logic weighted_valid,
+    input logic straddle
 );
     typedef enum logic [1:0] {RMW_IDLE, RMW_READ, RMW_GAP} rmw_state_t;
 
-    logic        product_valid;
-    logic [31:0] product_word;
-    rmw_state_t  rmw_state;
-    logic        rmw_straddle;
-    logic [31:0] rmw_even_left;
-    logic [31:0] rmw_even_right;
-    logic [31:0] mutant_even_left;    // 111: condition stuck at 1
-    logic [31:0] mutant_even_right;   // 93: condition inverted
-    logic        write_wait;
-    logic        write_now;
-    logic        write_last;
-    logic        mutant_write_last_q; // 107: output inverted, also on its hold path
-    logic        mutant_write_last;
-    logic        seen_reset;
+    rmw_state_t rmw_state;
+    logic       rmw_straddle;
+    logic       write_wait;
+    logic       write_now;
+    logic       write_last;
+    logic       mutant_write_last_q; // 106: output inverted, also on its hold path
+    logic       mutant_write_last;
+    logic       seen_reset;
 
     initial seen_reset = 1'b0;
 
     always_ff @(posedge gclk) begin
         if (rst)
-            product_valid <= 1'b0;
-        else
-            product_valid <= weighted_valid;
-    end
-
-    always_ff @(posedge gclk) begin
-        if (weighted_valid)
-            product_word <= weighted_word;
-    end
-
-    always_ff @(posedge gclk) begin
-        if (rst)
             rmw_state <= RMW_IDLE;
-        else if (product_valid)
+        else if (weighted_valid)
             rmw_state <= RMW_READ;
         else if (rmw_state == RMW_READ)
             rmw_state <= RMW_GAP;
@@ -58,20 +38,10 @@ module rmw_slice (
     end
 
     always_ff @(posedge gclk) begin
-        if (product_valid) begin
-            rmw_straddle   <= straddle;
-            rmw_even_left  <= product_word;
-            rmw_even_right <= ~product_word;
-        end else if (rmw_state == RMW_GAP && rmw_straddle) begin
-            rmw_straddle   <= 1'b0;
-        end
-    end
-
-    always_ff @(posedge gclk) begin
-        if (1'b1)
-            mutant_even_left <= product_word;
-        if (!product_valid)
-            mutant_even_right <= ~product_word;
+        if (weighted_valid)
+            rmw_straddle <= straddle;
+        else if (rmw_state == RMW_GAP && rmw_straddle)
+            rmw_straddle <= 1'b0;
     end
 
     always_ff @(posedge gclk) begin
@@ -99,12 +69,8 @@ module rmw_slice (
         seen_reset <= seen_reset | rst;
     end
 
-    // Readers: write_* load in the gap state, write_last is read with write_now
+    // write_last is read only beside write_now (splat_finished, cells_done)
     always_comb begin
-        if (seen_reset && rmw_state == RMW_GAP) begin
-            assert (mutant_even_left == rmw_even_left);
-            assert (mutant_even_right == rmw_even_right);
-        end
         if (seen_reset && write_now)
             assert (mutant_write_last == write_last);
     end

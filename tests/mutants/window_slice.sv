@@ -1,11 +1,11 @@
 // ============================================================================
 // window_slice.sv
-// Blur window with read_pending held, survivor 105
+// Blur window with read_pending held, survivor 104
 // ============================================================================
 
 // Blur step sequence and window of lss_forward.sv, with the field read data
 // as free one-bit words (the window only moves and selects data). The mutant
-// copy has read_pending stuck at 1 (105). The check is on the slots that the
+// copy has read_pending stuck at 1 (104). The check is on the slots that the
 // tap multiplexers pass to the pair registers when those load.
 module window_slice (
     input logic gclk,

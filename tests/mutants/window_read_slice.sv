@@ -1,16 +1,16 @@
 // ============================================================================
-// window110_slice.sv
-// Blur window with blur_read held, survivor 110
+// window_read_slice.sv
+// Blur window with blur_read held, survivor 109
 // ============================================================================
 
 // Blur step sequence and window of lss_forward.sv, with the field memory
 // contents as free one-bit words (the window only moves and selects data).
-// The mutant copy has blur_read stuck at 1 (110), with its own read data
+// The mutant copy has blur_read stuck at 1 (109), with its own read data
 // registers, so that its extra reads return other free data. The splat ends
 // only in MODE_SPLAT, so never while the blur steps or writes. The check is
 // on the slots that the tap multiplexers pass to the pair registers when
 // those load.
-module window110_slice (
+module window_read_slice (
     input logic gclk,
     input logic rst,
     input logic splat_finished,
@@ -48,8 +48,8 @@ module window110_slice (
     logic        even_rdata, odd_rdata, even_rdata_m, odd_rdata_m;
     logic        read_even, read_odd, read_even_m, read_odd_m;
     logic        write_even, write_odd;
-    logic [3:0]  pipe_valid;
-    logic [3:0]  pipe_half;
+    logic [1:0]  pipe_valid;
+    logic [1:0]  pipe_half;
 
     initial seen_reset = 1'b0;
 
@@ -100,17 +100,17 @@ module window110_slice (
         read_pending_bank_m <= read_row[0];
     end
 
-    // pair, part, sum and out stages carry valid and the half flag
+    // pair and part stages carry valid and the half flag
     always_ff @(posedge gclk) begin
         if (rst)
-            pipe_valid <= 4'd0;
+            pipe_valid <= 2'd0;
         else
-            pipe_valid <= {pipe_valid[2:0], window_valid && blur_stepping};
-        pipe_half <= {pipe_half[2:0], blur_phase};
+            pipe_valid <= {pipe_valid[0], window_valid && blur_stepping};
+        pipe_half <= {pipe_half[0], blur_phase};
     end
 
-    assign write_even  = pipe_valid[3] && pipe_half[3] && !write_bank;
-    assign write_odd   = pipe_valid[3] && pipe_half[3] && write_bank;
+    assign write_even  = pipe_valid[1] && pipe_half[1] && !write_bank;
+    assign write_odd   = pipe_valid[1] && pipe_half[1] && write_bank;
     assign read_even   = blur_read && !read_row[0];
     assign read_odd    = blur_read && read_row[0];
     assign read_even_m = mode_blur && !read_row[0];
@@ -182,7 +182,7 @@ module window110_slice (
         if (blur_stepping)
             assume (mode_blur);
         if (splat_finished)
-            assume (!blur_stepping && pipe_valid == 4'd0 && !window_valid);
+            assume (!blur_stepping && pipe_valid == 2'd0 && !window_valid);
     end
 
     // Slots that reach the taps when the pair registers load
