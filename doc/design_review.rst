@@ -357,6 +357,43 @@ depends on the command's proof time. The earlier reasons given in this
 table for survivors 22 and 107 were wrong or missing, and survivor 25's
 needed the sequencer's assumption.
 
+The mutant check of release 1.1's RTL (``--only
+lock,design,bench,coverage,mutants`` on the reviewed RTL) passed its bars
+with six survivors, the same kinds as release 1.0's except the two
+``product_valid`` mutants, whose product stage release 1.1 removed, and
+with ``own_divide`` now a survivor. The slice models were brought to the
+release 1.1 lines, and all six proofs pass, with ten damaged copies that
+fail (``make survivor-proofs``):
+
+========  ==============================================================
+Survivor  Change, and why no output changes
+========  ==============================================================
+22        As release 1.0's 22. The lane RTL is unchanged
+          (``lane_slice``, reset and relaxation start free).
+25        As release 1.0's 25, on the same assumption that an integration
+          starts only with the mesh read pipeline empty (``column_slice``).
+99        ``own_divide`` stuck at 0 in the odd field bank's write enable
+          alone. The forward model stays idle throughout division and
+          gives no write enable when idle, so the enable is unchanged in
+          every cycle from the first reset on. Proved with the done
+          inputs, the splat and blur ends, the write strobes and
+          ``scan_en`` free (``owner_slice``). Before the first reset the
+          enable can differ, and the bench judges nothing in that period.
+104       ``read_pending`` stuck at 1, as release 1.0's 105. Proved without
+          assumptions (``window_slice``).
+106       ``write_last`` inverted, as release 1.0's 107. In release 1.1
+          ``weighted_valid`` drives the write state directly. Proved
+          without assumptions (``rmw_slice``).
+109       ``blur_read`` stuck at 1, as release 1.0's 110. The extra reads
+          fall in the write cycle of each step and in the last steps,
+          after the window has taken each read's data, and release 1.1
+          writes two stages after the window. Proved on the assumptions
+          that the blur mode holds while the blur steps, that the splat
+          ends only when the blur is idle, and that both copies hold the
+          same memory contents (``window_read_slice``). The first two
+          assumptions are argued from the RTL, not proved.
+========  ==============================================================
+
 Mutant 14 (the divider's clock gate shut during reset) is caught only from
 a random start, by the power_up run. It was caught from 22 of 30 random
 seeds in a scratch build, so its catch depends on the start that the bench

@@ -445,3 +445,34 @@ Loop slack at SS, lane 1      +18.9     +2.8
 The smaller core places as well as the larger one, so the die goal can be
 met by utilisation once the lanes' timing is restored; neither run was
 routed, so congestion at 56.5% is not judged.
+
+11. Lane mapping and the die
+============================
+
+Run area-j's clock tree stage and global route were carried on from its
+placed database (``make grt`` at NUM_CORES=4). After the clock tree stage
+setup at the flow's corners was -78.8 ps (TNS -1,755.6 ps) and hold
++8.6 ps; the stage took 2,293 s. Global routing at 56.5% left no overflow
+on any layer (M2 41.2%, M3 38.3%, M4 23.6% of the resource, 24.9% in
+all), so routing does not bound the die. Global route's repair stood at
+-50 to -67 ps on the lanes' multiplier registers (``cross_*``) and the
+forward model's ``part`` registers when the run was stopped.
+
+Three ways of keeping the fractional cells out of the lanes' logic were
+synthesised and placed at the same core as area-j (the first placement
+raised to keep the core at 225.72 x 173.34 um where the netlist grew):
+
+- lane-a: a second ABC call before the flow's own, on the cells whose
+  source attribute names a lane source file (``flow/synth.tcl`` wrapping
+  the flow's script), with release 1.0's cell list.
+- lane-b: as lane-a, on the cells from ``lss_lane.sv`` only.
+- lane-c: the two lane modules kept apart until mapping
+  (``SYNTH_KEEP_MODULES``), mapped with release 1.0's cell list, and
+  flattened after mapping, so that register names stay as in a flat run.
+- nox: the whole design synthesised with release 1.0's cell list; the
+  later stages' repair may still use the fractional cells.
+
+The source attribute missed about half of the lanes' logic: in lane-a's
+netlist 55 to 57% of the lanes' non-register cell area was still on
+fractional cells (85% in area-j), 72 to 74% in lane-b's. Lane-c left
+0.3 to 0.4% there.

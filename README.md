@@ -170,10 +170,12 @@ Open, and known weaknesses:
 - Release 1.1: the forward model's placement region failed in two runs
   (area record, section 5); the forward model's proof rests on three steps
   argued by hand (the induction over corresponding registers, and that its
-  cases cover every reachable share state); the survivor proofs'
-  hand-copied models (`tests/mutants`) follow version 1.0's RTL, and the
-  mutant run of the new RTL leaves survivors 22, 25, 99, 104, 106 and 109,
-  which are not yet traced.
+  cases cover every reachable share state). The mutant run of the new
+  RTL leaves survivors 22, 25, 99, 104, 106 and 109; their hand-copied
+  slice models (`tests/mutants`) now follow the release 1.1 lines and all
+  six proofs pass, but survivor 99's holds only from the first reset on,
+  and two of survivor 109's assumptions are argued from the RTL, not
+  proved (design review, section 2).
 - CI now runs the unit checks of release 1.1 (about 30 minutes more) and
   takes well over an hour at eight threads, against an aim of 20 minutes.
 
