@@ -17,17 +17,19 @@ FLOORPLAN_DIR = $(WORK)/floorplan
 
 # The platform's own list is replaced on the command line. DFFHQx4 has no scan
 # twin, and RVT cells other than the RTL's clock gates are barred. Synthesis
-# maps to LVT only, so SLVT enters through timing repair alone. The
-# platform also bars the fractional-strength cells (xp33, xp5, xp67) for
-# their pin access. They are a third smaller than the x1 cells of the same
-# function and are allowed here, so detailed routing's pin access is judged
-# on the routed database. The xp33 cells that have a stronger twin of the
-# same area are barred, since ABC's sizing put chains of them on the lanes'
-# update paths.
+# maps to LVT only, so SLVT enters through timing repair alone.
+#
+# Synthesis also bars the fractional-strength cells (xp33, xp5, xp67), as
+# release 1.0 did. With them ABC's area script saved 15% of the cell area
+# but sized the lanes' multiplier and update paths to the weakest cells,
+# and every such run missed setup by 41 to 161 ps once placed. With the
+# lanes alone mapped apart, the forward model's paths missed by 16 ps
+# instead. The stages after synthesis may use them,
+# except the xp33 cells that have a stronger twin of the same area.
 WEAK_TWINS     = AOI21xp33_ASAP7* AOI22xp33_ASAP7* INVxp33_ASAP7* NAND2xp33_ASAP7* \
                  OAI21xp33_ASAP7* OAI22xp33_ASAP7*
 DONT_USE       = *x1p*_ASAP7* $(WEAK_TWINS) ICG* SDFL* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
-SYNTH_DONT_USE = $(DONT_USE) SDF* *_ASAP7_75t_SL
+SYNTH_DONT_USE = $(DONT_USE) *xp*_ASAP7* SDF* *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
