@@ -476,3 +476,50 @@ The source attribute missed about half of the lanes' logic: in lane-a's
 netlist 55 to 57% of the lanes' non-register cell area was still on
 fractional cells (85% in area-j), 72 to 74% in lane-b's. Lane-c left
 0.3 to 0.4% there.
+
+The four netlists gave, against area-j (all fractional) at synthesis and on
+the placed copy after the repair of ``make placed-timing`` (NUM_CORES=4):
+
+==========================  ========  ========  ========  ========  ========
+Figure                      area-j    lane-a    lane-b    lane-c    nox
+==========================  ========  ========  ========  ========  ========
+Cells at synthesis (um2)    12,275.3  12,931.6  12,505    13,510    14,501
+Core (um2)                  39,126.3  39,126.3  39,126.3  41,378.0  43,041.9
+Setup at SS before repair   -784.9    -810.4    -697.5    -367.8    -367.1
+Setup at SS after repair    -41.4     -160.9    -128.3    -15.7     +1.0
+Loop slack at SS, lane 0    +98.6     +254.1    +116.5    +146.0    +113.4
+Loop slack at SS, lane 1    +2.8      +117.7    +7.4      +168.2    +86.3
+==========================  ========  ========  ========  ========  ========
+
+Lane-a's and lane-b's worst paths ran from a lane's control stage through
+the part of the lane's update logic that was still mapped to fractional
+cells and that the placer had put in the south band (``stage[141]`` to
+``u_update.force_y[14]``, with about 300 ps of wire buffers). Lane-c's
+lanes met timing with margin, and its misses moved to the forward model
+(``u_forward.pair_near``), which is mapped to fractional cells as well.
+Only the netlist without fractional cells met placed timing. The RTL
+rewrites then save almost nothing: nox's 14,501 um2 against release 1.0's
+14,434.7 um2 with the same cell list.
+
+Global route at 56.5% (area-j) used a quarter of the routing resource, so
+the die goal was sought by utilisation instead. Run nox62 placed nox's
+netlist at 62% first placement (core 225.72 x 173.88 um, die 40,116 um2),
+and run nox623 at 62.3% (core 225.72 x 173.34 um, die 227.88 x 175.50 um,
+39,993 um2):
+
+=============================  ========  ========
+Figure                         nox       nox62
+=============================  ========  ========
+Core (um2)                     43,041.9  39,248.2
+Cells at placement (um2)       not run   15,991.8
+Setup at SS, repaired copy     +1.02     +0.14
+Clock tree stage setup         -33.5     -3.8
+Clock tree stage hold          -10.1     -0.3
+Clock tree stage TNS           -110.7    -15.7
+=============================  ========  ========
+
+Global placement took 25 min 2 s and the clock tree stage 16 min 59 s for
+nox62 at NUM_CORES=4 (release 1.0: 1,994 s and 1,073 s at NUM_CORES=7).
+Both clock tree stages left hold misses on the divider's port registers
+(``u_divider.amp_tdata``), which sit on the ungated tree's latest leaves
+at the east edge, with the divider's gated leaves as their launch.
