@@ -48,6 +48,12 @@ map-f        2      synthesis      not run   not run   not run    not run   none
 map-g        2      synthesis      not run   not run   not run    not run   none     12,221.6
 area-i       2      clock tree     -51.7     -1,147.6  +9.5       not run   not run  40,745 core
 area-j       2      placement      -41.36    -84.8     not run    not run   not run  39,126 core
+lane-a       2      placement      -160.87   -20,025   not run    not run   not run  39,126 core
+lane-b       2      placement      -128.25   -1,492.8  not run    not run   not run  39,126 core
+lane-c       2      placement      -15.65    -32.4     not run    not run   not run  41,378 core
+nox          2      clock tree     -33.5     -110.7    -10.1      not run   not run  43,042 core
+nox62        2      clock tree     -3.8      -15.7     -0.3       not run   not run  39,248 core
+nox623       2      placement      +0.31     0         not run    not run   not run  39,126 core
 ===========  =====  =============  ========  ========  =========  ========  =======  ============
 
 Area includes the macros. place-b's slack is after a repair pass on the
@@ -85,9 +91,10 @@ The map runs are synthesis runs of the area recovery, whose area is the
 synthesised cell area without macros; the area and clock-a runs are
 placements and clock-tree stages of it, whose area is the core that the
 floorplan gave, and whose slack is the flow's own after the stage's
-repair (area-a's, area-b's and area-j's placement figures after a repair
-on a copy, area-e's and area-f's before the stage's repair, when they were
-stopped).
+repair (area-a's, area-b's, area-j's, the lane runs' and the nox runs'
+placement figures after a repair on a copy, area-e's and area-f's before
+the stage's repair, when they were stopped). Area-j's clock tree stage and
+global route are in the area record, section 11.
 Records:
 ``2026-12-22-synth-lanes.rst``, ``2026-12-22-place.rst``,
 ``2026-12-23-clock-tree.rst``, ``2026-12-23-signoff.rst``,
