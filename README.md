@@ -77,37 +77,44 @@ vectors are the same files in that commit.
 
 Release 1.1 makes the same block smaller, with its function, rates and
 every target of version 1.0 unchanged, for a die of at most 40,000 um2
-(goals in `signoff/tulameen_lss.toml`). It is not built or signed off yet.
-The work so far is in `runs/2026-12-25-area.rst` and
+(goals in `signoff/tulameen_lss.toml`). It is not released: no build of it
+has been signed off, and the release build from a clean checkout has not
+run. The work is in `runs/2026-12-25-area.rst` and
 `runs/2026-12-25-grid-study.rst`. The following table gives its figures
-against version 1.0, each with the run that made it.
+against version 1.0, each with the run that made it. Run nox623 is the
+flow of the current commit, built stage by stage at NUM_CORES=4 and
+ROUTE_CORES=12.
 
 | Figure | Release 1.0 (release-f) | Release 1.1 so far | Run |
 |---|---|---|---|
-| Synthesised cell area | 14,434.7 um2 | 12,275.3 um2 (-15.0%) | area-i synthesis |
-| Flip-flops | 15,750 | 15,160 | area-i synthesis |
-| Core from the netlist, 54% first placement | 241.92 x 185.76 um | 230.04 x 177.12 um (die about 41,600 um2, goal 40,000) | area-i floorplan |
-| Core at 56.5% first placement | not run | 225.72 x 173.34 um (die 39,993 um2), placed copy -41.4 ps after repair | area-j |
-| Setup at SS, placed copy repaired | not run | -61.4 ps on lane paths; loop slack +108.6 and +18.9 ps | area-i |
-| Repair buffers at placement | 384.7 um2 | 927.9 um2 | area-i |
-| Hold buffers after the clock tree stage | 8,614 (628 um2) | 2,459 (251 um2), release 1.0's RTL | clock-a |
-| Setup after the clock tree stage | -6.2 ps | -51.7 ps (2,523 hold buffers, 257 um2) | area-i |
+| Synthesised cell area | 14,434.7 um2 | 14,502.0 um2 | nox623 synthesis |
+| Flip-flops | 15,750 | 15,160 | nox623 synthesis |
+| Core and die | 241.92 x 185.76 um, die 45,868 um2 | 225.72 x 173.34 um, die 227.88 x 175.50 um (39,993 um2, -12.8%) | nox623 floorplan |
+| First placement | 54% | 62.3% | nox623 floorplan |
+| Setup at SS, placed copy repaired | not run | +0.31 ps; loop slack +165.1 and +126.3 ps | nox623 |
+| Repair buffers at placement | 384.7 um2 | 497.8 um2 | nox623 |
+| Hold buffers after the clock tree stage | 8,614 (628 um2) | 2,013 (205.4 um2) | nox623 |
+| Setup and hold after the clock tree stage | -6.2 ps, not read | -2.4 ps (TNS -5.1), +8.5 ps | nox623 |
+| Global route | no overflow | no overflow, 24.8% of the resource; setup -0.08 ps, hold at the 10 ps margin after its repair | nox623 |
 | Block static drop, grid for the smaller core | 1.30% VDD, 1.86% VSS (1.0 grid, power scaled 1.19) | 0.74% VDD, 0.72% VSS (estimate) | grid study |
 | Routed utilisation, timing, drop, power, DRC | as signed off | not run | |
 
-Most of the area comes from the fractional-strength cells (-14.8% on
-version 1.0's RTL). The divider and forward model rewrites gave little
-once the review's two timing findings were fixed, and ABC's mapping moves
-the units by several percent from one run to the next. The die goal is not
-met at 54% first placement, and the lanes, whose RTL is unchanged, miss
-setup once their logic is mapped to the fractional cells.
+The area saving comes from the floorplan: the first placement is raised
+from 54% to 62.3%, since global routing used only a quarter of the
+resource. The cell area is release 1.0's. The fractional-strength cells
+saved 15% of it at synthesis, but every netlist mapped with them missed
+setup once placed, by 41 to 161 ps on the lanes' multiplier and update
+paths, and by 16 ps on the forward model's with the lanes mapped apart, so
+synthesis bars them again. The divider and forward model rewrites save
+about nothing with that cell list (14,502.0 against 14,434.7 um2).
 
-Landed: the area table of version 1.0 by unit and kind; the
-fractional-strength cells; the divider with two restoring steps a stage,
-the ready inputs on their port register loads only, and the forward
-model's merged adder trees, each checked against version 1.0 (`make
-unit-checks`); a grid with strap pairs at every rail
-end and M8 and M9 at 10.8 um; the goals of the release.
+Landed: the area table of version 1.0 by unit and kind; the divider's
+zero divisor in place of its saturate flag (its quotient stages as in
+version 1.0), the ready inputs on their port register loads only, and the
+forward model's merged adder trees, each checked against
+version 1.0 (`make unit-checks`); the clock-tree edits before routing; a
+grid with strap pairs at every rail end and M8 and M9 at 10.8 um; the
+first placement at 62.3%; the goals of the release.
 
 ## Closed and open
 
