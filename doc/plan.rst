@@ -618,6 +618,12 @@ routing (run record ``runs/2026-12-23-clock-tree.rst``). The lane strips
 stay near 61% after the tree, below the 70% at which the design review
 found the strips too crowded for the loop (finding DR-3).
 
+Release 1.1 keeps this floorplan with the first placement raised to
+62.3%, since global routing of the 56.5% trial used a quarter of the
+routing resource with no overflow. The core is 225.72 x 173.34 um and the
+die 227.88 x 175.50 um (39,993 um2) for the netlist of 14,502 um2
+(run record of the area runs, section 11).
+
 14. Power grid
 ==============
 
@@ -644,6 +650,12 @@ M8, 1.6 um      21.6      0.21         21.6      1.58 mV
 The sum is 5.6 mV (0.8%), which leaves room for the vias within the block's
 share. These figures rest on the macro powers of the specification, which
 come from the SRAM abstracts, so they are estimates.
+
+Release 1.1 narrows M7 to 0.288 um at 10.8 um, puts M8 and M9 at 10.8 um,
+and adds a pair of M5 straps at every rail end that no regular strap
+reaches, since the unfed rail ends beside the macro halos set the ``VSS``
+drop of release 1.0 (grid study record). The same sum is then 2.9 mV
+(0.4%), as ``flow/pdn.tcl`` gives level by level.
 
 15. Clock trees
 ===============
