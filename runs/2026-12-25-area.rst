@@ -523,3 +523,45 @@ nox62 at NUM_CORES=4 (release 1.0: 1,994 s and 1,073 s at NUM_CORES=7).
 Both clock tree stages left hold misses on the divider's port registers
 (``u_divider.amp_tdata``), which sit on the ungated tree's latest leaves
 at the east edge, with the divider's gated leaves as their launch.
+
+12. Run nox623 to GDS
+=====================
+
+Run nox623 is the flow of the commit that sets the first placement at
+62.3%, built stage by stage at NUM_CORES=4 and ROUTE_CORES=12 (``make
+place placed-timing``, then ``make gds``), with nox62's synthesis results
+copied in, since the netlist is the same. Every stage ended without error,
+and detailed routing ended with 0 violations.
+
+==========================  ===================  ===================
+Stage                       Release 1.0          nox623
+                            (release-f, 7 / 12)  (4 / 12 threads)
+==========================  ===================  ===================
+Synthesis                   not read             177 s (nox62)
+Global placement            1,994 s              1,358 s
+Clock tree stage            1,073 s              1,147 s
+Global route                2,712 s              2,523 s
+Detailed route              4,928 s              4,266 s
+==========================  ===================  ===================
+
+Global route's pin access took 1,134 s of its stage. The placed
+utilisation was 62.3%, 64.3% once routed (``make check-floorplan
+CHECK_ARGS=--routed``, which passes with both lane strips and the register
+strip in place). The final database holds 16,745.1 um2 of cells without
+macros, of which 228.1 um2 are hold buffers (2,236) and 488.0 um2 clock
+tree, against release 1.0's 17,010 um2 on a die of 45,868 um2.
+
+The flow's final report does not print slack (``SKIP_REPORT_METRICS``),
+so the final database was timed in a session of its own for each corner
+with the functional SDC, propagated clocks and the flow's SPEF:
+
+=============  ==========  ==========  ==========================================
+Corner         Setup (ps)  Hold (ps)   Worst path
+=============  ==========  ==========  ==========================================
+SS             -14.4       +11.7       ``u_forward.blur_phase`` to ``pair_near[49]``
+FF             +222.2      -6.1        ``scan_in[8]`` to ``u_axil_regs.cfg_phase_gain[8]``
+=============  ==========  ==========  ==========================================
+
+The SS setup TNS was -107.4 ps. The loop-slack stage passed: lane 0 and
+lane 1 at +148.1 and +102.8 ps at SS, +481.7 and +470.3 ps at FF. Sign-off
+was not run on this database. The ECO rounds repair what is left.

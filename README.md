@@ -97,7 +97,15 @@ ROUTE_CORES=12.
 | Setup and hold after the clock tree stage | -6.2 ps, not read | -2.4 ps (TNS -5.1), +8.5 ps | nox623 |
 | Global route | no overflow | no overflow, 24.8% of the resource; setup -0.08 ps, hold at the 10 ps margin after its repair | nox623 |
 | Block static drop, grid for the smaller core | 1.30% VDD, 1.86% VSS (1.0 grid, power scaled 1.19) | 0.74% VDD, 0.72% VSS (estimate) | grid study |
-| Routed utilisation, timing, drop, power, DRC | as signed off | not run | |
+| Detailed route | 4,928 s, 0 violations | 4,266 s, 0 violations | nox623 |
+| Routed utilisation | 57.1% | 64.3% | nox623, `make check-floorplan` |
+| Cell area, final database | 17,010 um2 | 16,745.1 um2 before the ECO rounds | nox623 |
+| Setup at SS, hold at FF, before the ECO rounds | not recorded | -14.4 ps (TNS -107.4), -6.1 ps, timed by corner with the flow's SPEF | nox623 |
+| Loop slack at SS | +153.5 and +147.9 ps | +148.1 and +102.8 ps | nox623 |
+| ECO rounds, sign-off, drop, power, DRC | as signed off | not run | |
+
+`doc/figures/nox623-routed.png` is nox623's final database before the ECO
+rounds, every cell coloured by its unit (`make picture`).
 
 The area saving comes from the floorplan: the first placement is raised
 from 54% to 62.3%, since global routing used only a quarter of the
@@ -174,8 +182,17 @@ Open, and known weaknesses:
   cells that its own cell list bars, because the ECO rounds did not bar the
   list (area record, section 3). Sign-off does not restrict RVT and passed;
   the ECO scripts now bar the list.
-- Release 1.1: the forward model's placement region failed in two runs
-  (area record, section 5); the forward model's proof rests on three steps
+- Release 1.1: the fractional-strength cells, which were to give most of
+  the area, are barred again in synthesis because every netlist mapped with
+  them missed setup once placed (area record, sections 10 and 11); the die
+  goal is reached by utilisation alone (62.3% first placement, 64.3%
+  routed), which leaves less room for later repair; the RTL rewrites save
+  no cell area with the whole-strength cells; the clock tree stage leaves
+  the ungated tree's latest leaves (the divider's port registers at the
+  east edge) up to 66 ps after the divider's gated leaves at FF, which the
+  hold repair meets only with buffers. The forward model's placement
+  region failed in two runs (area record, section 5) and was not tried
+  again; the forward model's proof rests on three steps
   argued by hand (the induction over corresponding registers, and that its
   cases cover every reachable share state). The mutant run of the new
   RTL leaves survivors 22, 25, 99, 104, 106 and 109; their hand-copied
