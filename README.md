@@ -189,8 +189,9 @@ Open, and known weaknesses:
   routed), which leaves less room for later repair; the RTL rewrites save
   no cell area with the whole-strength cells; the clock tree stage leaves
   the ungated tree's latest leaves (the divider's port registers at the
-  east edge) up to 66 ps after the divider's gated leaves at FF, which the
-  hold repair meets only with buffers. The forward model's placement
+  east edge) up to 66 ps after the divider's gated leaves at FF (run nox,
+  clock wires estimated from placement), which the hold repair meets only
+  with buffers. The forward model's placement
   region failed in two runs (area record, section 5) and was not tried
   again; the forward model's proof rests on three steps
   argued by hand (the induction over corresponding registers, and that its
