@@ -565,3 +565,38 @@ FF             +222.2      -6.1        ``scan_in[8]`` to ``u_axil_regs.cfg_phase
 The SS setup TNS was -107.4 ps. The loop-slack stage passed: lane 0 and
 lane 1 at +148.1 and +102.8 ps at SS, +481.7 and +470.3 ps at FF. Sign-off
 was not run on this database. The ECO rounds repair what is left.
+
+A partial sign-off run on nox623's database before the ECO rounds
+(``signoff run --only`` with the layout, timing, deck and logic checks,
+-j 4, lock not compared, bench, coverage, mutants, gatesim, rtl and the
+project checks left out) gave:
+
+=====================  ==========  ==============================================
+Check                  Result      Figure
+=====================  ==========  ==============================================
+size, structure        pass        118,950 synthesised cells
+equiv, crossings       pass
+placement, grid        pass        die 39,993 um2, utilisation 64.3%
+macros, lvs            pass
+drc                    pass        0 violations in the deck's windows
+power                  pass        89.3 mW at the workload (release 1.0 90.0)
+ir                     pass        0.73% ``VDD``, 0.77% ``VSS`` (release 1.0 1.14%, 1.58%)
+corners, parasitics    pass
+sdc, constrained       pass
+exceptions             pass
+slack                  fail        setup -14.4 ps at SS (18 endpoints), hold -2.4 ps at FF (2)
+electrical             fail        142 pins over the 288 ps slew at SS, worst 438 ps
+clocks                 fail        port skew of ``clk`` 60.9 ps against 47.05 (4 of 299)
+routing                error       the rule check was killed for memory (exit -9)
+goals                  error       the iteration goal needs the bench, not run
+=====================  ==========  ==============================================
+
+The slew misses are on the scan-enable tree in lane 0 (``clone*`` buffers
+and the ``SE`` pins behind them) and a few placement buffers. The four
+port registers over the skew limit hang on ungated leaves far from their
+trunk buffer (``u_integrator.phase_tlast`` on ``clknet_leaf_73_clk_regs``,
+95 um of wire from ``clkbuf_3_1_0_clk_regs``), as the divider's port
+registers did in run nox. The rule check of ``routing`` ran beside the ECO
+round's detailed route, which held 35 GB, with the sign-off run's processes
+set first in line for the kernel's out-of-memory killer, and was killed. The power and
+drop goals are met on this database; the die goal is met by the floorplan.

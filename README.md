@@ -102,7 +102,11 @@ ROUTE_CORES=12.
 | Cell area, final database | 17,010 um2 | 16,745.1 um2 before the ECO rounds | nox623 |
 | Setup at SS, hold at FF, before the ECO rounds | not recorded | -14.4 ps (TNS -107.4), -6.1 ps, timed by corner with the flow's SPEF | nox623 |
 | Loop slack at SS | +153.5 and +147.9 ps | +148.1 and +102.8 ps | nox623 |
-| ECO rounds, sign-off, drop, power, DRC | as signed off | not run | |
+| Power at the workload, sign-off | 90.0 mW | 89.3 mW before the ECO rounds | nox623, partial sign-off run |
+| Block static drop, sign-off | 1.14% VDD, 1.58% VSS | 0.73% VDD, 0.77% VSS before the ECO rounds | nox623, partial sign-off run |
+| DRC, LVS, equiv, grid, macros | pass | pass before the ECO rounds | nox623, partial sign-off run |
+| Sign-off slack, slew, clock checks | pass | fail before the ECO rounds: setup -14.4 ps, hold -2.4 ps, 142 pins over 288 ps slew (scan enable in lane 0), port skew of `clk` 60.9 ps against 47.05 | nox623, partial sign-off run |
+| ECO rounds, views, complete sign-off | as signed off | not run | |
 
 `doc/figures/nox623-routed.png` is nox623's final database before the ECO
 rounds, every cell coloured by its unit (`make picture`).
