@@ -600,3 +600,16 @@ registers did in run nox. The rule check of ``routing`` ran beside the ECO
 round's detailed route, which held 35 GB, with the sign-off run's processes
 set first in line for the kernel's out-of-memory killer, and was killed. The power and
 drop goals are met on this database; the die goal is met by the floorplan.
+
+The first ECO round (``make eco NUM_CORES=4 ROUTE_CORES=10``) started at
+-14.4 ps of setup and -5.6 ps of hold by its own reading of the flow's
+SPEF. Its repair split three long wires, inserted 22 buffers for 31 slew
+misses, repaired setup to +5.4 ps against its 5 ps margin and hold to its
+10 ps margin with 267 hold buffers, and left 1,108 nets to route again.
+Its detailed route stopped in the second optimisation iteration, with 166
+violations left, on ``[ERROR DRT-1231] Pin
+g_lane\[1\].u_lane.above_line\[646\]$_DFF_P_/SE does not have access
+point``, the same stop as run eco-c of release 1.0 on another scan-enable
+pin. The ECO script does not yet take out the wires of such a pin's net
+and route again, so the round has no routed database, and the rounds after
+it were not run.

@@ -54,6 +54,7 @@ lane-c       2      placement      -15.65    -32.4     not run    not run   not 
 nox          2      clock tree     -33.5     -110.7    -10.1      not run   not run  43,042 core
 nox62        2      clock tree     -3.8      -15.7     -0.3       not run   not run  39,248 core
 nox623       2      GDS            -14.4     -107.4    -6.1       0         not run  39,993 die
+nox623       2      ECO, DRT-1231  not run   not run   not run    not read  not run  39,993 die
 ===========  =====  =============  ========  ========  =========  ========  =======  ============
 
 Area includes the macros. place-b's slack is after a repair pass on the
