@@ -587,7 +587,7 @@ exceptions             pass
 slack                  fail        setup -14.4 ps at SS (18 endpoints), hold -2.4 ps at FF (2)
 electrical             fail        142 pins over the 288 ps slew at SS, worst 438 ps
 clocks                 fail        port skew of ``clk`` 60.9 ps against 47.05 (4 of 299)
-routing                error       the rule check was killed for memory (exit -9)
+routing                pass        run again alone after the ECO route had stopped
 goals                  error       the iteration goal needs the bench, not run
 =====================  ==========  ==============================================
 
@@ -596,9 +596,10 @@ and the ``SE`` pins behind them) and a few placement buffers. The four
 port registers over the skew limit hang on ungated leaves far from their
 trunk buffer (``u_integrator.phase_tlast`` on ``clknet_leaf_73_clk_regs``,
 95 um of wire from ``clkbuf_3_1_0_clk_regs``), as the divider's port
-registers did in run nox. The rule check of ``routing`` ran beside the ECO
+registers did in run nox. The rule check of ``routing`` first ran beside the ECO
 round's detailed route, which held 35 GB, with the sign-off run's processes
-set first in line for the kernel's out-of-memory killer, and was killed. The power and
+set first in line for the kernel's out-of-memory killer, and was killed
+(exit -9). Run again alone (``--only routing``), it passed 6 of 6 items. The power and
 drop goals are met on this database; the die goal is met by the floorplan.
 
 The first ECO round (``make eco NUM_CORES=4 ROUTE_CORES=10``) started at

@@ -104,7 +104,7 @@ ROUTE_CORES=12.
 | Loop slack at SS | +153.5 and +147.9 ps | +148.1 and +102.8 ps | nox623 |
 | Power at the workload, sign-off | 90.0 mW | 89.3 mW before the ECO rounds | nox623, partial sign-off run |
 | Block static drop, sign-off | 1.14% VDD, 1.58% VSS | 0.73% VDD, 0.77% VSS before the ECO rounds | nox623, partial sign-off run |
-| DRC, LVS, equiv, grid, macros | pass | pass before the ECO rounds | nox623, partial sign-off run |
+| DRC, LVS, routing, equiv, grid, macros | pass | pass before the ECO rounds | nox623, partial sign-off runs |
 | Sign-off slack, slew, clock checks | pass | fail before the ECO rounds: setup -14.4 ps, hold -2.4 ps, 142 pins over 288 ps slew (scan enable in lane 0), port skew of `clk` 60.9 ps against 47.05 | nox623, partial sign-off run |
 | First ECO round | repair, route, GDS | repair to +5.4 ps setup and the 10 ps hold margin (267 hold buffers); its detailed route stopped on DRT-1231 (a scan-enable pin without access point) | nox623 |
 | Later ECO rounds, views, complete sign-off | as signed off | not run | |
