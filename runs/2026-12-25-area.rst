@@ -614,3 +614,11 @@ point``, the same stop as run eco-c of release 1.0 on another scan-enable
 pin. The ECO script does not yet take out the wires of such a pin's net
 and route again, so the round has no routed database, and the rounds after
 it were not run.
+
+With the retry in ``flow/eco_route.tcl``, the round's route was run again
+from the same ECO database (the route, report and GDS steps of ``make
+eco-run`` by hand, ROUTE_CORES=10). It stopped at the same pin in the
+same iteration (175 violations left), and the script read the pin from
+the log, took out the wires of its net (``net13733``) and started the
+route again. That second attempt was still running when this record was
+written; its result is not recorded here.
