@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route gds eco eco-run eco2 eco-swap eco-swap-run eco3 ci-place check-floorplan check-placed loop-slack early clean-flow
+.PHONY: synth floorplan place cts grt route gds eco eco-run eco-route eco-keep eco-swap-finish eco2 eco-swap eco-swap-run eco3 ci-place check-floorplan check-placed loop-slack early clean-flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -98,6 +98,9 @@ ECO_RESULTS  = $(WORK)/results/asap7/tulameen_lss/$(ECO_VARIANT)
 # since a path repaired to 0 read -1.2 ps at SS once routed.
 ECO_START       ?= $(RESULTS)
 ECO_HOLD_MARGIN ?= 10
+# A round starts only below this hold slack (or with a setup, slew or
+# capacitance miss): 6 ps at hand-off and 2 ps for the extraction.
+ECO_HOLD_TARGET  = 8
 ECO_SETUP_MARGIN = 5
 # Sign-off read one output at 23.34 to 23.58 fF against Liberty's 23.04 fF
 # on release-d, where the ECO's repair left it; the repair keeps 5% inside.
@@ -115,7 +118,8 @@ ECO2_HOLD_MARGIN = 11
 # starting database, scripts and settings are unchanged is not run again.
 ECO_INPUTS  = $(addprefix $(ECO_START)/6_final.,odb sdc spef) flow/eco.tcl flow/eco_route.tcl flow/config.mk
 ECO_VALUES  = DONT_USE="$(DONT_USE)" NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES) \
-              HOLD=$(ECO_HOLD_MARGIN) SETUP=$(ECO_SETUP_MARGIN) CAP=$(ECO_CAP_MARGIN)
+              HOLD=$(ECO_HOLD_MARGIN) SETUP=$(ECO_SETUP_MARGIN) CAP=$(ECO_CAP_MARGIN) \
+              TARGET=$(ECO_HOLD_TARGET)
 ECO_OUTPUTS = $(addprefix $(ECO_RESULTS)/6_final.,odb sdc spef gds) $(ECO_RESULTS)/6_loop_slack.rpt
 STAMP       = python3 scripts/stage_stamp.py
 
@@ -131,20 +135,34 @@ eco: $(ECO_START)/6_final.odb
 	fi
 
 eco-run:
-	rm -f $(ECO_RESULTS)/stage.stamp
+	rm -f $(ECO_RESULTS)/stage.stamp $(ECO_RESULTS)/eco_unchanged
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
 		HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) CAP_MARGIN=$(ECO_CAP_MARGIN) SKIP_BUFFER_REMOVAL=1 SKIP_GATE_CLONING=1 \
-		ECO_SPEF=$(abspath $(ECO_START)/6_final.spef) \
+		LSS_ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_SPEF=$(abspath $(ECO_START)/6_final.spef) \
 		RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	@if [ -f $(ECO_RESULTS)/eco_unchanged ]; then \
+		echo "eco $(ECO_VARIANT): nothing to repair, $(ECO_START)'s database kept"; \
+		$(MAKE) --no-print-directory eco-keep KEEP_FROM=$(ECO_START) KEEP_TO=$(ECO_RESULTS); \
+	else \
+		$(MAKE) --no-print-directory eco-route ECO_VARIANT=$(ECO_VARIANT) WORK=$(WORK) \
+			NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES); \
+	fi
+
+eco-route:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
 		RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory loop-slack-stage LOOP_RESULTS=$(ECO_RESULTS) WORK=$(WORK) NUM_CORES=$(NUM_CORES)
+
+# A round or swap stage that finds nothing to change keeps the database it
+# started from: its final files and loop-slack report are copied.
+eco-keep:
+	for f in $(KEEP_FROM)/6_final.* $(KEEP_FROM)/6_loop_slack.rpt; do cp $$f $(KEEP_TO)/; done
 
 eco2:
 	$(MAKE) --no-print-directory eco ECO_START=$(ECO_RESULTS) ECO_VARIANT=$(ECO2_VARIANT) \
@@ -175,13 +193,22 @@ eco-swap: $(ECO2_RESULTS)/6_final.odb
 	fi
 
 eco-swap-run:
-	rm -f $(SWAP_RESULTS)/stage.stamp
+	rm -f $(SWAP_RESULTS)/stage.stamp $(SWAP_RESULTS)/eco_unchanged
 	mkdir -p $(SWAP_RESULTS)
 	cp $(ECO2_RESULTS)/6_final.odb $(SWAP_RESULTS)/eco_start.odb
 	cp $(ECO2_RESULTS)/6_final.sdc $(SWAP_RESULTS)/eco_start.sdc
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(SWAP_VARIANT) \
 		ECO_SPEF=$(abspath $(ECO2_RESULTS)/6_final.spef) \
 		RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap run
+	@if [ -f $(SWAP_RESULTS)/eco_unchanged ]; then \
+		echo "eco-swap $(SWAP_VARIANT): nothing to swap, $(ECO2_RESULTS)'s database kept"; \
+		$(MAKE) --no-print-directory eco-keep KEEP_FROM=$(ECO2_RESULTS) KEEP_TO=$(SWAP_RESULTS); \
+	else \
+		$(MAKE) --no-print-directory eco-swap-finish SWAP_FROM=$(SWAP_FROM) SWAP_VARIANT=$(SWAP_VARIANT) \
+			WORK=$(WORK) NUM_CORES=$(NUM_CORES); \
+	fi
+
+eco-swap-finish:
 	test -s $(SWAP_RESULTS)/6_1_fill.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(SWAP_VARIANT) do-6_report do-gds
 	cp $(SWAP_RESULTS)/6_1_fill.sdc $(SWAP_RESULTS)/6_final.sdc

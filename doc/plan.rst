@@ -704,6 +704,27 @@ allows. Release 1.0's ECO stage took root stages out again and added the
 SRAM and trunk buffers after routing. Release 1.1 makes those edits before
 routing, and the ECO stage changes no clock net.
 
+Two edits wait for the global routes (``flow/post_grt.tcl``, after the
+global route stage's own repair), because the placement estimate of the
+tree's wires misjudged them on run nox623 (area record, section 13). A port
+register of ``clk`` whose clock arrives more than 25 ps after the mean, read
+on the global routes, gets a leaf buffer of the tree's cell beside it, fed
+from the net one level above its leaf buffer's input; the registers of one
+leaf share the buffer, and a move that leaves them further from the mean is
+undone. The scan ports count, since the functional mode times them. On
+nox623 the level-3 buffer ``clkbuf_3_1_0_clk_regs`` fed leaves up to 95 um
+away, which the placement estimate put 13 ps after the mean, the global
+routes 35 ps and sign-off 60.9 ps, against the port skew limit of 47.05 ps.
+The ``axil_clk`` root chain is then shortened, a buffer at a time, while
+``axil_clk``'s mean arrival on the global routes is later than 15.5 ps
+before ``clk``'s: on nox623 the global routes put it 8.8 ps after, and the
+clock report of the routed database 36.3 ps after, against its 30 ps. Setup
+and hold are repaired again if either edit was made. Last, the design rules
+are repaired once more, because the stage's timing repair clones gates onto
+nets that its design repair has already passed: on nox623 thirteen clones
+on the scan-enable tree left 139 pins over 288 ps on the global routes and
+142 in sign-off.
+
 The ECO stage then repairs slew, setup and hold. The design repair sizes a
 net by its estimated wire, so a long two-pin net can pass there and miss
 Liberty's 320 ps once routed. Each input of a two-pin net longer than 40 um
@@ -815,3 +836,10 @@ under +11 ps but 2,983 under +14 ps, so a margin of 14 ps would have
 buffered thousands of paths that already kept the +6 ps. Both rounds repair
 setup to +5 ps, since a path repaired to 0 ps read -1.2 ps at SS once
 routed.
+
+Each ECO round ends with a detailed route of the whole die, about 40
+minutes on nox623 however few nets change. A round whose starting database
+meets setup, holds by at least 8 ps (the +6 ps of the hand-off and 2 ps for
+extraction) and keeps every slew and capacitance limit would change
+nothing, so it keeps its starting database (``make eco``,
+``ECO_HOLD_TARGET``), and so does a swap stage with no pin over a limit.

@@ -115,13 +115,17 @@ export LSS_FUNC_SDC           = $(SDC_FILE)
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# The flow clears CTS_BUF_LIST after its clock tree stage, and
+# flow/post_grt.tcl adds leaf buffers of the same cell.
+export LSS_CLOCK_BUFFER       = $(CTS_BUF_LIST)
 
 # ----------------------------------------------------------------------------
 # Routing and final report
 # ----------------------------------------------------------------------------
 
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
-export SKIP_REPORT_METRICS  = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/pre_final_report.tcl
+export SKIP_REPORT_METRICS   = 1
 
 # The RTL's clock gates are RVT cells, and the filler placer wants a filler
 # of each implant that a row holds, so the RVT fillers and decaps are added.

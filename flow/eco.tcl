@@ -28,6 +28,29 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# A round with nothing to repair. Each round ends with a detailed route of
+# the whole die, about 40 minutes on nox623 however few nets changed. A
+# round whose starting database meets setup, holds by at least
+# LSS_ECO_HOLD_TARGET ps and keeps every slew and capacitance limit would
+# change nothing, so it writes a marker and stops, and the stage takes its
+# starting database as its result (Makefile, eco-run).
+set setup_start [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_start  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_start  [sta::max_slew_violation_count]
+set cap_start   [sta::max_capacitance_violation_count]
+puts [format "eco: start setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $setup_start $hold_start $slew_start $cap_start]
+if {$setup_start >= 0 && $hold_start >= $::env(LSS_ECO_HOLD_TARGET)
+    && $slew_start == 0 && $cap_start == 0} {
+    set marker [open $::env(RESULTS_DIR)/eco_unchanged w]
+    puts $marker [format "setup %.1f ps, hold %.1f ps, no slew or capacitance violation" \
+        $setup_start $hold_start]
+    close $marker
+    puts "eco: nothing to repair, the round keeps its starting database"
+    exit 0
+}
+file delete -force $::env(RESULTS_DIR)/eco_unchanged
+
 # Pins and places of every net before the edits
 proc lss_net_signature {net} {
     set pins {}

@@ -89,8 +89,18 @@ set hold_bound [expr {[info exists ::env(LSS_SWAP_HOLD_PS)] ? $::env(LSS_SWAP_HO
 set hold_before [lss_worst_hold]
 puts "eco_swap: worst hold before $hold_before ps"
 
+# A database with no pin over a limit needs no swap: the stage writes a
+# marker and stops, and keeps its starting database (Makefile, eco-swap-run).
+set violators [lss_violators]
+if {[llength $violators] == 0} {
+    set marker [open $::env(RESULTS_DIR)/eco_unchanged w]
+    puts $marker "no pin over a slew or capacitance limit"
+    close $marker
+    puts "eco_swap: nothing to swap, the stage keeps its starting database"
+    exit 0
+}
 set swapped 0
-foreach pin_name [lss_violators] {
+foreach pin_name $violators {
     set inst [lss_driver $pin_name]
     if {$inst eq ""} {
         error "eco_swap: no driver found for $pin_name"
