@@ -622,3 +622,69 @@ same iteration (175 violations left), and the script read the pin from
 the log, took out the wires of its net (``net13733``) and started the
 route again. That second attempt was still running when this record was
 written; its result is not recorded here.
+
+13. Causes of nox623's misses, and the edits after global route
+==============================================================
+
+The second attempt of nox623's first ECO route (section 12) was stopped
+with its session and its result was not read. The rounds after it were not
+run. The misses of the partial sign-off run (section 12) were traced on
+nox623's databases as follows.
+
+Slew. The global route stage repairs slew and capacitance first and setup
+and hold after. Its timing repair cloned 13 buffers of the scan-enable tree
+onto one net of lane 0, and nothing checked that net's rules again: a
+report on the stage's own database (``5_1_grt.odb``, global-route
+parasitics) read 139 pins over the SDC's 288 ps, against 142 in sign-off.
+The clones were made by the stage, not by the ECO round.
+
+Port skew. The four port registers over the limit of 47.05 ps hang on
+leaves of ``clkbuf_3_1_0_clk_regs`` up to 95 um from that buffer. The
+estimates of the tree's long wires fell short of the routed ones: on
+``clkbuf_3_1_0_clk_regs``'s output net the routed wire was 32.6 fF against
+an estimate of 21.4 fF, and the slew at the input of leaf buffer 73 rose
+from 98 ps (estimate) to 187 ps (routed). Over clk's port registers, the
+late arrival read with the placement estimate differed from the routed
+one by a standard deviation of 8.8 ps, and with the global routes by 4.5
+ps. Leaf 73 (``u_integrator.phase_tlast``) read +13 ps from the mean with
+the placement estimate, +35 ps on the global routes and +60.9 ps in
+sign-off. The global routes are the first reading near enough to act on,
+so the move of such registers went from the clock tree stage to the end of
+the global route stage.
+
+``axil_clk`` against ``clk``. The chain of buffers at the ``axil_clk`` root
+(``flow/post_cts.tcl``) matched the two trees by the placement estimate:
+``axil_clk``'s mean arrival was 11.5 ps after ``clk``'s there, 8.8 ps after
+it on the global routes, and 36.3 ps after it in ``make clock-report`` on
+the routed database, against the report's 30 ps. The global routes'
+reading falls short of the routed gap by 27.5 ps on this database, and
+``flow/post_grt.tcl`` aims the gap on the global routes at 15.5 ps
+before ``clk`` (12 ps, half a stage, above that offset). The offset was
+measured on one database only.
+
+The logic checks of sign-off ran on nox623's netlists (``signoff run
+--only lock,design,bench,coverage,mutants,gatesim,rtl,faults``, from a
+worktree outside the project's folder, so the lock reads not applicable):
+design, bench (16 of 16), coverage, mutants, gatesim (24 of 24) and rtl (7
+of 7) passed. faults ran 6 of 9; the other three ended in error because
+their clean runs need the built views, the power workload and a clock
+report that passes, none of which nox623 had.
+
+``flow/post_grt.tcl`` was first run by hand on nox623's global-route
+database (run p12a, NUM_CORES=4; its clock tree stage, run again, gave a
+database equal to nox623's). It found 376 port registers and three leaf
+nets with one more than 25 ps after the mean:
+
+================  =========  ===============  ==============  ========
+Leaf net          Registers  Before (ps)      After (ps)      Kept
+================  =========  ===============  ==============  ========
+leaf 73           1          +36.4            -33.7           yes
+leaf 74           2          +36.3            -30.9           yes
+leaf 75           n/a        +28.5            -41.4           undone
+================  =========  ===============  ==============  ========
+
+It then took one buffer out of the ``axil_clk`` root chain, which moved the
+gap on the global routes from +8.7 to -16.2 ps. Its timing repair was
+still running when that machine was stopped and replaced, and every
+database of nox623 and p12a was lost with it. The first run of the stage
+as part of the flow is run p13a (section 14).

@@ -163,12 +163,13 @@ Open, and known weaknesses:
   field memories' write data at SS (+14.8 and +23.5 ps) and hold into the
   macros at FF (+16.0 ps at worst), read from the sign-off run's endpoint
   table (release-f record, section 7).
-- The netlist is not committed to `release/`, although the hand-off list
-  names it there, because the Tulameen-LSS requirements (deliverable,
-  out-of-scope list) exclude committed netlists, routed databases, GDS and
-  SPEF from the repository. `make views` builds it, and the run record of
-  release-f (section 5) lists it by size and SHA-256 with the GDS and both
-  SPEFs.
+- The netlist is not committed to `release/`. The Tulameen-LSS
+  requirements ask for a Makefile that builds the hand-off views, the
+  netlist among them (Deliverable), and put "committed PDK files,
+  netlists, routed databases, GDS, SPEF or logs" out of scope (Out of
+  scope). `make views` builds the netlist from a checkout, and the run
+  record of release-f (section 5) lists it by size and SHA-256 with the
+  GDS and both SPEFs.
 - The rtl check leaves six bits of the forward model's products on its
   random runs (closure record, section 3).
 - The design is 2.6 times the 50,000-cell estimate. The divider and the
