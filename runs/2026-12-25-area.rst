@@ -688,3 +688,78 @@ gap on the global routes from +8.7 to -16.2 ps. Its timing repair was
 still running when that machine was stopped and replaced, and every
 database of nox623 and p12a was lost with it. The first run of the stage
 as part of the flow is run p13a (section 14).
+
+14. Run p13a to GDS, with the edits after global route
+=======================================================
+
+Run p13a is ``make gds NUM_CORES=4 ROUTE_CORES=12`` of commit ``7bdd471``
+on a new machine of the same kind, from an empty build folder. Its
+synthesis gave 118,958 cells and its floorplan the die of nox623 (227.88 x
+175.50 um, 39,993 um2); the clock tree stage ended at -2.4 ps of setup and
++8.5 ps of hold by its own estimate, as nox623's did. Every stage ended
+without error, the global routes without overflow, and detailed routing
+with 0 violations. The stages ran longer than nox623's on the earlier
+machine, at the same thread counts:
+
+==========================  ===================  ===================
+Stage                       nox623 (s)           p13a (s)
+==========================  ===================  ===================
+Synthesis (Yosys)           177                  232
+Global placement            1,358                1,821
+Clock tree stage            1,147                1,295
+Global route                2,523                3,900
+  of which the new edits    none                 624
+Detailed route              4,266                5,598
+Final report and GDS        not read             440
+==========================  ===================  ===================
+
+Detailed routing held 38.3 GB at its peak with 12 threads, so nothing else
+large can run beside it on this machine.
+
+The edits after global route (``flow/post_grt.tcl``) printed:
+
+- 376 port registers, three leaf nets with one more than 25 ps after the
+  ``clk`` mean of 431.3 ps. All three moves were kept: leaf 73 (one
+  register) from +36.4 to -10.4 ps, leaf 74 (two) from +36.3 to -6.8 ps,
+  leaf 75 (one) from +28.5 to -17.2 ps. These differ from the hand run of
+  section 13, which was read after other edits of the same session.
+- ``axil_clk`` from +8.7 to -16.2 ps against ``clk`` on the global routes,
+  with one chain buffer taken out (``axil_clk_match_1214003``).
+- The timing repair that followed found 9 setup and 209 hold endpoints,
+  and the design repair after it 4 slew misses; then 0 slew and 0
+  capacitance violations, setup -9.4 ps and hold +8.9 ps on the global
+  routes.
+
+``make clock-report`` on the routed database (flow's SPEF) passed at both
+corners: ``axil_clk`` +12.7 ps from ``clk`` at SS (limit 30, nox623
++36.3), so the routed gap was 28.9 ps above the global routes' reading,
+against the 27.5 ps measured on nox623; SRAM clock pins within -45.8 ps of
+their registers (limit 50, lane 1's mesh bank). Its latest port register is
+``mesh_read_bank`` at ``scan_out[7]``, +43.4 ps from the mean.
+
+A partial sign-off run on the routed database (``signoff run --only
+parasitics,slack,clocks,electrical -D variant=base``, -j 10, lock not
+compared) gave:
+
+=============  ======  ==================================================
+Check          Result  Figure
+=============  ======  ==================================================
+parasitics     pass
+clocks         pass    16 of 16; port skew 43.4 ps (limit 47.05, nox623 60.9)
+slack          fail    setup -26.3 ps at SS, 17 endpoints, -129 ps in all
+                       (``u_forward.mode[3]`` to ``u_field_ram_odd`` address);
+                       hold -3.5 ps at FF in both modes, 2 endpoints
+                       (``phase_tlast`` to ``sent_count[1]`` scan input)
+electrical     fail    8 pins over 288 ps at SS in both modes, worst
+                       304.2 ps (``_171668_/A1``); nox623 had 142
+=============  ======  ==================================================
+
+The port skew and ``axil_clk`` misses of nox623 are gone and its slew
+misses fell from 142 to 8, none of them on the scan-enable tree: they are
+logic and placement-buffer pins, which the ECO round's design repair
+serves. Setup, hold and the 8 slew pins are left to the ECO rounds, which
+change no clock net, so the port skew stays at 43.4 ps, 3.6 ps inside its
+limit. The other checks of sign-off were not run on this database.
+
+Figure ``doc/figures/p13a-routed.png`` is ``make picture`` of this
+database (18 cells, 0.01%, without a unit).
