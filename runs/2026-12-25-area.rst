@@ -704,7 +704,7 @@ machine, at the same thread counts:
 ==========================  ===================  ===================
 Stage                       nox623 (s)           p13a (s)
 ==========================  ===================  ===================
-Synthesis (Yosys)           177                  232
+Synthesis                   177 (nox62)          232 (Yosys step)
 Global placement            1,358                1,821
 Clock tree stage            1,147                1,295
 Global route                2,523                3,900

@@ -81,9 +81,11 @@ every target of version 1.0 unchanged, for a die of at most 40,000 um2
 has been signed off, and the release build from a clean checkout has not
 run. The work is in `runs/2026-12-25-area.rst` and
 `runs/2026-12-25-grid-study.rst`. The following table gives its figures
-against version 1.0, each with the run that made it. Run nox623 is the
-flow of the current commit, built stage by stage at NUM_CORES=4 and
-ROUTE_CORES=12.
+against version 1.0, each with the run that made it. Run nox623 was
+built stage by stage at NUM_CORES=4 and ROUTE_CORES=12; its databases were
+lost with its machine. Run p13a is `make gds` of the flow with the clock
+and design-rule edits after global route (commit `7bdd471`), at the same
+thread counts on a new machine, followed by the first ECO round.
 
 | Figure | Release 1.0 (release-f) | Release 1.1 so far | Run |
 |---|---|---|---|
@@ -97,20 +99,24 @@ ROUTE_CORES=12.
 | Setup and hold after the clock tree stage | -6.2 ps, not read | -2.4 ps (TNS -5.1), +8.5 ps | nox623 |
 | Global route | no overflow | no overflow, 24.8% of the resource; setup -0.08 ps, hold at the 10 ps margin after its repair | nox623 |
 | Block static drop, grid for the smaller core | 1.30% VDD, 1.86% VSS (1.0 grid, power scaled 1.19) | 0.74% VDD, 0.72% VSS (estimate) | grid study |
-| Detailed route | 4,928 s, 0 violations | 4,266 s, 0 violations | nox623 |
+| Global route with the edits after it | no overflow | no overflow; three port-register leaves moved, one `axil_clk` root buffer taken out; setup -9.4 ps, hold +8.9 ps, no slew or capacitance miss on the global routes | p13a |
+| Detailed route | 4,928 s, 0 violations | 4,266 s, 0 violations (nox623); 5,598 s, 0 violations (p13a, new machine) | nox623, p13a |
 | Routed utilisation | 57.1% | 64.3% | nox623, `make check-floorplan` |
 | Cell area, final database | 17,010 um2 | 16,745.1 um2 before the ECO rounds | nox623 |
 | Setup at SS, hold at FF, before the ECO rounds | not recorded | -14.4 ps (TNS -107.4), -6.1 ps, timed by corner with the flow's SPEF | nox623 |
-| Loop slack at SS | +153.5 and +147.9 ps | +148.1 and +102.8 ps | nox623 |
+| Loop slack at SS | +153.5 and +147.9 ps | +148.1 and +102.8 ps (nox623); +149.6 and +101.7 ps (p13a) | nox623, p13a |
 | Power at the workload, sign-off | 90.0 mW | 89.3 mW before the ECO rounds | nox623, partial sign-off run |
 | Block static drop, sign-off | 1.14% VDD, 1.58% VSS | 0.73% VDD, 0.77% VSS before the ECO rounds | nox623, partial sign-off run |
 | DRC, LVS, routing, equiv, grid, macros | pass | pass before the ECO rounds | nox623, partial sign-off runs |
 | Sign-off slack, slew, clock checks | pass | fail before the ECO rounds: setup -14.4 ps, hold -2.4 ps, 142 pins over 288 ps slew (scan enable in lane 0), port skew of `clk` 60.9 ps against 47.05 | nox623, partial sign-off run |
+| Sign-off slack, slew, clock checks, with the edits after global route | pass | before the ECO rounds: clocks pass (port skew 43.4 ps against 47.05); setup -26.3 ps at SS (17 endpoints), hold -3.5 ps at FF (2), 8 pins over 288 ps (worst 304.2 ps) | p13a, partial sign-off run |
+| `axil_clk` against `clk`, SRAM clocks | -4.7 ps; +36.3 ps | +36.3 ps (nox623, over the report's 30); +12.7 ps, SRAM pins within 45.8 ps of their registers (p13a) | `make clock-report` |
 | First ECO round | repair, route, GDS | repair to +5.4 ps setup and the 10 ps hold margin (267 hold buffers); its detailed route stopped on DRT-1231 (a scan-enable pin without access point) | nox623 |
 | Later ECO rounds, views, complete sign-off | as signed off | not run | |
 
 `doc/figures/nox623-routed.png` is nox623's final database before the ECO
-rounds, every cell coloured by its unit (`make picture`).
+rounds, and `doc/figures/p13a-routed.png` p13a's, every cell coloured by
+its unit (`make picture`).
 
 The area saving comes from the floorplan: the first placement is raised
 from 54% to 62.3%, since global routing used only a quarter of the
