@@ -763,3 +763,41 @@ limit. The other checks of sign-off were not run on this database.
 
 Figure ``doc/figures/p13a-routed.png`` is ``make picture`` of this
 database (18 cells, 0.01%, without a unit).
+
+15. Run p13a's first ECO round
+==============================
+
+``make eco NUM_CORES=4 ROUTE_CORES=12`` on p13a's routed database started
+at -26.3 ps of setup, -4.8 ps of hold and 8 slew misses by its own reading
+of the flow's SPEF (TNS -129.0 ps). Its repair inserted 16 buffers in 25
+nets over a slew limit, resized two cells, split two long wires
+(``place12944/A``, 97 um from its driver, and ``place10326/A``, 79 um),
+repaired setup to +6.5 ps against its margin of 5 ps (18 cells resized)
+and hold to its 10 ps margin with 276 hold buffers, and left 922 nets to
+route again. The repair took about 7 minutes and the detailed route about
+48; the route ended with 0 violations after four optimisation iterations,
+without the DRT-1231 stop that nox623's round met. The loop-slack stage
+passed: lane 0 and lane 1 at +149.5 and +101.6 ps at SS, +477.9 and +473.7
+ps at FF.
+
+A partial sign-off run on the round's database (``signoff run --only
+parasitics,slack,clocks,electrical -D variant=eco``, -j 12, lock not
+compared) gave:
+
+=============  ======  ==================================================
+Check          Result  Figure
+=============  ======  ==================================================
+parasitics     pass
+slack          fail    setup -8.8 ps at SS, 2 endpoints, -9.9 ps in all
+                       (``u_forward.blur_phase`` to ``pair_near[32]``);
+                       hold passes: worst +9.1 ps at FF in both modes,
+                       +33.6 ps at SS
+electrical     fail    2 pins over 288 ps at SS in both modes:
+                       ``_177977_/B`` 298.0 ps and ``place12008/A``
+                       294.2 ps
+=============  ======  ==================================================
+
+Both slew pins were over the limit before the round, and its repair, which
+reads the flow's SPEF, did not reach them. They are what the Vt-swap stage
+after the second round is for; the second round repairs the setup that is
+left. Neither was run in this session.
