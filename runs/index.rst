@@ -56,6 +56,7 @@ nox62        2      clock tree     -3.8      -15.7     -0.3       not run   not 
 nox623       2      GDS            -14.4     -107.4    -6.1       0         not run  39,993 die
 nox623       2      ECO, DRT-1231  not run   not run   not run    not read  not run  39,993 die
 p13a         2      GDS            -26.3     -129      -3.5       0         not run  39,993 die
+p13a         2      ECO round 1    -8.8      -9.9      +9.1       not read  not run  39,993 die
 ===========  =====  =============  ========  ========  =========  ========  =======  ============
 
 Area includes the macros. place-b's slack is after a repair pass on the
@@ -89,8 +90,9 @@ release-g repeats release-f by ``make signoff`` with the stamped ECO stages
 from a clean checkout of ``6d994fb``; its figures are the flow's own, and
 its databases equal release-f's as far as it ran.
 eco-a to eco-c stopped before a routed database.
-p13a's figures come from a partial sign-off run (slack, clocks, electrical)
-on its routed database before the ECO rounds.
+p13a's figures come from partial sign-off runs (slack, clocks, electrical)
+on its routed database before the ECO rounds and after the first; the
+round's incremental global route was not read for overflow.
 The map runs are synthesis runs of the area recovery, whose area is the
 synthesised cell area without macros; the area and clock-a runs are
 placements and clock-tree stages of it, whose area is the core that the
