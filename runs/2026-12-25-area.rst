@@ -790,14 +790,23 @@ Check          Result  Figure
 parasitics     pass
 slack          fail    setup -8.8 ps at SS, 2 endpoints, -9.9 ps in all
                        (``u_forward.blur_phase`` to ``pair_near[32]``);
-                       hold passes: worst +9.1 ps at FF in both modes,
-                       +33.6 ps at SS
+                       hold passes sign-off's 0 ps but not the
+                       hand-off's +6 ps: +5.4 ps at FF in both modes
+                       (``u_loader.flux_wr_data[48]`` to the flux
+                       memory's ``wd_in[48]``, an SRAM pin, estimate),
+                       +14.6 ps at TT, +24.2 ps at SS
+clocks         pass    16 of 16
 electrical     fail    2 pins over 288 ps at SS in both modes:
                        ``_177977_/B`` 298.0 ps and ``place12008/A``
                        294.2 ps
 =============  ======  ==================================================
 
-Both slew pins were over the limit before the round, and its repair, which
+The hold figures were first read here from the head of each unsorted
+report (+9.1 ps at FF); the figures above are the check's own. Both slew
+pins were over the limit before the round, and its repair, which
 reads the flow's SPEF, did not reach them. They are what the Vt-swap stage
 after the second round is for; the second round repairs the setup that is
-left. Neither was run in this session.
+left and the hold under +6 ps. The second round (``make eco2``, hold
+margin 11 ps) read setup -8.8 ps, hold +1.6 ps and 2 slew misses at its
+start, by its own reading of the flow's SPEF; it was started after this
+record and its result is not recorded here.

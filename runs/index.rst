@@ -56,7 +56,7 @@ nox62        2      clock tree     -3.8      -15.7     -0.3       not run   not 
 nox623       2      GDS            -14.4     -107.4    -6.1       0         not run  39,993 die
 nox623       2      ECO, DRT-1231  not run   not run   not run    not read  not run  39,993 die
 p13a         2      GDS            -26.3     -129      -3.5       0         not run  39,993 die
-p13a         2      ECO round 1    -8.8      -9.9      +9.1       not read  not run  39,993 die
+p13a         2      ECO round 1    -8.8      -9.9      +5.4       not read  not run  39,993 die
 ===========  =====  =============  ========  ========  =========  ========  =======  ============
 
 Area includes the macros. place-b's slack is after a repair pass on the

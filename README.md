@@ -112,7 +112,7 @@ thread counts on a new machine, followed by the first ECO round.
 | Sign-off slack, slew, clock checks, with the edits after global route | pass | before the ECO rounds: clocks pass (port skew 43.4 ps against 47.05); setup -26.3 ps at SS (17 endpoints), hold -3.5 ps at FF (2), 8 pins over 288 ps (worst 304.2 ps) | p13a, partial sign-off run |
 | `axil_clk` against `clk`, SRAM clocks | -4.7 ps; +36.3 ps | +36.3 ps (nox623, over the report's 30); +12.7 ps, SRAM pins within 45.8 ps of their registers (p13a) | `make clock-report` |
 | First ECO round | repair, route, GDS | repair to +5.4 ps setup and the 10 ps hold margin (267 hold buffers); its detailed route stopped on DRT-1231 (a scan-enable pin without access point) | nox623 |
-| First ECO round, with the edits after global route | repair, route, GDS | 276 hold buffers, 0 route violations; sign-off reads setup -8.8 ps at SS (2 endpoints), hold +9.1 ps at FF, 2 pins over 288 ps (298.0 ps at worst) | p13a, partial sign-off run |
+| First ECO round, with the edits after global route | repair, route, GDS | 276 hold buffers, 0 route violations; sign-off reads setup -8.8 ps at SS (2 endpoints), hold +5.4 ps at FF (under the hand-off's +6 ps; an SRAM write-data pin, estimate), 2 pins over 288 ps (298.0 ps at worst), clocks pass | p13a, partial sign-off run |
 | Later ECO rounds, views, complete sign-off | as signed off | not run | |
 
 `doc/figures/nox623-routed.png` is nox623's final database before the ECO
