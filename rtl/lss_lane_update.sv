@@ -83,13 +83,21 @@ module lss_lane_update (
     end
 
     // ------------------------------------------------------------------------
-    // Gain products, two partial products each
+    // Force terms
     // ------------------------------------------------------------------------
 
-    logic signed [22:0] gain_x_low;
-    logic signed [22:0] gain_x_high;
-    logic signed [22:0] gain_y_low;
-    logic signed [22:0] gain_y_high;
+    function automatic logic signed [15:0] saturate(input logic signed [26:0] value);
+        if (value[26:15] == {12{value[26]}}) begin
+            return value[15:0];
+        end else begin
+            return value[26] ? -16'sd32768 : 16'sd32767;
+        end
+    endfunction
+
+    logic signed [26:0] product_x;
+    logic signed [26:0] product_y;
+    logic signed [15:0] force_term_x;
+    logic signed [15:0] force_term_y;
     logic signed [17:0] neighbour_x_g;
     logic signed [17:0] neighbour_y_g;
     logic signed [21:0] offset_low_x_g;
@@ -103,18 +111,22 @@ module lss_lane_update (
     logic               first_g;
     logic               active_g;
 
+    // The product is saturated to 16 bits, so that one update moves a vertex
+    // by at most an eighth of a pixel whatever the contrast of the tile.
+
+    assign product_x = 27'(force_x) * 27'($signed({1'b0, gain}));
+    assign product_y = 27'(force_y) * 27'($signed({1'b0, gain}));
+
     // The bounds are taken off the neighbour term here, in units of 64, so
-    // that each numerator below is a sum of three terms.
+    // that each numerator below is a sum of two terms.
 
     // The high bound's hi + 1 is formed here from hi rather than registered
     // beside it. A registered copy had bits that equal inverted bits of hi,
     // which synthesis merged, so the netlist's registers no longer matched.
 
     always_ff @(posedge gclk) begin
-        gain_x_low      <= 23'(force_x) * 23'($signed({1'b0, gain[3:0]}));
-        gain_x_high     <= 23'(force_x) * 23'($signed({1'b0, gain[7:4]}));
-        gain_y_low      <= 23'(force_y) * 23'($signed({1'b0, gain[3:0]}));
-        gain_y_high     <= 23'(force_y) * 23'($signed({1'b0, gain[7:4]}));
+        force_term_x    <= saturate(product_x);
+        force_term_y    <= saturate(product_y);
         neighbour_x_g   <= neighbour_x;
         neighbour_y_g   <= neighbour_y;
         offset_low_x_g  <= 22'(neighbour_x) - (22'(low_x) <<< 2);
@@ -145,12 +157,12 @@ module lss_lane_update (
     logic signed [27:0] above_high_x;
     logic signed [27:0] above_high_y;
 
-    assign numerator_x  = 28'(gain_x_low) + (28'(gain_x_high) <<< 4) + (28'(neighbour_x_g) <<< 6);
-    assign numerator_y  = 28'(gain_y_low) + (28'(gain_y_high) <<< 4) + (28'(neighbour_y_g) <<< 6);
-    assign above_low_x  = 28'(gain_x_low) + (28'(gain_x_high) <<< 4) + (28'(offset_low_x_g) <<< 6);
-    assign above_low_y  = 28'(gain_y_low) + (28'(gain_y_high) <<< 4) + (28'(offset_low_y_g) <<< 6);
-    assign above_high_x = 28'(gain_x_low) + (28'(gain_x_high) <<< 4) + (28'(offset_high_x_g) <<< 6);
-    assign above_high_y = 28'(gain_y_low) + (28'(gain_y_high) <<< 4) + (28'(offset_high_y_g) <<< 6);
+    assign numerator_x  = 28'(force_term_x) + (28'(neighbour_x_g) <<< 6);
+    assign numerator_y  = 28'(force_term_y) + (28'(neighbour_y_g) <<< 6);
+    assign above_low_x  = 28'(force_term_x) + (28'(offset_low_x_g) <<< 6);
+    assign above_low_y  = 28'(force_term_y) + (28'(offset_low_y_g) <<< 6);
+    assign above_high_x = 28'(force_term_x) + (28'(offset_high_x_g) <<< 6);
+    assign above_high_y = 28'(force_term_y) + (28'(offset_high_y_g) <<< 6);
 
     logic        [15:0] base_x;
     logic        [15:0] base_y;

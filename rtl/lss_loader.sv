@@ -124,15 +124,17 @@ module lss_loader #(
         end
     end
 
-    // A first beat that cuts a tile short and also carries tlast discards two
-    // tiles at once. The second error pulse is sent in the next cycle, so that
-    // every discarded tile is counted.
+    // The error of a tile discarded on its own first beat is sent one cycle
+    // after the tile's start, so that it ends BUSY. An error sent with a start
+    // is that of the tile cut short, and BUSY stays high for the new tile.
+    logic       own_first_error;
     logic [1:0] errors;
     logic [1:0] error_backlog;
     logic [1:0] error_total;
 
-    assign errors      = {1'b0, cut_short} + {1'b0, early_last | missing_last};
-    assign error_total = errors + error_backlog;
+    assign own_first_error = early_last & beat_first;
+    assign errors          = {1'b0, cut_short} + {1'b0, (early_last & ~beat_first) | missing_last};
+    assign error_total     = errors + error_backlog;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -140,7 +142,7 @@ module lss_loader #(
             error_backlog <= 2'd0;
         end else begin
             ld_frame_err  <= (error_total != 2'd0);
-            error_backlog <= (error_total != 2'd0) ? error_total - 2'd1 : 2'd0;
+            error_backlog <= ((error_total != 2'd0) ? error_total - 2'd1 : 2'd0) + {1'b0, own_first_error};
         end
     end
 
