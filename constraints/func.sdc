@@ -39,16 +39,6 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # ----------------------------------------------------------------------------
-# Scan enable
-# ----------------------------------------------------------------------------
-
-# Sign-off holds scan_en low in this mode. The flow leaves it free so that
-# timing repair also sees the shift paths and fixes their hold.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports scan_en]
-}
-
-# ----------------------------------------------------------------------------
 # Design rules
 # ----------------------------------------------------------------------------
 

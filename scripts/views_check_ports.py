@@ -245,7 +245,7 @@ def check_corner(corner, views, signoff, reference, tolerances):
         print(f"{corner}  {label:16s} worst difference {difference:+8.3f} ps  ({where})")
     print(f"{corner}  {compared} values compared, parasitics equal to sign-off's: {'no' if spef_difference else 'yes'}")
     if skipped:
-        print(f"{corner}  not compared, no path in func mode with scan_en held low: {' '.join(skipped)}")
+        print(f"{corner}  not compared, no timed path in func mode: {' '.join(skipped)}")
     return failures
 
 

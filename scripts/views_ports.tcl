@@ -12,7 +12,7 @@ foreach file $::env(VIEWS_LIBERTY) {
 read_db $::env(VIEWS_ODB)
 read_spef $::env(VIEWS_SPEF)
 
-# Sign-off reads the SDC with its mode set, so scan_en is held low here
+# Sign-off reads the SDC with its mode set
 set ::env(SIGNOFF_MODE)   func
 set ::env(SIGNOFF_CORNER) [string toupper $::env(VIEWS_CORNER)]
 set ::clock_tree_built 1
