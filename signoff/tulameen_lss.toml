@@ -140,7 +140,8 @@ reason = "DLLx1 lockup latches where a scan chain changes clock"
 # The same block in a smaller die, at no more power or drop than release 1.0
 # (run release-f: 90.04 mW at the workload, worst rail 1.584% of VDD).
 [[goal]]
-figure = "die_area_um2"
+figure = "release_die_area_um2"
+value  = "die_area_um2"
 max    = 40000
 
 [[goal]]
