@@ -26,7 +26,9 @@ Placed logic cells            130,429, and eight SRAM macros
 Relaxation lanes              2
 Core clock                    ``clk``, 941 ps (1.0625 GHz)
 Register clock                ``axil_clk``, 1882 ps
-Tile period, back to back     14,665 ``clk`` cycles (13.8 us)
+Tile period, back to back     14,478 ``clk`` cycles (13.6 us), and two more
+                              for each cell whose splat footprint straddles
+                              two field words
 Supplies                      ``VDD`` and ``VSS`` on M9, 0.7 V at TT
 Power at the workload         90.0 mW at TT, estimate (section 6)
 ============================  ==============================================
@@ -278,6 +280,9 @@ Ports                                           Dir  Clock       Budget    Drive
 
 ``scan_en`` must come from a register of the chip's test controller beside
 the macro, because its tree reaches every scan flip-flop within the period.
+Sign-off times it in the functional mode at this budget, at SS and FF, to
+every scan flip-flop and to the test enable of every clock gate, so the
+switch from shift to capture settles within one ``clk`` period.
 The reset pins are driven by the same cell and timed as in section 4. In scan
 shift every port but the resets gets 2 ns outside the macro on the 5 ns
 period, and ``scan_en`` is held at 1.
@@ -430,7 +435,8 @@ functional constraints without ``set_driving_cell``. The models carry no
 derates, clock uncertainty or port budgets, which the chip applies itself.
 Setup and hold at the inputs are single values taken with ideal input edges,
 so the chip's own input slew is not reflected in them. ``scan_en`` is not held
-in the models, so the scan paths are included. The timing through the SRAMs
+in the models, so the scan paths and its own setup and hold arcs are
+included and compared with the block's own timing like every other input. The timing through the SRAMs
 rests on the typical-only abstracts and is an estimate at both corners.
 
 8. Scan

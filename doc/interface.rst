@@ -65,8 +65,8 @@ A target tile is 512 beats in raster order. Beat b carries pixels
 bit 0, which must be clear. The last beat has ``target_tlast`` set.
 
 ``target_tready`` is high while the loader can take a tile, which is from the
-end of the previous tile's division until the tile is complete, and low while
-the core is in reset. The loader then takes one beat a cycle.
+third ``clk`` cycle after the previous tile's last amplitude beat is accepted
+until the tile is complete, and low while the core is in reset. The loader then takes one beat a cycle.
 
 The loader frames tiles as follows:
 
@@ -129,7 +129,8 @@ Offset   Name              Access  Reset        Contents
 ``TILE_DONE`` is set when the last amplitude beat of a tile is accepted, and
 ``TILE_COUNT`` counts the same event. ``FRAME_ERR`` is set when a malformed
 tile is discarded. Writing 1 to a status bit clears it. ``BUSY`` is high from
-the first beat of a tile until its last amplitude beat is accepted.
+the first beat of a tile until its last amplitude beat is accepted or the
+tile is discarded.
 ``RELAX_CYCLES`` and ``ITER_CYCLES`` are updated at the end of every
 relaxation and are defined in the plan (Tulameen-LSS light-steering phase
 solver, section 5.7). The status bits and counters belong to the core domain
@@ -164,6 +165,8 @@ Requests can meet on one register or resource as follows.
   order is free.
 * A status event in the same core cycle as the clear of that bit leaves the
   bit set, so no event is lost.
+* A write completes when its register is updated, after its address and data
+  have been taken and before ``axil_bvalid`` rises.
 * The configuration registers are captured when the first beat of a tile is
   accepted. A write completes either before the capture and reaches that
   tile, or after it and reaches the next one. A write that completes in the
@@ -177,7 +180,7 @@ Requests can meet on one register or resource as follows.
 
 ``irq`` is a level interrupt. The handler reads ``STATUS``, writes the bits
 it has handled back to clear them, and ``irq`` falls within two ``axil_clk``
-cycles of the write response.
+cycles of ``axil_bvalid`` rising.
 
 6. Resets
 =========
@@ -208,7 +211,8 @@ Reset               Effect
                     arrives with ``target_tuser[0]`` set.
 ``axil_rst_n``      ``IRQ_ENABLE`` and the configuration registers return to
 alone               their reset values and a transfer in progress is dropped
-                    without a response. ``irq`` falls. The status bits and
+                    without a response. A ``STATUS`` clear so dropped may or
+                    may not take effect. ``irq`` falls. The status bits and
                     counters belong to the core and keep their values. The
                     core finishes the current tile with the configuration it
                     captured at the tile start.
