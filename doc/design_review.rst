@@ -9,10 +9,12 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second review of the plan added DR-14 to
 DR-16, the review of the release 1.1 plan (area recovery) added DR-17 to
 DR-21, and the review of release 1.1's RTL change, by a reviewer who saw
-only the specification and the change, added DR-22 to DR-25. Each finding below was fixed in the plan or the specification as
-stated, and the last column names the test or run that covers it. A bench run
-is named as ``+test=NAME`` of the top-level testbench, and its result stands
-in section 2.
+only the specification and the change, added DR-22 to DR-25. DR-26 is a
+fold of the relaxation that the reference model showed, and the change to
+the vertex update that removes it. Each finding below was fixed in the plan
+or the specification as stated, and the last column names the test or run
+that covers it. A bench run is named as ``+test=NAME`` of the top-level
+testbench, and its result stands in section 2.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +261,27 @@ in section 2.
      - Description corrected.
      - Review's flip-flop count
 
+   * - DR-26
+     - high
+     - At the reset gain 0x40 the relaxation folds the mesh of a tile with
+       a highlight, pixel (y, x) = round(60000 exp(-((x - 40)^2 +
+       (y - 20)^2) / 32)). The cell error saturates at 32 times the area of
+       an undisplaced cell, and the force at the edge of the highlight
+       reaches 23,072 in the first iteration, so one update moves a vertex
+       by 5.6 pixels where a cell is 2 pixels wide. After 16 iterations at
+       ``LANES`` = 2, 192 of 1024 cells have an area of zero or less and
+       the summed area error has grown from 1,852,056 to 10,368,322. The
+       ``dim`` and ``smooth3`` tiles fold too.
+     - The product of gain and force is saturated to 16 bits before the
+       partial sum, so the force term moves a vertex by at most an eighth of
+       a pixel in one update. The numerator narrows from 27 to 24 bits, the
+       partial sum from 19 to 16 and the loop sum from 20 to 17. The
+       specification states the gains at which no fold and no growth of the
+       area error was seen.
+     - Model test ``test_relaxation_stays_unfolded`` (highlight, ``dim``
+       and six other high-contrast tiles at the reset gain, both lane
+       counts), and the bench case ``highlight`` (bit-exact)
+
 2. Results
 ==========
 
@@ -275,8 +298,8 @@ Run                      Result  Findings covered
 ``+test=reset_core``     pass    DR-4, DR-5, DR-15, DR-16
 ``+test=reset_axil``     pass    DR-1, DR-4, DR-15
 ``+test=reset_both``     pass    DR-15 (two seeds, minimum length)
-``+test=framing``        pass    DR-5
-``+test=extremes``       pass    DR-10, DR-14, DR-16
+``+test=framing``        pass    DR-5, ``BUSY`` after a discarded tile
+``+test=extremes``       pass    DR-10, DR-14, DR-16, DR-26
 ``+test=config``         pass    DR-12
 ``+test=power_up``       pass    DR-15 (random start, minimum resets)
 =======================  ======  =============================================
@@ -393,6 +416,16 @@ Survivor  Change, and why no output changes
           same memory contents (``window_read_slice``). The first two
           assumptions are argued from the RTL, not proved.
 ========  ==============================================================
+
+With the force-term saturation of DR-26 and the loader's later error pulse
+for a tile discarded on its own first beat, the bench passed on the
+regenerated vectors, and the mutant check passed its bars at 28 of 30 and
+16 of 20, with the same six survivors. Their modules are unchanged, and the
+slice proofs were not run again. Coverage reached 100% of lines and 99.7%
+of branches. The framing run reads ``STATUS`` after a one-beat tile, after
+a first beat with ``tlast`` that cuts a tile short, and throughout a good
+tile behind each, and the extremes run streams the ``highlight`` tile at
+the reset gain.
 
 Mutant 14 (the divider's clock gate shut during reset) is caught only from
 a random start, by the power_up run. It was caught from 22 of 30 random

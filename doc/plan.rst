@@ -24,14 +24,14 @@ Item                          Value
 ============================  ==========================================
 Tile                          64 x 64 pixels, 16-bit unsigned
 Mesh                          32 x 32 vertices, dx and dy each
-Relaxation lanes              ``LANES`` = 4 (legal values 2 and 4)
+Relaxation lanes              ``LANES`` = 2 (legal values 2 and 4)
 Iterations per tile           16
-Cycles per iteration          at most 1024 / LANES + 48 (304 at 4 lanes)
+Cycles per iteration          at most 1024 / LANES + 48 (560 at 2 lanes)
 Target stream                 AXI4-Stream, 128 bit, 512 beats a tile
 Phase stream                  AXI4-Stream, 64 bit, 256 beats a tile
 Amplitude stream              AXI4-Stream, 64 bit, 1024 beats a tile
 Registers                     AXI4-Lite, 32 bit, 8-bit address
-Memories                      ten single-port SRAM macros
+Memories                      eight single-port SRAM macros (ten at 4 lanes)
 ============================  ==========================================
 
 Ports, framing, registers and reset behaviour are specified in the interface
@@ -137,8 +137,9 @@ which lies from 2^16 to 2^17 and needs 18 bits. The target share of cell
     T(r, c) = sat_u(f(r, c) m 2^(3 - n), 21)             for n < 3
 
 so the target shares of a tile add up to about 4096 square pixels, the area
-of the tile. T never exceeds 2^20 + 7, so the saturation does not act. For S = 0 (a black tile) every target share is 1024, the area of
-an undisplaced cell, so the mesh stays at rest.
+of the tile. T never exceeds 2^20 + 8, so the saturation does not act. For
+S = 0 (a black tile) every target share is 1024, the area of an undisplaced
+cell, so the mesh stays at rest.
 
 5.2 Cell error
 --------------
@@ -157,8 +158,8 @@ are
 
 The cross product needs 36 bits, A needs 22 bits and is not saturated, and
 T - A needs 23 bits before its saturation. An undisplaced cell has A = 1024.
-A folded cell has a negative area and so a large positive error, which
-unfolds it.
+A cell with A <= 0 is folded. The relaxation is not relied on to unfold it,
+and section 5.3 gives the gains at which no cell folds.
 
 5.3 Vertex update
 -----------------
@@ -173,14 +174,53 @@ where a cell outside the tile (row or column -1) has zero error. Each force
 needs 18 bits. With the relaxation gain G (register ``RELAX_GAIN``, 8 bits,
 Q8) the partial sum of dx is
 
-    Px = rne((64 (R + B + U) + G Fx) / 256)
+    Px = rne((64 (R + B + U) + sat_s(G Fx, 16)) / 256)
 
 with R = dx(r, c+1), B = dx(r+1, c) and U = dx(r-1, c), and Py is formed
-alike from dy and Fy. The relaxation is stable for gains up to about 0x40,
-the reset value. A larger gain makes a displacement that alternates from
-column to column grow, and folds the mesh of a textured tile within 16
-iterations. A neighbour outside the tile (row or column -1, row or
-column 32) has zero displacement. The numerator needs 27 bits and P needs 19.
+alike from dy and Fy. A neighbour outside the tile (row or column -1, row or
+column 32) has zero displacement. The product G F needs 26 bits before its
+saturation, the numerator needs 24 bits and P needs 16.
+
+The saturation limits the force term of one update to 128 in Q10, an eighth
+of a pixel. A cell error can reach 32 times the area of an undisplaced cell,
+and without the limit one update at the edge of a highlight would move a
+vertex by more than two cell widths and fold the mesh.
+
+The gains at which the relaxation stays unfolded and reduces the area error
+rest on runs of the reference model, not on a proof. Tiles of eight classes,
+120 of each, were relaxed for 16 iterations: Gaussian blobs, sparse pixels,
+single pixels, checkerboards, noise, straight edges, stripes and single
+highlights, each with a random position, size and level. A run counts as
+folded if after any iteration a cell has A <= 0, or a vertex has
+X(r, c+1) <= X(r, c) or Y(r+1, c) <= Y(r, c). The area error is the sum of
+abs(T - A) over the tile, before the first iteration and after the last.
+In 53 of the tiles every target share is 1024, so the error starts at zero
+and the mesh stays at rest. The following table gives the results.
+
+======  =====  ====  ======  ==========  ==========  ==========
+Gain    Lanes  Runs  Folded  Smallest A  Error fell  Error grew
+======  =====  ====  ======  ==========  ==========  ==========
+0x08    2      960   0       544         906         0
+0x10    2      960   0       489         906         0
+0x20    2      960   0       395         907         0
+0x40    2      960   0       381         907         0
+0x40    4      960   0       377         907         0
+0x48    2      960   0       378         907         0
+0x60    2      960   0       367         892         15
+0x80    2      960   0       359         871         36
+0xC0    2      960   0       341         862         45
+0xFF    2      960   0       334         859         48
+0xFF    4      960   0       348         859         48
+======  =====  ====  ======  ==========  ==========  ==========
+
+No run folded at any gain, and the smallest area seen was 334 in Q8, a third
+of an undisplaced cell. At gains from 0x20 to 0x48, which include the reset
+value 0x40, the area error fell in every run in which it started above zero,
+though not in every iteration. At 0x08 and 0x10 one edge tile with a
+starting error of 29 stayed at rest. From 0x60 up the error grew in 15 to 48
+runs, most of them straight edges, and those tiles started with a median
+error of a tenth or less of that of all tiles. Gains between 0x48 and 0x60
+were not run.
 
 5.4 Lane loop
 -------------
@@ -206,7 +246,11 @@ dy          r >= 1                  lo = max(-32768, -2048 r),
 
 The loop register, its adder and its clamp form a one-cycle loop, because
 vertex c + 1 uses the new value of vertex c in the next cycle. The sum needs
-20 bits. No timing exception covers the loop.
+17 bits. No timing exception covers the loop.
+
+In the runs of section 5.3 no vertex ended nearer than 689 (0.67 pixels)
+to a bound other than those of row 0 and column 0, and no test case reaches
+such a bound either.
 
 5.5 Update order
 ----------------
@@ -359,8 +403,9 @@ zero-extended to 16 bits, lowest column in bits 15:0.
 ================
 
 A tile passes through the steps below in order. The loader accepts the next
-tile once the divider has finished with the target memories of the previous
-one.
+tile from the third ``clk`` cycle after the last amplitude beat of the
+previous one is accepted, when the divider has finished with the target
+memories.
 
 ==========================  =============================  =================
 Step                        Unit                           Cycles, 4 lanes

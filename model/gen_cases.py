@@ -7,6 +7,7 @@
 import argparse
 import random
 import sys
+from decimal import Decimal, localcontext
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -82,13 +83,28 @@ def halves(left, right):
     return [[left] * 32 + [right] * 32 for _ in range(64)]
 
 
-def stripes(dark_columns, dark, bright):
-    return [[dark if x % 8 in dark_columns else bright for x in range(64)] for _ in range(64)]
+def stripes(period, dark_columns, dark, bright):
+    return [[dark if x % period in dark_columns else bright for x in range(64)] for _ in range(64)]
 
 
 def spot():
     pixels = flat(0)
     pixels[33][33] = 65535
+    return pixels
+
+
+def highlight():
+    # Decimal exp is correctly rounded, so the image does not depend on the
+    # platform's maths library.
+    pixels = []
+    with localcontext() as context:
+        context.prec = 30
+        for y in range(model.TILE):
+            row = []
+            for x in range(model.TILE):
+                spread = Decimal(-((x - 40) ** 2 + (y - 20) ** 2)) / 32
+                row.append(int((60000 * spread.exp()).to_integral_value()))
+            pixels.append(row)
     return pixels
 
 
@@ -109,30 +125,31 @@ def dim():
 # Cases
 # ----------------------------------------------------------------------------
 
-# The reset RELAX_GAIN (0x80) folds every textured tile within 16 iterations.
-# The straddle and gains cases use gains at which the mesh stays unfolded, and
-# 0x48 is just enough to pull the dark cells of the stripes onto the word
-# boundaries.
+# The straddle stripes are 16 pixels wide, so that the cells beside their
+# edges move by more than half a pixel and start their footprints on the last
+# pixel of a field word. The spot case runs the largest gain, at which its
+# force term saturates in both directions.
 DEFAULT = model.DEFAULT_CONFIG
 
 CASES = [
-    ("smooth1",  lambda: smooth(1, 0, 65535),           DEFAULT),
-    ("smooth2",  lambda: smooth(2, 20000, 40000),       DEFAULT),
-    ("smooth3",  lambda: blobs(3, 5, 800, 50000),       DEFAULT),
-    ("gradient", gradient,                              DEFAULT),
-    ("noise",    lambda: noise(4),                      DEFAULT),
-    ("bright",   lambda: flat(65535),                   DEFAULT),
-    ("black",    lambda: flat(0),                       DEFAULT),
-    ("mixed",    lambda: halves(0, 65535),              DEFAULT),
-    ("uniform",  lambda: flat(30000),                   DEFAULT),
-    ("straddle", lambda: stripes({6, 7, 0, 1}, 0, 65535),
+    ("smooth1",   lambda: smooth(1, 0, 65535),           DEFAULT),
+    ("smooth2",   lambda: smooth(2, 20000, 40000),       DEFAULT),
+    ("smooth3",   lambda: blobs(3, 5, 800, 50000),       DEFAULT),
+    ("gradient",  gradient,                              DEFAULT),
+    ("noise",     lambda: noise(4),                      DEFAULT),
+    ("bright",    lambda: flat(65535),                   DEFAULT),
+    ("black",     lambda: flat(0),                       DEFAULT),
+    ("mixed",     lambda: halves(0, 65535),              DEFAULT),
+    ("uniform",   lambda: flat(30000),                   DEFAULT),
+    ("straddle",  lambda: stripes(32, range(8, 24), 0, 65535),
      model.Config(relax_gain=0x48)),
-    ("spot",     spot,                                  model.Config(relax_gain=0xFF)),
-    ("dim",      dim,                                   DEFAULT),
-    ("gains1",   lambda: smooth(5, 0, 65535),
+    ("spot",      spot,                                  model.Config(relax_gain=0xFF)),
+    ("dim",       dim,                                   DEFAULT),
+    ("highlight", highlight,                             model.Config(phase_gain=0x400)),
+    ("gains1",    lambda: smooth(5, 0, 65535),
      model.Config(relax_gain=0x40, phase_gain=0x1234, blur_c0=0x800, blur_c1=0x300,
                   blur_c2=0x100)),
-    ("gains2",   lambda: blobs(6, 4, 2000, 40000),
+    ("gains2",    lambda: blobs(6, 4, 2000, 40000),
      model.Config(relax_gain=0x20, phase_gain=0xFFFF, blur_c0=0xFFF, blur_c1=0xFFF,
                   blur_c2=0xFFF)),
 ]

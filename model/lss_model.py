@@ -55,31 +55,31 @@ def clamp(x, low, high):
 # Width each quantity is built with, whether it is signed, and the width that
 # the plan states (None where it states none). A value beyond the first is an
 # error, and values beyond the second are counted for the width report.
-# The cell area gets 22 bits, not the 16 of the format table, because a warped
-# cell can cover the whole tile (2^20 in Q8) and only the error is saturated.
 WIDTHS = {
-    "pixel_sum":    (18, False, 18),
-    "flux":         (16, False, 16),
-    "flux_sum":     (26, False, 26),
-    "recip_n":      (5,  False, None),
-    "recip_m":      (18, False, 18),
-    "share":        (21, False, 21),
-    "diagonal":     (18, True,  18),
-    "cross":        (36, True,  36),
-    "area":         (22, True,  16),
-    "error_raw":    (23, True,  None),
-    "error":        (16, True,  16),
-    "force":        (18, True,  18),
-    "numerator":    (27, True,  27),
-    "partial":      (19, True,  19),
-    "loop_sum":     (20, True,  20),
-    "displacement": (16, True,  16),
-    "splat_centre": (19, True,  None),
-    "splat_weight": (17, False, None),
-    "splat_add":    (18, False, None),
-    "field":        (16, False, 16),
-    "blur_sum":     (31, False, None),
-    "amplitude":    (12, False, 12),
+    "pixel_sum":     (18, False, 18),
+    "flux":          (16, False, 16),
+    "flux_sum":      (26, False, 26),
+    "recip_n":       (5,  False, None),
+    "recip_m":       (18, False, 18),
+    "share":         (21, False, 21),
+    "diagonal":      (18, True,  18),
+    "cross":         (36, True,  36),
+    "area":          (22, True,  22),
+    "error_raw":     (23, True,  None),
+    "error":         (16, True,  16),
+    "force":         (18, True,  18),
+    "force_product": (26, True,  26),
+    "force_term":    (16, True,  16),
+    "numerator":     (24, True,  24),
+    "partial":       (16, True,  16),
+    "loop_sum":      (17, True,  17),
+    "displacement":  (16, True,  16),
+    "splat_centre":  (19, True,  None),
+    "splat_weight":  (17, False, None),
+    "splat_add":     (18, False, None),
+    "field":         (16, False, 16),
+    "blur_sum":      (31, False, None),
+    "amplitude":     (12, False, 12),
 }
 
 
@@ -248,7 +248,9 @@ def bounds(index):
 
 
 def partial_sum(right, below, above, force, gain):
-    numerator = widths.fit("numerator", 64 * (right + below + above) + gain * force)
+    product = widths.fit("force_product", gain * force)
+    force_term = widths.fit("force_term", sat_s(product, 16))
+    numerator = widths.fit("numerator", 64 * (right + below + above) + force_term)
     return widths.fit("partial", rne_shift(numerator, 8))
 
 

@@ -1557,7 +1557,7 @@ module tulameen_lss_tb;
 
         // Frame error, irq masked and unmasked
         frame_error_now();
-        reg_expect(ADDR_STATUS, FRAME_ERR, TILE_DONE | FRAME_ERR, "frame error");
+        reg_expect(ADDR_STATUS, FRAME_ERR, TILE_DONE | FRAME_ERR | BUSY, "frame error");
         reg_expect(ADDR_FRAME_ERRORS, 32'd1, 32'hFFFF_FFFF, "one frame error");
         if (irq !== 1'b0) fail("irq high with IRQ_ENABLE clear");
         reg_write(ADDR_IRQ_ENABLE, 32'h1);
@@ -1566,12 +1566,11 @@ module tulameen_lss_tb;
         reg_write(ADDR_IRQ_ENABLE, 32'h2);
         expect_irq_by(last_b_edge + 2, 1'b1, "irq after enabling FRAME_ERR");
         clear_status(TILE_DONE);
-        reg_expect(ADDR_STATUS, FRAME_ERR, TILE_DONE | FRAME_ERR, "clear of a clear bit");
+        reg_expect(ADDR_STATUS, FRAME_ERR, TILE_DONE | FRAME_ERR | BUSY, "clear of a clear bit");
         if (irq !== 1'b1) fail("irq fell after clearing another bit");
         clear_status(FRAME_ERR);
         expect_irq_by(last_b_edge + 2, 1'b0, "irq after clearing FRAME_ERR");
-        // BUSY is not defined after a discarded tile.
-        reg_expect(ADDR_STATUS, 32'h0, TILE_DONE | FRAME_ERR, "FRAME_ERR cleared");
+        reg_expect(ADDR_STATUS, 32'h0, TILE_DONE | FRAME_ERR | BUSY, "FRAME_ERR cleared");
         reg_expect(ADDR_FRAME_ERRORS, 32'd1, 32'hFFFF_FFFF, "FRAME_ERRORS kept by the clear");
 
         // A tile: BUSY, TILE_DONE, TILE_COUNT and irq
@@ -1601,19 +1600,19 @@ module tulameen_lss_tb;
 
         // Each status bit clears alone.
         frame_error_now();
-        reg_expect(ADDR_STATUS, TILE_DONE | FRAME_ERR, TILE_DONE | FRAME_ERR, "both status bits");
+        reg_expect(ADDR_STATUS, TILE_DONE | FRAME_ERR, TILE_DONE | FRAME_ERR | BUSY, "both status bits");
         clear_status(FRAME_ERR);
-        reg_expect(ADDR_STATUS, TILE_DONE, TILE_DONE | FRAME_ERR, "FRAME_ERR cleared alone");
+        reg_expect(ADDR_STATUS, TILE_DONE, TILE_DONE | FRAME_ERR | BUSY, "FRAME_ERR cleared alone");
         if (irq !== 1'b1) fail("irq fell with TILE_DONE still set");
         frame_error_now();
         clear_status(TILE_DONE);
         expect_irq_by(last_b_edge + 2, 1'b0, "irq after clearing TILE_DONE");
-        reg_expect(ADDR_STATUS, FRAME_ERR, TILE_DONE | FRAME_ERR, "TILE_DONE cleared alone");
+        reg_expect(ADDR_STATUS, FRAME_ERR, TILE_DONE | FRAME_ERR | BUSY, "TILE_DONE cleared alone");
         reg_write(ADDR_IRQ_ENABLE, 32'h3);
         expect_irq_by(last_b_edge + 2, 1'b1, "irq after enabling both bits");
         clear_status(TILE_DONE | FRAME_ERR);
         expect_irq_by(last_b_edge + 2, 1'b0, "irq after clearing both bits");
-        reg_expect(ADDR_STATUS, 32'h0, TILE_DONE | FRAME_ERR, "both bits cleared");
+        reg_expect(ADDR_STATUS, 32'h0, TILE_DONE | FRAME_ERR | BUSY, "both bits cleared");
         reg_expect(ADDR_TILE_COUNT, 32'd1, 32'hFFFF_FFFF, "TILE_COUNT kept by the clears");
         reg_expect(ADDR_FRAME_ERRORS, 32'd3, 32'hFFFF_FFFF, "FRAME_ERRORS after three errors");
     endtask
@@ -2016,27 +2015,78 @@ module tulameen_lss_tb;
     // Run: framing
     // ========================================================================
 
+    // Reads STATUS until the amplitude tile of the group has finished. BUSY
+    // must be high in every read that completes before that tile's last
+    // amplitude beat is accepted, and low a few cycles after it.
+    task automatic expect_busy_through(input int group, input logic [31:0] after,
+                                       input string what);
+        logic [31:0] data;
+        int          done_before;
+        int          reads;
+        int          low;
+        longint      start;
+
+        done_before = amp_tiles_done;
+        reads       = 0;
+        low         = 0;
+        start       = cycle;
+        while (amp_tiles_done == done_before && cycle - start < 2 * TILE_TIMEOUT) begin
+            reg_read(ADDR_STATUS, data);
+            if (amp_tiles_done == done_before) begin
+                reads = reads + 1;
+                if (data[8] !== 1'b1) begin
+                    low = low + 1;
+                    if (low == 1) begin
+                        fail($sformatf("%s: STATUS %08h before the last amplitude beat", what,
+                                       data));
+                    end
+                end
+            end
+        end
+        note($sformatf("%s: %0d STATUS reads during the tile, %0d with BUSY low", what, reads, low));
+        if (reads < 100) fail($sformatf("%s: only %0d STATUS reads during the tile", what, reads));
+        if (low > 0) fail($sformatf("%s: BUSY low in %0d of %0d reads during the tile", what, low, reads));
+
+        wait_cycle(last_amp_edge[group % TRACKED] + 8);
+        reg_expect(ADDR_STATUS, after, 32'hFFFF_FFFF, {what, ", after the last amplitude beat"});
+    endtask
+
     task automatic run_framing();
-        int index;
-        int group;
-        int errors_seen;
+        int     index;
+        int     group;
+        int     errors_seen;
+        longint beat_edge;
+        int     offsets [] = '{10, 100, 1000, 5000, 10000, 20000};
 
         load_case("mixed", index);
+
+        // A one-beat tile on an idle block is discarded, and BUSY must fall
+        // with the discard because no amplitude beat will follow.
+        group = queue_broken(index, 8'h07, 1, 1'b1);
+        wait_accepted(group, 0, "one-beat tile");
+        beat_edge = taken_edge;
+        foreach (offsets[k]) begin
+            wait_cycle(beat_edge + offsets[k]);
+            reg_expect(ADDR_STATUS, FRAME_ERR, 32'hFFFF_FFFF,
+                       $sformatf("one-beat tile, read from %0d cycles after its beat", offsets[k]));
+        end
+        reg_expect(ADDR_FRAME_ERRORS, 32'd1, 32'hFFFF_FFFF, "one-beat tile");
+        clear_status(FRAME_ERR);
 
         // Junk outside a tile is discarded without an error.
         group = queue_junk(40);
         wait_accepted(group, 39, "junk beats");
         ticks(8);
-        reg_expect(ADDR_STATUS, 32'h0, FRAME_ERR, "junk before the first beat");
-        reg_expect(ADDR_FRAME_ERRORS, 32'h0, 32'hFFFF_FFFF, "junk before the first beat");
+        reg_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "junk outside a tile");
+        reg_expect(ADDR_FRAME_ERRORS, 32'd1, 32'hFFFF_FFFF, "junk outside a tile");
 
         // DR-5: early tlast
         group = queue_broken(index, 8'h30, 101, 1'b1);
         group = queue_junk(30);
         wait_accepted(group, 29, "early tlast");
         ticks(8);
-        reg_expect(ADDR_STATUS, FRAME_ERR, FRAME_ERR, "early tlast");
-        reg_expect(ADDR_FRAME_ERRORS, 32'd1, 32'hFFFF_FFFF, "early tlast");
+        reg_expect(ADDR_STATUS, FRAME_ERR, 32'hFFFF_FFFF, "early tlast");
+        reg_expect(ADDR_FRAME_ERRORS, 32'd2, 32'hFFFF_FFFF, "early tlast");
         clear_status(FRAME_ERR);
 
         // Beat 511 without tlast
@@ -2044,31 +2094,62 @@ module tulameen_lss_tb;
         group = queue_junk(5);
         wait_accepted(group, 4, "beat 511 without tlast");
         ticks(8);
-        reg_expect(ADDR_STATUS, FRAME_ERR, FRAME_ERR, "beat 511 without tlast");
-        reg_expect(ADDR_FRAME_ERRORS, 32'd2, 32'hFFFF_FFFF, "beat 511 without tlast");
+        reg_expect(ADDR_STATUS, FRAME_ERR, 32'hFFFF_FFFF, "beat 511 without tlast");
+        reg_expect(ADDR_FRAME_ERRORS, 32'd3, 32'hFFFF_FFFF, "beat 511 without tlast");
         clear_status(FRAME_ERR);
 
-        // tlast on the first beat
+        // tlast on the first beat, after other discarded tiles
         frame_error_now();
-        reg_expect(ADDR_FRAME_ERRORS, 32'd3, 32'hFFFF_FFFF, "tlast on the first beat");
+        reg_expect(ADDR_STATUS, FRAME_ERR, 32'hFFFF_FFFF, "tlast on the first beat");
+        reg_expect(ADDR_FRAME_ERRORS, 32'd4, 32'hFFFF_FFFF, "tlast on the first beat");
+        clear_status(FRAME_ERR);
+
+        // A first beat with tlast cuts a tile and is discarded itself, so
+        // two tiles are counted and no tile is left in flight.
+        group = queue_broken(index, 8'h35, 300, 1'b0);
+        group = queue_broken(index, 8'h36, 1, 1'b1);
+        wait_accepted(group, 0, "one-beat tile cutting another");
+        ticks(8);
+        reg_expect(ADDR_STATUS, FRAME_ERR, 32'hFFFF_FFFF, "one-beat tile cutting another");
+        reg_expect(ADDR_FRAME_ERRORS, 32'd6, 32'hFFFF_FFFF, "one-beat tile cutting another");
+        ticks(1000);
+        reg_expect(ADDR_STATUS, FRAME_ERR, 32'hFFFF_FFFF, "one-beat tile cutting another, later");
+        clear_status(FRAME_ERR);
+
+        // A good tile right behind a one-beat tile keeps BUSY high until
+        // its last amplitude beat.
+        group = queue_broken(index, 8'h37, 1, 1'b1);
+        group = queue_tile(index, 8'h38);
+        wait_accepted(group, 0, "tile behind a one-beat tile");
+        ticks(8);
+        reg_expect(ADDR_FRAME_ERRORS, 32'd7, 32'hFFFF_FFFF, "tile behind a one-beat tile");
+        expect_busy_through(group, TILE_DONE | FRAME_ERR, "tile behind a one-beat tile");
+        wait_drained("tile behind a one-beat tile");
+        reg_expect(ADDR_TILE_COUNT, 32'd1, 32'hFFFF_FFFF, "tile behind a one-beat tile");
+        clear_status(TILE_DONE | FRAME_ERR);
 
         // First beats back to back, each cutting the one before, until the
         // counter saturates
-        group = queue_junk(65535 - 3 + 3, 1'b1);
+        group = queue_junk(65535 - 7 + 3, 1'b1);
         group = queue_broken(index, 8'h32, 2, 1'b1, 1'b0);
         wait_accepted(group, 1, "burst of first beats", 80000);
         ticks(8);
+        reg_expect(ADDR_STATUS, FRAME_ERR, 32'hFFFF_FFFF, "burst of first beats");
         reg_expect(ADDR_FRAME_ERRORS, 32'hFFFF, 32'hFFFF_FFFF, "saturated FRAME_ERRORS");
 
-        // A new first beat cuts a tile and starts its own.
+        // A new first beat cuts a tile and starts its own, and BUSY stays
+        // high until that tile's last amplitude beat.
         clear_status(FRAME_ERR);
         group = queue_broken(index, 8'h33, 300, 1'b0);
-        load_case("mixed", index);
         group = queue_tile(index, 8'h34);
+        wait_accepted(group, 0, "tile that cut another");
+        ticks(8);
+        reg_expect(ADDR_STATUS, FRAME_ERR | BUSY, 32'hFFFF_FFFF, "tile that cut another");
+        expect_busy_through(group, TILE_DONE | FRAME_ERR, "tile that cut another");
         wait_drained("tile that cut another");
-        reg_expect(ADDR_STATUS, FRAME_ERR | TILE_DONE, FRAME_ERR | TILE_DONE, "tile cut by a first beat");
+        reg_expect(ADDR_STATUS, FRAME_ERR | TILE_DONE, 32'hFFFF_FFFF, "tile cut by a first beat");
         reg_expect(ADDR_FRAME_ERRORS, 32'hFFFF, 32'hFFFF_FFFF, "FRAME_ERRORS stays saturated");
-        reg_expect(ADDR_TILE_COUNT, 32'd1, 32'hFFFF_FFFF, "one good tile");
+        reg_expect(ADDR_TILE_COUNT, 32'd2, 32'hFFFF_FFFF, "two good tiles");
     endtask
 
     // ========================================================================
@@ -2080,14 +2161,24 @@ module tulameen_lss_tb;
     task automatic run_extremes();
         string names [] = '{"bright", "black", "mixed", "uniform"};
         int    index;
+        int    group;
         stream_cases(names, 8'hFE);
         load_case("uniform", index);
         if (!case_flat[index] || !case_unity[index]) begin
             fail("the uniform case is not flat with unit blur gain");
         end
+
+        // Highlight tile at the reset RELAX_GAIN
+        group = next_group - 1;
+        load_case("highlight", index);
+        wait_accepted(group, 0, "configuration capture", names.size() * TILE_TIMEOUT);
+        ticks(2);
+        write_config(index);
+        group = queue_tile(index, 8'h07);
+
         wait_drained("extreme tiles");
-        check_tile_timing(next_group - names.size(), next_group - 1, "extreme tiles");
-        reg_expect(ADDR_TILE_COUNT, names.size(), 32'hFFFF_FFFF, "extreme tiles");
+        check_tile_timing(next_group - names.size() - 1, next_group - 1, "extreme tiles");
+        reg_expect(ADDR_TILE_COUNT, names.size() + 1, 32'hFFFF_FFFF, "extreme tiles");
     endtask
 
     // ========================================================================
@@ -2230,7 +2321,7 @@ module tulameen_lss_tb;
             "reset_core":   limit = 200000;
             "reset_axil":   limit = 60000;
             "reset_both":   limit = 60000;
-            "framing":      limit = 110000;
+            "framing":      limit = 150000;
             "extremes":     limit = 100000;
             "config":       limit = 100000;
             "power_up":     limit = 36000;

@@ -261,6 +261,60 @@ def test_update_order_is_not_raster(monkeypatch):
 
 
 # ----------------------------------------------------------------------------
+# Relaxation at the reset gain
+# ----------------------------------------------------------------------------
+
+def checker(size, dark, bright):
+    return [[bright if (x // size + y // size) % 2 else dark for x in range(64)] for y in range(64)]
+
+
+def diagonal_edge(dark, bright):
+    return [[bright if x > y + 9 else dark for x in range(64)] for y in range(64)]
+
+
+CONTRAST_TILES = {
+    "highlight": gen_cases.highlight,
+    "dim":       gen_cases.dim,
+    "smooth3":   CASE_IMAGES["smooth3"][0],
+    "mixed":     CASE_IMAGES["mixed"][0],
+    "spot":      gen_cases.spot,
+    "stripes":   lambda: gen_cases.stripes(8, {6, 7, 0, 1}, 0, 65535),
+    "checker":   lambda: checker(4, 0, 65535),
+    "edge":      lambda: diagonal_edge(300, 65535),
+}
+
+
+def folds(dx, dy):
+    full_x, full_y = model.padded_mesh(dx, dy)
+    columns = sum(2048 + full_x[r][c + 1] - full_x[r][c] <= 0 for r in range(33) for c in range(32))
+    rows = sum(2048 + full_y[r + 1][c] - full_y[r][c] <= 0 for r in range(32) for c in range(33))
+    cells = sum(area <= 0 for row in model.cell_areas(dx, dy) for area in row)
+    return columns, rows, cells
+
+
+def area_error(shares, dx, dy):
+    areas = model.cell_areas(dx, dy)
+    return sum(abs(t - a) for share_row, area_row in zip(shares, areas)
+               for t, a in zip(share_row, area_row))
+
+
+@pytest.mark.parametrize("lanes", model.LEGAL_LANES)
+@pytest.mark.parametrize("name", CONTRAST_TILES)
+def test_relaxation_stays_unfolded(name, lanes):
+    flux, total = model.cell_flux(CONTRAST_TILES[name]())
+    shares = model.target_shares(flux, total)
+    relaxation = model.relax(shares, model.DEFAULT_CONFIG.relax_gain, lanes)
+
+    for iteration, (dx, dy) in enumerate(relaxation.mesh_history):
+        assert folds(dx, dy) == (0, 0, 0), (name, lanes, iteration)
+
+    rest = [[0] * 32 for _ in range(32)]
+    start = area_error(shares, rest, rest)
+    end = area_error(shares, relaxation.dx, relaxation.dy)
+    assert start > 0 and end < start, (name, lanes, start, end)
+
+
+# ----------------------------------------------------------------------------
 # Forward model at rest
 # ----------------------------------------------------------------------------
 
@@ -314,10 +368,6 @@ def test_black_tile_stays_at_rest(lanes):
 # Widths
 # ----------------------------------------------------------------------------
 
-# The format table gives the cell area 16 bits, and a warped cell exceeds it.
-KNOWN_OVER_STATED = {"area"}
-
-
 def test_widths_hold_on_all_cases():
     model.widths.reset()
     for lanes in model.LEGAL_LANES:
@@ -325,8 +375,7 @@ def test_widths_hold_on_all_cases():
             case_result(name, lanes)
     table = {row[0]: row for row in model.widths.table()}
     assert set(model.WIDTHS) == set(table)
-    over = {name for name, row in table.items() if row[6]}
-    assert over <= KNOWN_OVER_STATED
+    assert not [name for name, row in table.items() if row[6]]
     assert 0 <= table["recip_n"][4] and table["recip_n"][5] <= 25
     assert table["recip_m"][4] >= 1 << 16 and table["recip_m"][5] <= 1 << 17
 
