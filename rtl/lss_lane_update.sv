@@ -94,10 +94,10 @@ module lss_lane_update (
         end
     endfunction
 
-    logic signed [26:0] product_x;
-    logic signed [26:0] product_y;
-    logic signed [15:0] force_term_x;
-    logic signed [15:0] force_term_y;
+    logic signed [22:0] gain_x_low;
+    logic signed [22:0] gain_x_high;
+    logic signed [22:0] gain_y_low;
+    logic signed [22:0] gain_y_high;
     logic signed [17:0] neighbour_x_g;
     logic signed [17:0] neighbour_y_g;
     logic signed [21:0] offset_low_x_g;
@@ -111,12 +111,6 @@ module lss_lane_update (
     logic               first_g;
     logic               active_g;
 
-    // The product is saturated to 16 bits, so that one update moves a vertex
-    // by at most an eighth of a pixel whatever the contrast of the tile.
-
-    assign product_x = 27'(force_x) * 27'($signed({1'b0, gain}));
-    assign product_y = 27'(force_y) * 27'($signed({1'b0, gain}));
-
     // The bounds are taken off the neighbour term here, in units of 64, so
     // that each numerator below is a sum of two terms.
 
@@ -125,8 +119,10 @@ module lss_lane_update (
     // which synthesis merged, so the netlist's registers no longer matched.
 
     always_ff @(posedge gclk) begin
-        force_term_x    <= saturate(product_x);
-        force_term_y    <= saturate(product_y);
+        gain_x_low      <= 23'(force_x) * 23'($signed({1'b0, gain[3:0]}));
+        gain_x_high     <= 23'(force_x) * 23'($signed({1'b0, gain[7:4]}));
+        gain_y_low      <= 23'(force_y) * 23'($signed({1'b0, gain[3:0]}));
+        gain_y_high     <= 23'(force_y) * 23'($signed({1'b0, gain[7:4]}));
         neighbour_x_g   <= neighbour_x;
         neighbour_y_g   <= neighbour_y;
         offset_low_x_g  <= 22'(neighbour_x) - (22'(low_x) <<< 2);
@@ -149,6 +145,21 @@ module lss_lane_update (
     // P - (hi + 1) + left. Both differences are formed on the numerator, where
     // the bound has no fraction bits, so the rounding of P is shared and
     // enters the loop adders as a carry.
+
+    // The product is saturated to 16 bits, so that one update moves a vertex
+    // by at most an eighth of a pixel whatever the contrast of the tile. The
+    // gain is applied as two partial products a stage earlier, because a
+    // whole product and its saturation in one cycle missed the period.
+
+    logic signed [26:0] product_x;
+    logic signed [26:0] product_y;
+    logic signed [15:0] force_term_x;
+    logic signed [15:0] force_term_y;
+
+    assign product_x    = 27'(gain_x_low) + (27'(gain_x_high) <<< 4);
+    assign product_y    = 27'(gain_y_low) + (27'(gain_y_high) <<< 4);
+    assign force_term_x = saturate(product_x);
+    assign force_term_y = saturate(product_y);
 
     logic signed [27:0] numerator_x;
     logic signed [27:0] numerator_y;
