@@ -663,11 +663,11 @@ routing (run record ``runs/2026-12-23-clock-tree.rst``). The lane strips
 stay near 61% after the tree, below the 70% at which the design review
 found the strips too crowded for the loop (finding DR-3).
 
-Release 1.1 keeps this floorplan with the first placement raised to
-62.3%, since global routing of the 56.5% trial used a quarter of the
-routing resource with no overflow. The core is 225.72 x 173.34 um and the
-die 227.88 x 175.50 um (39,993 um2) for the netlist of 14,502 um2
-(run record of the area runs, section 11).
+Release 1.1 keeps this floorplan with a first placement target of 63%,
+since global routing of the 56.5% trial used a quarter of the routing
+resource with no overflow. The core is 225.72 x 173.34 um and the die
+227.88 x 175.50 um (39,993 um2) for the netlist with the saturated force
+term of section 5.3, whose scan netlist has 15,884.5 um2 of cells.
 
 14. Power grid
 ==============

@@ -16,7 +16,7 @@ import odb
 # ----------------------------------------------------------------------------
 
 ASPECT = 1.3              # core width over height
-FIRST_PLACEMENT = 0.623   # utilisation of the scan netlist at first placement
+FIRST_PLACEMENT = 0.630   # utilisation of the scan netlist at first placement
 LANE_DENSITY = 0.55       # cell density of a lane strip at first placement
 SOUTH_DENSITY = 0.60      # cell density of the south band at first placement
 HALO = 2.16               # keep-out around every macro, eight sites
