@@ -17,7 +17,7 @@ import odb
 CHAINS = 16
 CHAIN_SPREAD = 0.10          # longest over shortest chain, less one
 HALO_UM = 2.0
-PLACED_UTILISATION = (58.0, 66.0)   # first placement at 62.3%, four points either side
+PLACED_UTILISATION = (59.0, 67.0)   # first placement at 63%, four points either side
 ROUTED_UTILISATION = 56.0
 ASPECT = (1.25, 1.35)
 TOP_SIGNAL_LAYER = "M7"
