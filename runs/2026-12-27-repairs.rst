@@ -1,0 +1,103 @@
+==================================================
+Relaxation and BUSY repairs, runs of 27 December
+==================================================
+
+1. RTL repairs
+==============
+
+Two defects of release 1.0's RTL were repaired together, so that the block
+is laid out once.
+
+The relaxation folded the mesh of high-contrast tiles at the reset gain.
+The cell error saturates at 32 times the area of an undisplaced cell, so
+the force term G F / 256 moved a vertex by several pixels in one update at
+the edge of a highlight, where a cell is 2 pixels wide. On the reference
+model, the highlight tile of the ``highlight`` case left 192 of 1,024 cells
+with an area of zero or less, and its summed area error grew from
+1,852,056 to 10,368,322 over the 16 iterations. The product G F is now
+saturated to 16 bits before the division (specification, section 5.3;
+design review, DR-26), which limits the force term of one update to an
+eighth of a pixel. With the repair the same tile ends unfolded with an
+area error of 1,741,385, and no tile of the 10,560 relaxations behind the
+specification's gain table folded.
+
+``STATUS.BUSY`` stayed high after a tile discarded on its own first beat
+(a first beat with ``target_tlast``), because the loader raised the tile
+start and the frame error in the same cycle and the sequencer gave the
+start priority. The loader now sends the error of such a tile one cycle
+after its start, through the error backlog that already counted a double
+discard. An exhaustive check of every sequence of nine beats of five kinds
+(none, first, first and last, middle, last) on a model of the framing
+logic found a backlog of at most one and every discarded tile counted
+once. That check is a scratch script and is not kept.
+
+The following table gives the checks of the repaired RTL, each run on this
+tree.
+
+=================================  ===========================================
+Check                              Result
+=================================  ===========================================
+Model tests                        34 pass; the new fold test fails 8 of its
+                                   16 cases on the unrepaired model
+Bench, regenerated vectors         16 of 16 items pass
+Bench on the unrepaired RTL        framing fails (``STATUS`` reads
+                                   00000102, expected 00000002), extremes
+                                   fails on the ``highlight`` tile
+Coverage                           100% of lines, 99.7% of branches
+Mutants                            28 of 30, 16 of 20 in control logic; the
+                                   six survivors of the release 1.1 RTL
+=================================  ===========================================
+
+2. Run p14a: the whole product in one stage
+===========================================
+
+The first form of the repair registered the saturated product one stage
+after the force, in place of the two partial products of the gain. Its
+netlist had 113,213 cells against 118,958 before the repair, and its
+floorplan a die of 224.64 x 173.34 um. At placement the new stage missed
+the period by far, and the repair of a placed copy
+(``make placed-timing``) did not close it:
+
+::
+
+    placed, before repair
+    worst slack max -452.84
+    ...
+    final |  0 |  2255 |  16 |  0 |  17 |  +0.0% | -277.175 | ... | 663 | g_lane\[1\].u_lane.u_update.force_term_y\[7\]$_DFF_P_/D
+
+Synthesis maps the 18 x 9-bit product as a chain of adders, one for each
+bit of the gain, and the saturation comes after it. The run was stopped in
+its clock tree stage. The partial products stay in their stage, as
+before, and the stage after sums them and saturates the sum ahead of the
+three numerators. This adds a 27-bit adder and the saturation to that
+stage, which before held a sum of three terms.
+
+3. Run p14b
+===========
+
+Run p14b is ``make gds NUM_CORES=8 ROUTE_CORES=12`` of the repaired RTL,
+with the functional constraints unchanged for the flow. Its netlist has
+122,169 cells (chip area 23,035 um2 with the macros) and is about 1% larger
+than the unrepaired one. At the first placement target of 62.3% the
+floorplan gave a die of 227.88 x 176.58 um (40,239 um2), over the release
+goal of 40,000 um2, so the target was raised to 63% and the die is
+227.88 x 175.50 um (39,993 um2) again, with a first placement of 62.6%.
+
+The placement was judged on a repaired copy (``make placed-timing``)
+before the clock tree stage finished. Every lane path met, with loop slack
+of +174.6 and +175.6 ps at SS, but 30 endpoints of the forward model's
+splat shares missed, by up to 74.0 ps:
+
+::
+
+    placed, after repair
+    worst slack max -74.01
+    tns max -1441.42
+    u_forward.share_upper[17]$_DFFE_PP_/D -74.01
+
+The path runs from the FIFO read pointer through the four-entry head
+multiplexer, whose select fans out to 46 bits, and the share's carry-save
+tree to its adder. Run nox623's repaired placement met every path by
++0.31 ps, so this path has no margin in any placement. The clock tree
+stage started its repair at -219.2 ps (459 endpoints) and ended at
+-27.6 ps (20 endpoints, all shares), with hold at its 10 ps margin.

@@ -73,11 +73,20 @@ clean checkout of `3bce315` rebuilds it, and `signoff run
 signoff/tulameen_lss.toml --release` there judges it. The locked bench and
 vectors are the same files in that commit.
 
+Version 1.0 has two defects that release 1.1 repairs. At the reset
+`RELAX_GAIN` its relaxation folds the mesh of high-contrast tiles, so that
+cells of a narrow highlight end with zero or negative area (design review,
+DR-26). `STATUS.BUSY` stays high after a tile that is discarded on its own
+first beat, until a later tile ends or a core reset. Its sign-off also held
+`scan_en` low in the functional mode, so the `scan_en` paths and their
+Liberty arcs were not signed off in that release.
+
 ### Release 1.1, in work
 
-Release 1.1 makes the same block smaller, with its function, rates and
-every target of version 1.0 unchanged, for a die of at most 40,000 um2
-(goals in `signoff/tulameen_lss.toml`). It is not released: no build of it
+Release 1.1 makes the same block smaller and repairs the two defects
+above, with its rates and every target of version 1.0 unchanged, for a die
+of at most 40,000 um2 (goals in `signoff/tulameen_lss.toml`). Its
+functional mode also times `scan_en` at sign-off, at its 50 ps budget. It is not released: no build of it
 has been signed off, and the release build from a clean checkout has not
 run. The work is in `runs/2026-12-25-area.rst` and
 `runs/2026-12-25-grid-study.rst`. The following table gives its figures
@@ -85,7 +94,11 @@ against version 1.0, each with the run that made it. Run nox623 was
 built stage by stage at NUM_CORES=4 and ROUTE_CORES=12; its databases were
 lost with its machine. Run p13a is `make gds` of the flow with the clock
 and design-rule edits after global route (commit `7bdd471`), at the same
-thread counts on a new machine, followed by the first ECO round.
+thread counts on a new machine, followed by the first ECO round. Runs
+p13a and nox623 are of the RTL before the two repairs. Run p14b is `make
+gds NUM_CORES=8 ROUTE_CORES=12` of the repaired RTL, with the first
+placement target raised to 63% to keep the die (record
+`runs/2026-12-27-repairs.rst`).
 
 | Figure | Release 1.0 (release-f) | Release 1.1 so far | Run |
 |---|---|---|---|
