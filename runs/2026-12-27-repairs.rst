@@ -101,3 +101,29 @@ tree to its adder. Run nox623's repaired placement met every path by
 +0.31 ps, so this path has no margin in any placement. The clock tree
 stage started its repair at -219.2 ps (459 endpoints) and ended at
 -27.6 ps (20 endpoints, all shares), with hold at its 10 ps margin.
+
+Run p14c, the same commit at NUM_CORES=4, was started beside p14b as a
+second sample of the placement. Its clock tree repair read -155.8 to
+-198.4 ps on the same share registers after 300 moves, as p14b's had, and
+it was stopped there to leave the memory to p14b's detailed route. The
+share paths are therefore not a matter of the thread count.
+
+Global route ran its repair to -26.9 ps (90 endpoints), the setup repair
+swapped 3,632 cells to a faster flavour, and the hold repair that followed
+started from 1,000 endpoints and -67.7 ps on a scan path into
+``u_forward.blur_write_addr[2]``. The edits after global route then moved
+port registers of 29 leaf nets (p13a: 3) onto their own leaf buffers and
+took two buffers out of the ``axil_clk`` root chain:
+
+::
+
+    post_grt: 29 port register groups moved, 0 undone
+    post_grt: axil_clk mean arrival 9.0 ps after clk's
+    post_grt: axil_clk_match_1116415 taken out, axil_clk mean arrival -14.8 ps after clk's
+    post_grt: axil_clk_match_1016414 taken out, axil_clk mean arrival -39.2 ps after clk's
+    post_grt: 3 slew and 0 capacitance violations after the repair
+    worst slack max -17.5
+    worst slack min 9.9
+
+The flow's own reading on the global routes is therefore -17.5 ps of setup
+and +9.9 ps of hold (p13a: -9.4 and +8.9), with no overflow.
