@@ -282,7 +282,9 @@ Ports                                           Dir  Clock       Budget    Drive
 the macro, because its tree reaches every scan flip-flop within the period.
 Sign-off times it in the functional mode at this budget, at SS and FF, to
 every scan flip-flop and to the test enable of every clock gate, so the
-switch from shift to capture settles within one ``clk`` period.
+switch from shift to capture settles within one ``clk`` period. The
+sign-off of release 1.0 held ``scan_en`` low in this mode, so for that
+release its budget, its paths and its Liberty arcs are not signed off.
 The reset pins are driven by the same cell and timed as in section 4. In scan
 shift every port but the resets gets 2 ns outside the macro on the 5 ns
 period, and ``scan_en`` is held at 1.
