@@ -127,3 +127,34 @@ took two buffers out of the ``axil_clk`` root chain:
 
 The flow's own reading on the global routes is therefore -17.5 ps of setup
 and +9.9 ps of hold (p13a: -9.4 and +8.9), with no overflow.
+
+Detailed route ended with 0 violations after 4,324 s at 12 threads (peak
+38.4 GB), and the run reached GDS at 04:35 UTC, 3 h 37 min after its
+floorplan. The stage times in seconds were: placement 1,480, clock tree
+1,285, global route with its repairs and edits 4,771, detailed route 4,324
+and the final report 503. The loop-slack stage passed (SS +150.66 and
++138.86 ps, FF +479.10 and +480.70 ps).
+
+A partial sign-off run (``--only parasitics,slack,clocks,electrical``) on
+the final database, before the ECO rounds, read:
+
+::
+
+    FAIL  slack        33 of 36 items passed
+      fail setup/func/SS: -0.019859 ns, u_sequencer.ld_enable$_SDFF_PP1_/QN to
+           u_flux_ram.u_macro/addr_in[2]; 7 of 46331 endpoints miss, by 0.03748 ns in all
+      fail hold/func/FF: -0.003987 ns, u_loader.ld_tile_tag[7]$_DFFE_PP_/QN to
+           u_sequencer.tile_tag[7]$_DFFE_PP_/D; 1 of 46329 endpoints miss
+    FAIL  electrical   7 of 13 items passed
+      fail slew/func/SS: 21 pins over; worst _183958_/A1 0.3056 ns (at most 0.288)
+      fail slew/func/FF: 5 pins over; worst clkbuf_leaf_190_gclk_forward/A 0.2974 ns
+
+The functional mode now times ``scan_en`` (its effective SDC gives the
+port a 50 ps input delay and no case analysis), and no ``scan_en`` path is
+among the misses. Three of the pins over the slew limit at TT and FF are
+inputs of leaf buffers of the forward model's gated clock, which the ECO
+rounds' design repair does not reach, and which are left to the swap stage.
+``doc/figures/p14b-routed.png`` shows the final database before the ECO
+rounds (``make picture``). The forward model, orange, lies in two parts,
+west of the south memories and in the north-east, which is where its
+share paths run long.
