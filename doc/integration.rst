@@ -252,7 +252,8 @@ The source of the target stream must send ``target_tuser[0]`` on the first
 beat of every tile and a tile number in ``target_tuser[8:1]``. The macro does
 not number tiles itself. Every port is registered directly behind its pin.
 
-The signed-off budgets of the functional mode are listed below. Each budget is
+The budgets of the functional mode are listed below, each signed off but that
+of ``scan_en``, as the paragraph after the table explains. Each budget is
 the part of the clock period that the chip may take outside the macro,
 counted from the mean clock arrival at the macro's registers (section 3). An
 input may reach its pin up to the budget after that arrival, and an output
@@ -280,14 +281,17 @@ Ports                                           Dir  Clock       Budget    Drive
 
 ``scan_en`` must come from a register of the chip's test controller beside
 the macro, because its tree reaches every scan flip-flop within the period.
-Sign-off times it in the functional mode at this budget, at SS and FF, to
-every scan flip-flop and to the test enable of every clock gate, so the
-switch from shift to capture settles within one ``clk`` period. The
-sign-off of release 1.0 held ``scan_en`` low in this mode, so for that
-release its budget, its paths and its Liberty arcs are not signed off.
+The flow times ``scan_en`` at this budget, and the Liberty models carry its
+arcs. Sign-off holds it low in the functional mode, because the port-skew
+rule would otherwise take every scan flip-flop as a port register, so the
+50 ps budget itself is not signed off. Sign-off times ``scan_en`` in the
+shift mode instead, at the tester's budget of 2 ns on the 5 ns period, at
+SS and FF, to every scan flip-flop and to the test enable of every clock
+gate. The sign-off of release 1.0 held ``scan_en`` at a constant in both
+modes, so for that release its paths are not signed off at all.
 The reset pins are driven by the same cell and timed as in section 4. In scan
 shift every port but the resets gets 2 ns outside the macro on the 5 ns
-period, and ``scan_en`` is held at 1.
+period, ``scan_en`` among them.
 
 6. Supplies and power
 =====================
@@ -438,7 +442,8 @@ derates, clock uncertainty or port budgets, which the chip applies itself.
 Setup and hold at the inputs are single values taken with ideal input edges,
 so the chip's own input slew is not reflected in them. ``scan_en`` is not held
 in the models, so the scan paths and its own setup and hold arcs are
-included and compared with the block's own timing like every other input. The timing through the SRAMs
+included. The views check compares them with the block's own timing under
+the same constraints, with ``scan_en`` free. The timing through the SRAMs
 rests on the typical-only abstracts and is an estimate at both corners.
 
 8. Scan

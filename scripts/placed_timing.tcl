@@ -28,6 +28,7 @@ foreach ram {fakeram7_128x64 fakeram_256x64 fakeram_256x128} {
 read_db $::env(PLACED_ODB)
 set ::env(SIGNOFF_MODE) func
 read_sdc constraints/func.sdc
+set_case_analysis 0 [get_ports scan_en]
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}
 estimate_parasitics -placement

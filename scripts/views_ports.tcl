@@ -12,8 +12,8 @@ foreach file $::env(VIEWS_LIBERTY) {
 read_db $::env(VIEWS_ODB)
 read_spef $::env(VIEWS_SPEF)
 
-# Sign-off reads the SDC with its mode set
-set ::env(SIGNOFF_MODE)   func
+# The models are written with scan_en free, as the flow times it, so the
+# mode is left unset here and the scan paths are compared too.
 set ::env(SIGNOFF_CORNER) [string toupper $::env(VIEWS_CORNER)]
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
