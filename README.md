@@ -77,16 +77,18 @@ Version 1.0 has two defects that release 1.1 repairs. At the reset
 `RELAX_GAIN` its relaxation folds the mesh of high-contrast tiles, so that
 cells of a narrow highlight end with zero or negative area (design review,
 DR-26). `STATUS.BUSY` stays high after a tile that is discarded on its own
-first beat, until a later tile ends or a core reset. Its sign-off also held
-`scan_en` low in the functional mode, so the `scan_en` paths and their
-Liberty arcs were not signed off in that release.
+first beat, until a later tile ends or a core reset. Its sign-off held
+`scan_en` at a constant in both modes, so the `scan_en` paths were not
+signed off in that release, and the views check did not compare its
+Liberty arcs.
 
 ### Release 1.1, in work
 
 Release 1.1 makes the same block smaller and repairs the two defects
 above, with its rates and every target of version 1.0 unchanged, for a die
 of at most 40,000 um2 (goals in `signoff/tulameen_lss.toml`). Its
-functional mode also times `scan_en` at sign-off, at its 50 ps budget. It is not released: no build of it
+sign-off also times `scan_en`, in the shift mode at the tester's budget
+(integration notes, section 5). It is not released: no build of it
 has been signed off, and the release build from a clean checkout has not
 run. The work is in `runs/2026-12-25-area.rst` and
 `runs/2026-12-25-grid-study.rst`. The following table gives its figures
