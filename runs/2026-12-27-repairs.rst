@@ -158,3 +158,38 @@ rounds' design repair does not reach, and which are left to the swap stage.
 rounds (``make picture``). The forward model, orange, lies in two parts,
 west of the south memories and in the north-east, which is where its
 share paths run long.
+
+4. ``scan_en`` at sign-off
+==========================
+
+With ``scan_en`` free in the functional mode at sign-off, the partial run
+above also failed ``clocks``. The port-skew rule takes every register that
+an input reaches as a port register, so all 15,020 scan flip-flops became
+port registers of ``clk``:
+
+::
+
+    fail port_skew/func/SS/clk: 0.15207 ns (at most 0.04705),
+         u_forward.blur_write_addr[4]$_DFFE_PP_/CLK at 0.496, mean 0.3439;
+         340 of 15020 port registers over
+
+The skew of the whole tree cannot meet the 47.05 ps of the port
+registers. The functional mode therefore holds ``scan_en`` low at sign-off
+again, and the shift mode times it in its place, at the tester's 2 ns of
+the 5 ns period. There the port-skew bound is 250 ps, and the same
+database read 42.2 ps over the shift mode's 302 port registers. The views
+check reads the functional SDC as the models were written, with
+``scan_en`` free, so that it compares the ``scan_en`` arcs as well. The
+50 ps functional budget of ``scan_en`` is the flow's and the models', and
+is not judged by sign-off.
+
+5. First ECO round
+==================
+
+``make eco NUM_CORES=8 ROUTE_CORES=12`` ran from 04:36 to 05:33 UTC. It
+started from the flow's reading of -19.9 ps setup, -5.0 ps hold and 21
+slew violations, inserted 32 buffers on 44 nets for slew, split 2 long
+wires, repaired setup to +5.0 ps with 72 resized cells and 11 buffers, and
+inserted 196 hold buffers. 1,272 nets were routed again with 0 violations
+left after the fifth pass. Loop slack passed (SS +150.66 and +138.80 ps,
+FF +479.10 and +480.65 ps).
