@@ -193,3 +193,35 @@ wires, repaired setup to +5.0 ps with 72 resized cells and 11 buffers, and
 inserted 196 hold buffers. 1,272 nets were routed again with 0 violations
 left after the fifth pass. Loop slack passed (SS +150.66 and +138.80 ps,
 FF +479.10 and +480.65 ps).
+
+A partial sign-off run on the round's database, with ``scan_en`` timed in
+the shift mode, read:
+
+::
+
+    FAIL  electrical   7 of 13 items passed
+      fail slew/func/SS: 8 pins over; worst _185257_/C 0.2999 ns (at most 0.288),
+           clkbuf_leaf_190_gclk_forward/A 0.2979 ns (at most 0.288)
+      fail slew/func/FF: 3 pins over; worst clkbuf_leaf_190_gclk_forward/A 0.2961 ns
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+
+The worst slack of each mode and corner, read from its path reports, is
+given in the following table in ps.
+
+=====  ======  =====  =====  =====
+Mode   Check   SS     TT     FF
+=====  ======  =====  =====  =====
+func   setup   +1.8   +127.1 +173.9
+func   hold    +28.3  +15.8  +7.6
+shift  setup   +2054  +2204  +2280
+shift  hold    +28.3  +15.8  +7.6
+=====  ======  =====  =====  =====
+
+Setup and hold therefore pass in both modes, with the hand-off's +6 ps of
+hold kept at FF. The slew misses are five signal pins at SS, left to the
+second round's design repair, and the inputs of three leaf buffers of the
+forward model's gated clock, whose net runs 56 um from its
+``BUFx12_ASAP7_75t_L`` driver (``clkbuf_5_13_0_gclk_forward``) to the far
+part of the forward model. The clocks check of this run had not ended when
+this was written.
