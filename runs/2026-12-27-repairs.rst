@@ -219,9 +219,10 @@ shift  hold    +28.3  +15.8  +7.6
 =====  ======  =====  =====  =====
 
 Setup and hold therefore pass in both modes, with the hand-off's +6 ps of
-hold kept at FF. The slew misses are five signal pins at SS, left to the
-second round's design repair, and the inputs of three leaf buffers of the
-forward model's gated clock, whose net runs 56 um from its
-``BUFx12_ASAP7_75t_L`` driver (``clkbuf_5_13_0_gclk_forward``) to the far
-part of the forward model. The clocks check of this run had not ended when
+hold kept at FF. The slew misses are two signal pins at SS (``_185257_/C``
+299.9 ps, ``_219016_/B`` 290.9 ps), left to the second round's design
+repair, and the inputs of six leaf buffers of the forward model's gated
+clock at SS (three at TT and FF, up to 297.9 ps). Five of them hang on one
+net, which runs 56 um from its ``BUFx12_ASAP7_75t_L`` driver
+(``clkbuf_5_13_0_gclk_forward``) to the far part of the forward model. The clocks check of this run had not ended when
 this was written.
