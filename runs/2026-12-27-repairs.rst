@@ -176,8 +176,8 @@ port registers of ``clk``:
 The skew of the whole tree cannot meet the 47.05 ps of the port
 registers. The functional mode therefore holds ``scan_en`` low at sign-off
 again, and the shift mode times it in its place, at the tester's 2 ns of
-the 5 ns period. There the port-skew bound is 250 ps, and the same
-database read 42.2 ps over the shift mode's 302 port registers. The views
+the 5 ns period. There the port-skew bound is 250 ps, which the tree
+meets over all 15,020 scan flip-flops (section 5). The views
 check reads the functional SDC as the models were written, with
 ``scan_en`` free, so that it compares the ``scan_en`` arcs as well. The
 50 ps functional budget of ``scan_en`` is the flow's and the models', and
@@ -224,5 +224,8 @@ hold kept at FF. The slew misses are two signal pins at SS (``_185257_/C``
 repair, and the inputs of six leaf buffers of the forward model's gated
 clock at SS (three at TT and FF, up to 297.9 ps). Five of them hang on one
 net, which runs 56 um from its ``BUFx12_ASAP7_75t_L`` driver
-(``clkbuf_5_13_0_gclk_forward``) to the far part of the forward model. The clocks check of this run had not ended when
-this was written.
+(``clkbuf_5_13_0_gclk_forward``) to the far part of the forward model. The clocks check passed 16 of 16 items. The port skew of ``clk`` is
+42.5 ps at SS against 47.05 ps in the functional mode, over its 302 port
+registers, and 151.9 ps against 250 ps in the shift mode, where ``scan_en``
+makes all 15,020 scan flip-flops port registers. Clock slew is at most
+41.6 ps at TT.
