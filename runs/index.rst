@@ -57,6 +57,10 @@ nox623       2      GDS            -14.4     -107.4    -6.1       0         not 
 nox623       2      ECO, DRT-1231  not run   not run   not run    not read  not run  39,993 die
 p13a         2      GDS            -26.3     -129      -3.5       0         not run  39,993 die
 p13a         2      ECO round 1    -8.8      -9.9      +5.4       not read  not run  39,993 die
+p14a         2      placement      -277.2    -23,254.8 not run    not run   not run  38,939 die
+p14b         2      GDS            -19.9     -37.5     -4.0       0         not run  39,993 die
+p14b         2      ECO round 1    +1.8      0         +7.6       not read  not run  39,993 die
+p14c         2      clock tree     not read  not read  not read   not run   not run  39,993 die
 ===========  =====  =============  ========  ========  =========  ========  =======  ============
 
 Area includes the macros. place-b's slack is after a repair pass on the
@@ -92,7 +96,11 @@ its databases equal release-f's as far as it ran.
 eco-a to eco-c stopped before a routed database.
 p13a's figures come from partial sign-off runs (slack, clocks, electrical)
 on its routed database before the ECO rounds and after the first; the
-round's incremental global route was not read for overflow.
+round's incremental global route was not read for overflow. p14a to p14c
+are runs of the RTL with the saturated force term and the loader's later
+error pulse (record ``2026-12-27-repairs.rst``). p14a's figure is after a
+repair on a placed copy, and p14c was stopped in its clock tree stage.
+p14b's figures come from partial sign-off runs like p13a's.
 The map runs are synthesis runs of the area recovery, whose area is the
 synthesised cell area without macros; the area and clock-a runs are
 placements and clock-tree stages of it, whose area is the core that the
@@ -107,5 +115,5 @@ Records:
 ``2026-12-23-rebuild.rst``, ``2026-12-23-closure.rst``,
 ``2026-12-24-release-c.rst``, ``2026-12-24-release-d.rst``,
 ``2026-12-24-release-e.rst``, ``2026-12-24-release-f.rst``,
-``2026-12-25-release-g.rst``, ``2026-12-25-area.rst`` and
-``2026-12-25-grid-study.rst``.
+``2026-12-25-release-g.rst``, ``2026-12-25-area.rst``,
+``2026-12-25-grid-study.rst`` and ``2026-12-27-repairs.rst``.

@@ -128,10 +128,16 @@ placement target raised to 63% to keep the die (record
 | `axil_clk` against `clk`, SRAM clocks | -4.7 ps; +36.3 ps | +36.3 ps (nox623, over the report's 30); +12.7 ps, SRAM pins within 45.8 ps of their registers (p13a) | `make clock-report` |
 | First ECO round | repair, route, GDS | repair to +5.4 ps setup and the 10 ps hold margin (267 hold buffers); its detailed route stopped on DRT-1231 (a scan-enable pin without access point) | nox623 |
 | First ECO round, with the edits after global route | repair, route, GDS | 276 hold buffers, 0 route violations; sign-off reads setup -8.8 ps at SS (2 endpoints), hold +5.4 ps at FF (under the hand-off's +6 ps; an SRAM write-data pin, estimate), 2 pins over 288 ps (298.0 ps at worst), clocks pass | p13a, partial sign-off run |
+| Repaired RTL: synthesis and floorplan | 45,868 um2 die | 122,169 cells; die 227.88 x 175.50 um (39,993 um2) at a first placement target of 63% | p14b |
+| Repaired RTL: global route with the edits after it | no overflow | no overflow, 26.2% of the resource; 29 port-register leaves moved, two `axil_clk` root buffers taken out; setup -17.5 ps, hold +9.9 ps on the global routes | p14b |
+| Repaired RTL: detailed route, loop slack | 0 violations | 0 violations in 4,324 s at 12 threads; loop slack +150.7 and +138.9 ps at SS | p14b |
+| Repaired RTL: sign-off before the ECO rounds | pass | setup -19.9 ps at SS (7 endpoints), hold -4.0 ps at FF (1), 21 pins over 288 ps | p14b, partial sign-off run |
+| Repaired RTL: first ECO round | repair, route, GDS | 196 hold buffers, 32 slew buffers, 0 route violations; sign-off slack passes in both modes (setup +1.8 ps at SS, hold +7.6 ps at FF), clocks pass (port skew 42.5 ps against 47.05; `scan_en` in the shift mode 151.9 ps against 250), 8 pins over 288 ps at SS (worst 299.9 ps; six are leaf-buffer inputs of the forward model's gated clock) | p14b, partial sign-off run |
 | Later ECO rounds, views, complete sign-off | as signed off | not run | |
 
 `doc/figures/nox623-routed.png` is nox623's final database before the ECO
-rounds, and `doc/figures/p13a-routed.png` p13a's, every cell coloured by
+rounds, `doc/figures/p13a-routed.png` p13a's and
+`doc/figures/p14b-routed.png` p14b's, every cell coloured by
 its unit (`make picture`).
 
 The area saving comes from the floorplan: the first placement is raised
