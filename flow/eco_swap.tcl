@@ -99,12 +99,19 @@ if {[llength $violators] == 0} {
     puts "eco_swap: nothing to swap, the stage keeps its starting database"
     exit 0
 }
+# Several pins over a limit can share one driver, which is swapped once.
 set swapped 0
+set done [dict create]
 foreach pin_name $violators {
     set inst [lss_driver $pin_name]
     if {$inst eq ""} {
         error "eco_swap: no driver found for $pin_name"
     }
+    if {[dict exists $done [$inst getName]]} {
+        puts "eco_swap: $pin_name, driver [$inst getName] already swapped"
+        continue
+    }
+    dict set done [$inst getName] 1
     set master [$inst getMaster]
     set name [$master getName]
     if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin_name]} {
