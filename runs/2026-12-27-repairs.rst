@@ -229,3 +229,35 @@ net, which runs 56 um from its ``BUFx12_ASAP7_75t_L`` driver
 registers, and 151.9 ps against 250 ps in the shift mode, where ``scan_en``
 makes all 15,020 scan flip-flops port registers. Clock slew is at most
 41.6 ps at TT.
+
+6. Second ECO round and swap stage
+==================================
+
+``make eco2 eco-swap NUM_CORES=8 ROUTE_CORES=12`` ran from 05:34 UTC. The
+second round started from the flow's reading of +1.8 ps setup, +7.2 ps
+hold and 8 slew violations, inserted one buffer on 15 nets, resized three
+cells for setup and inserted 8 hold buffers (margin 11 ps). 1,410 nets were
+routed again, with 0 violations after the sixth pass, and loop slack
+passed (SS +150.68 and +138.73 ps, FF +479.11 and +480.62 ps). The round's
+design repair, which judges wires by estimate, left the two signal pins
+over the limit.
+
+The swap stage then stopped at the second of the clock pins, whose driver
+it had already swapped (``BUFx12_ASAP7_75t_SL`` has no twin of its own).
+With the script mended to swap a shared driver once, it swapped
+``_185256_`` (AO21x1), ``_219015_`` (NOR2x1) and
+``clkbuf_5_13_0_gclk_forward`` (BUFx12) to their SLVT twins, which cleared
+both signal pins and every clock pin at SS, but three leaf-buffer inputs
+stay over the limit at FF, where the wire dominates:
+
+::
+
+    eco_swap: 3 drivers swapped, worst hold 9.419 ps
+    Pin clkbuf_leaf_190_gclk_forward/A ^ (corner fast)  slew 295.06  Slack -7.06 (VIOLATED)
+    Pin clkbuf_leaf_191_gclk_forward/A ^ (corner fast)  slew 294.61  Slack -6.61 (VIOLATED)
+    Pin clkbuf_leaf_200_gclk_forward/A ^ (corner fast)  slew 293.19  Slack -5.19 (VIOLATED)
+
+The stage writes no database when a pin is still over, so the second
+round's database (``eco2``) is p14b's best. The clock net needs a buffer
+near its far leaves, a change to the tree that an ECO round would then
+have to repair around; it was not made in this session.
