@@ -219,8 +219,8 @@ Open, and known weaknesses:
 - Release 1.1: the fractional-strength cells, which were to give most of
   the area, are barred again in synthesis because every netlist mapped with
   them missed setup once placed (area record, sections 10 and 11); the die
-  goal is reached by utilisation alone (62.3% first placement, 64.3%
-  routed), which leaves less room for later repair; the RTL rewrites save
+  goal is reached by utilisation alone (a first placement target of 63%
+  since the RTL repairs, 62.3% before), which leaves less room for later repair; the RTL rewrites save
   no cell area with the whole-strength cells; the clock tree stage leaves
   the ungated tree's latest leaves (the divider's port registers at the
   east edge) up to 66 ps after the divider's gated leaves at FF (run nox,
@@ -237,6 +237,24 @@ Open, and known weaknesses:
   proved (design review, section 2).
 - CI now runs the unit checks of release 1.1 (about 30 minutes more) and
   takes well over an hour at eight threads, against an aim of 20 minutes.
+- The repaired relaxation: the gains at which it stays unfolded and
+  reduces the area error rest on 10,560 runs of the reference model over
+  eight tile classes, not on a proof, and gains between 0x48 and 0x60 were
+  not run (specification, section 5.3). No test case now reaches an
+  interior bound of the lane loop (section 5.4), so the bench no longer
+  exercises those clamps.
+- The `BUSY` test reads `STATUS` from 10 cycles after the discarded beat
+  and about every 8 cycles through a tile, so a `BUSY` that fell a few
+  cycles late, or a glitch of a few cycles, would pass. Only the two-lane
+  vectors are streamed; `tests/cases_l4/highlight` is not used.
+- Run p14b, the layout of the repaired RTL, is not signed off. Three
+  leaf-buffer inputs of the forward model's gated clock stay at 293 to
+  295 ps at FF after the swap stage, on one clock net that runs 56 um to
+  the far part of the forward model, which the placer split in two. The
+  forward model's share paths had no margin in its placement (-27.6 ps
+  after the clock tree stage, met after the first ECO round). No complete
+  sign-off run, views or own checks have run on it (repairs record,
+  sections 5 and 6).
 
 ## Use
 
