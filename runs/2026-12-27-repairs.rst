@@ -261,3 +261,45 @@ The stage writes no database when a pin is still over, so the second
 round's database (``eco2``) is p14b's best. The clock net needs a buffer
 near its far leaves, a change to the tree that an ECO round would then
 have to repair around; it was not made in this session.
+
+7. Sign-off of the second round's database
+==========================================
+
+Two partial sign-off runs ran on the second round's database (variant
+``eco2``), one for the layout checks and one for timing and the electrical
+rules. They read:
+
+::
+
+    PASS  grid         7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   antenna      the kit has no antenna rules
+    figures: wire_length_um=7.3741e+05 power_mw=90.24
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    FAIL  electrical   7 of 13 items passed
+      fail slew/func/SS: 8 pins over; worst _185257_/C 0.2999 ns (at most 0.288)
+      fail slew/func/FF: 5 pins over; worst clkbuf_leaf_190_gclk_forward/A 0.2965 ns
+
+The static drop is 0.69% on ``VDD`` and 0.80% on ``VSS``. The workload
+power of 90.24 mW is 0.2 mW over the release goal of 90.04 mW. The worst
+slack of each mode and corner, from the path reports, is given in the
+following table in ps.
+
+=====  ======  =====  =====  =====
+Mode   Check   SS     TT     FF
+=====  ======  =====  =====  =====
+func   setup   +5.2   +126.1 +173.9
+func   hold    +30.6  +16.6  +9.4
+shift  setup   +2054  +2204  +2280
+shift  hold    +30.6  +16.6  +9.4
+=====  ======  =====  =====  =====
+
+The checks of function, logic, crossings, goals and views did not run on
+p14b, and the database with the swapped drivers was not written, since
+the swap stage stopped.
