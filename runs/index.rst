@@ -60,6 +60,7 @@ p13a         2      ECO round 1    -8.8      -9.9      +5.4       not read  not 
 p14a         2      placement      -277.2    -23,254.8 not run    not run   not run  38,939 die
 p14b         2      GDS            -19.9     -37.5     -4.0       0         not run  39,993 die
 p14b         2      ECO round 1    +1.8      0         +7.6       not read  not run  39,993 die
+p14b         2      ECO round 2    +5.2      0         +9.4       not read  0        39,993 die
 p14c         2      clock tree     not read  not read  not read   not run   not run  39,993 die
 ===========  =====  =============  ========  ========  =========  ========  =======  ============
 
