@@ -282,11 +282,14 @@ rules. They read:
     figures: wire_length_um=7.3741e+05 power_mw=90.24
     PASS  parasitics   3 of 3 items passed
     PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
     FAIL  electrical   7 of 13 items passed
       fail slew/func/SS: 8 pins over; worst _185257_/C 0.2999 ns (at most 0.288)
       fail slew/func/FF: 5 pins over; worst clkbuf_leaf_190_gclk_forward/A 0.2965 ns
 
-The static drop is 0.69% on ``VDD`` and 0.80% on ``VSS``. The workload
+The port skew of ``clk`` is 42.6 ps at SS against 47.05 ps, and 151.8 ps
+against 250 ps over the 15,020 port registers of the shift mode. The
+static drop is 0.69% on ``VDD`` and 0.80% on ``VSS``. The workload
 power of 90.24 mW is 0.2 mW over the release goal of 90.04 mW. The worst
 slack of each mode and corner, from the path reports, is given in the
 following table in ps.
