@@ -303,6 +303,27 @@ shift  setup   +2054  +2204  +2280
 shift  hold    +30.6  +16.6  +9.4
 =====  ======  =====  =====  =====
 
-The checks of function, logic, crossings, goals and views did not run on
-p14b, and the database with the swapped drivers was not written, since
+A third partial run (``--only
+lock,design,bench,gatesim,size,equiv,rtl,structure,crossings``) on the same
+database passed every check but ``crossings``:
+
+::
+
+    PASS  bench        16 of 16 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  crossings    4 of 5 items passed
+      fail unlisted/shift: 2 crossings with no [[crossing]] entry: axil_rst_n
+           (asynchronous) to u_axil_rst_sync.rst_meta (clk), rst_n (asynchronous)
+           to u_rst_sync.rst_meta (clk)
+
+With ``scan_en`` held at 1 the synchronisers' first stages took their scan
+input in the shift mode, so the reset pins crossed nowhere there. With
+``scan_en`` timed, their functional inputs are live in that mode as well,
+and the reset crossing got an entry of its own for the shift mode. The
+crossings check then passed 6 of 6 items on the same database.
+
+Coverage, mutants, the goals, the faults and the views check did not run
+on p14b, and the database with the swapped drivers was not written, since
 the swap stage stopped.

@@ -87,6 +87,14 @@ from   = ["rst_n", "axil_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into the two-flop synchroniser of its clock"
 
+# The shift mode leaves scan_en free, so the synchronisers' functional
+# inputs are live there too.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["shift"]
+reason = "asynchronous reset pins, each into the two-flop synchroniser of its clock, with scan_en timed in the shift mode"
+
 # ----------------------------------------------------------------------------
 # Inserted logic
 # ----------------------------------------------------------------------------
