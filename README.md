@@ -135,6 +135,7 @@ placement target raised to 63% to keep the die (record
 | Repaired RTL: first ECO round | repair, route, GDS | 196 hold buffers, 32 slew buffers, 0 route violations; sign-off slack passes in both modes (setup +1.8 ps at SS, hold +7.6 ps at FF), clocks pass (port skew 42.5 ps against 47.05; `scan_en` in the shift mode 151.9 ps against 250), 8 pins over 288 ps at SS (worst 299.9 ps; six are leaf-buffer inputs of the forward model's gated clock) | p14b, partial sign-off run |
 | Repaired RTL: second ECO round and swap stage | repair, route, GDS, swaps | 8 hold buffers, 0 route violations; sign-off slack and clocks pass (setup +5.2 ps at SS, hold +9.4 ps at FF, port skew 42.6 ps against 47.05), 8 pins over 288 ps at SS and 5 at FF; the swap stage clears the signal pins but leaves three clock leaf inputs at 293 to 295 ps at FF and writes no database | p14b, partial sign-off run |
 | Repaired RTL: layout checks | pass | grid, macros, LVS, routing and DRC pass; power 90.24 mW (goal 90.04); static drop 0.69% VDD, 0.80% VSS | p14b second round, partial sign-off run |
+| Repaired RTL: logic checks | pass | bench (16), gatesim (24), equiv, rtl, size, structure pass; crossings passes once the reset crossing is also listed for the shift mode | p14b second round, partial sign-off runs |
 | Views, own checks, complete sign-off on the repaired RTL | as signed off | not run | |
 
 `doc/figures/nox623-routed.png` is nox623's final database before the ECO
