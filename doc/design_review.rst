@@ -420,7 +420,10 @@ Survivor  Change, and why no output changes
 With the force-term saturation of DR-26 and the loader's later error pulse
 for a tile discarded on its own first beat, the bench passed on the
 regenerated vectors, and the mutant check passed its bars at 28 of 30 and
-16 of 20, with the same six survivors. Their modules are unchanged, and the
+16 of 20, with the same six survivors. A second run of the check on the
+committed bench passed at 27 of 30 and 16 of 20, with mutant 15 (the
+divider's clock gate shut during reset, numbered 14 before) a survivor as
+well, so its catch by the power_up run still depends on the random start. Their modules are unchanged, and the
 slice proofs were not run again. Coverage reached 100% of lines and 99.7%
 of branches. The framing run reads ``STATUS`` after a one-beat tile, after
 a first beat with ``tlast`` that cuts a tile short, and throughout a good
