@@ -422,7 +422,7 @@ for a tile discarded on its own first beat, the bench passed on the
 regenerated vectors, and the mutant check passed its bars at 28 of 30 and
 16 of 20, with the same six survivors. A second run of the check on the
 committed bench passed at 27 of 30 and 16 of 20, with mutant 15 (the
-divider's clock gate shut during reset, numbered 14 before) a survivor as
+divider's clock gate shut during reset, the change of mutant 14 of the earlier draws) a survivor as
 well, so its catch by the power_up run still depends on the random start. Their modules are unchanged, and the
 slice proofs were not run again. Coverage reached 100% of lines and 99.7%
 of branches. The framing run reads ``STATUS`` after a one-beat tile, after
