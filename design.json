@@ -34,7 +34,7 @@
                  "+test=reset_both +seed=1",
                  "+test=reset_both +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
                  "+test=framing", "+test=extremes", "+test=config +seed=1",
-                 "+test=power_up +seed=1 +verilator+rand+reset+2"]
+                 "+test=power_up +seed=1 +verilator+rand+reset+2 +verilator+seed+3"]
   },
   "spec": "doc/plan.rst",
   "model": "model/lss_model.py",

@@ -246,11 +246,12 @@ Open, and known weaknesses:
   not run (specification, section 5.3). No test case now reaches an
   interior bound of the lane loop (section 5.4), so the bench no longer
   exercises those clamps.
-- The mutant check of the repaired RTL passed at 28 of 30 and 16 of 20
-  in one run and at 27 of 30 and 16 of 20 in a second on the committed
-  bench, where mutant 15 (the divider's clock gate shut during reset)
-  survived as well: only the power_up run's random start catches it, and
-  no better test has been written for it (design review, section 2).
+- Mutant 15 (the divider's clock gate shut during reset) shows only from
+  a random start in which the divider is busy and `own_divide` low at the
+  first reset edge, so no test from a proper reset catches it. The
+  power_up run starts from Verilator seed 3, which catches it (7 of 10
+  seeds did in the mutant check's build); the catch rests on that seed
+  (design review, section 2).
 - The `BUSY` test reads `STATUS` from 10 cycles after the discarded beat
   and about every 8 cycles through a tile, so a `BUSY` that fell a few
   cycles late, or a glitch of a few cycles, would pass. Only the two-lane
