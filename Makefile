@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route gds eco eco-run eco-route eco-keep eco-swap-finish eco2 eco-swap eco-swap-run eco3 ci-place check-floorplan check-placed loop-slack early clean-flow
+.PHONY: synth floorplan place cts grt route gds eco eco-run eco-route eco-keep eco-swap-finish eco2 eco-clock eco-clock-run eco-swap eco-swap-run eco3 eco-power eco-power-run ci-place check-floorplan check-placed loop-slack early clean-flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -168,11 +168,49 @@ eco2:
 	$(MAKE) --no-print-directory eco ECO_START=$(ECO_RESULTS) ECO_VARIANT=$(ECO2_VARIANT) \
 		ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES)
 
+# Clock nets whose routed wires still break the slew limit after the second
+# round are split, each by one clock buffer among its far loads
+# (flow/eco_clock.tcl), and the split nets are routed again. The stage
+# repairs no timing; the swap stage and the third round come after it.
+CLOCK_VARIANT = eco2c
+ECO2_START    = $(WORK)/results/asap7/tulameen_lss/$(ECO2_VARIANT)
+CLOCK_RESULTS = $(WORK)/results/asap7/tulameen_lss/$(CLOCK_VARIANT)
+
+CLOCK_INPUTS  = $(addprefix $(ECO2_START)/6_final.,odb sdc spef) flow/eco_clock.tcl flow/eco_route.tcl flow/config.mk
+CLOCK_VALUES  = DONT_USE="$(DONT_USE)" NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES)
+CLOCK_OUTPUTS = $(addprefix $(CLOCK_RESULTS)/6_final.,odb sdc spef gds) $(CLOCK_RESULTS)/6_loop_slack.rpt
+
+eco-clock: $(ECO2_START)/6_final.odb
+	@if $(STAMP) check $(CLOCK_RESULTS)/stage.stamp --inputs $(CLOCK_INPUTS) --values $(CLOCK_VALUES) \
+			--outputs $(CLOCK_OUTPUTS); then \
+		echo "eco-clock $(CLOCK_VARIANT): up to date"; \
+	else \
+		$(MAKE) --no-print-directory eco-clock-run WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES) && \
+		$(STAMP) write $(CLOCK_RESULTS)/stage.stamp --inputs $(CLOCK_INPUTS) --values $(CLOCK_VALUES) \
+			--outputs $(CLOCK_OUTPUTS); \
+	fi
+
+eco-clock-run:
+	rm -f $(CLOCK_RESULTS)/stage.stamp $(CLOCK_RESULTS)/eco_unchanged
+	mkdir -p $(CLOCK_RESULTS)
+	cp $(ECO2_START)/6_final.odb $(CLOCK_RESULTS)/eco_start.odb
+	cp $(ECO2_START)/6_final.sdc $(CLOCK_RESULTS)/eco_start.sdc
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(CLOCK_VARIANT) \
+		ECO_SPEF=$(abspath $(ECO2_START)/6_final.spef) \
+		RUN_SCRIPT=flow/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_clock run
+	@if [ -f $(CLOCK_RESULTS)/eco_unchanged ]; then \
+		echo "eco-clock $(CLOCK_VARIANT): no clock net to split, $(ECO2_START)'s database kept"; \
+		$(MAKE) --no-print-directory eco-keep KEEP_FROM=$(ECO2_START) KEEP_TO=$(CLOCK_RESULTS); \
+	else \
+		$(MAKE) --no-print-directory eco-route ECO_VARIANT=$(CLOCK_VARIANT) WORK=$(WORK) \
+			NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES); \
+	fi
+
 # The drivers of pins that the second round still leaves over a slew or
 # capacitance limit take their SLVT twins, which have the same footprint, so
 # the stage routes nothing. It ends with the final report, the GDS and the
 # loop slack of its own database, which is the final one.
-SWAP_FROM    ?= $(ECO2_VARIANT)
+SWAP_FROM    ?= $(CLOCK_VARIANT)
 SWAP_VARIANT ?= eco3
 ECO2_RESULTS  = $(WORK)/results/asap7/tulameen_lss/$(SWAP_FROM)
 SWAP_RESULTS  = $(WORK)/results/asap7/tulameen_lss/$(SWAP_VARIANT)
@@ -219,13 +257,47 @@ eco-swap-finish:
 # (release-d: nine port paths and one output capacitance that the first two
 # rounds read wrongly). Its last variant is the final database.
 ECO3_VARIANT = eco4
-FINAL_ECO_VARIANT = eco5
+FINAL_SWAP_VARIANT = eco5
+FINAL_ECO_VARIANT = eco6
 
 eco3:
 	$(MAKE) --no-print-directory eco ECO_START=$(SWAP_RESULTS) ECO_VARIANT=$(ECO3_VARIANT) \
 		ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES)
-	$(MAKE) --no-print-directory eco-swap SWAP_FROM=$(ECO3_VARIANT) SWAP_VARIANT=$(FINAL_ECO_VARIANT) \
+	$(MAKE) --no-print-directory eco-swap SWAP_FROM=$(ECO3_VARIANT) SWAP_VARIANT=$(FINAL_SWAP_VARIANT) \
 		WORK=$(WORK) NUM_CORES=$(NUM_CORES)
+
+# The last stage gives SLVT cells with setup slack to spare their LVT
+# twins (flow/eco_power.tcl). Like the swap stage it routes nothing, and its
+# database is the final one.
+POWER_FROM    = $(FINAL_SWAP_VARIANT)
+POWER_VARIANT = eco6
+POWER_START   = $(WORK)/results/asap7/tulameen_lss/$(POWER_FROM)
+POWER_RESULTS = $(WORK)/results/asap7/tulameen_lss/$(POWER_VARIANT)
+POWER_SLACK   = 40
+
+POWER_INPUTS  = $(addprefix $(POWER_START)/6_final.,odb sdc spef) flow/eco_power.tcl flow/config.mk
+POWER_VALUES  = DONT_USE="$(DONT_USE)" NUM_CORES=$(NUM_CORES) SLACK=$(POWER_SLACK)
+POWER_OUTPUTS = $(addprefix $(POWER_RESULTS)/6_final.,odb sdc spef gds) $(POWER_RESULTS)/6_loop_slack.rpt
+
+eco-power: $(POWER_START)/6_final.odb
+	@if $(STAMP) check $(POWER_RESULTS)/stage.stamp --inputs $(POWER_INPUTS) --values $(POWER_VALUES) \
+			--outputs $(POWER_OUTPUTS); then \
+		echo "eco-power $(POWER_VARIANT): up to date"; \
+	else \
+		$(MAKE) --no-print-directory eco-power-run WORK=$(WORK) NUM_CORES=$(NUM_CORES) && \
+		$(STAMP) write $(POWER_RESULTS)/stage.stamp --inputs $(POWER_INPUTS) --values $(POWER_VALUES) \
+			--outputs $(POWER_OUTPUTS); \
+	fi
+
+eco-power-run:
+	rm -f $(POWER_RESULTS)/stage.stamp
+	mkdir -p $(POWER_RESULTS)
+	cp $(POWER_START)/6_final.odb $(POWER_RESULTS)/eco_start.odb
+	cp $(POWER_START)/6_final.sdc $(POWER_RESULTS)/eco_start.sdc
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(POWER_VARIANT) \
+		ECO_SPEF=$(abspath $(POWER_START)/6_final.spef) LSS_POWER_SLACK_PS=$(POWER_SLACK) \
+		RUN_SCRIPT=flow/eco_power.tcl RUN_LOG_NAME_STEM=6_0_eco_power run
+	$(MAKE) --no-print-directory eco-swap-finish SWAP_VARIANT=$(POWER_VARIANT) WORK=$(WORK) NUM_CORES=$(NUM_CORES)
 
 # Loop slack of every lane at SS and FF on a routed database, as a stage of
 # the flow: the report lies beside the database, and a lane that misses
@@ -329,15 +401,16 @@ picture:
 # fails.
 .PHONY: signoff signoff-run own-checks
 
-# make signoff judges the database of the swap stage after the third ECO round. ECO=0 judges
-# the routed database of the flow itself.
+# make signoff judges the database of the power stage, which comes after the
+# third ECO round and its swap stage. ECO=0 judges the routed database of the
+# flow itself.
 ECO           ?= 1
 FINAL_VARIANT  = $(if $(filter 1,$(ECO)),$(FINAL_ECO_VARIANT),base)
 FINAL          = $(WORK)/results/asap7/tulameen_lss/$(FINAL_VARIANT)
 SIGNOFF_OUT   ?= build/signoff/full
 
 signoff: gds
-	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory eco eco2 eco-swap eco3 WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES))
+	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory eco eco2 eco-clock eco-swap eco3 eco-power WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES))
 	$(MAKE) --no-print-directory views WORK=$(WORK) ECO=$(ECO)
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks WORK=$(WORK) ECO=$(ECO) || status=1; \

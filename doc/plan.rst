@@ -798,6 +798,17 @@ design repair judges that load by its estimated wire and left one output at
 swap stage (``make eco3``) runs on the database of the swap stage after the
 second round.
 
+A clock net whose routed wire still breaks the slew limit after the second
+round is split before the swap stage (``flow/eco_clock.tcl``). Its loads
+over 270 ps get a clock buffer of their own, placed at the load that lies
+nearest the others, and only the two nets are routed again. On p14b the
+forward model's gated clock had one level-5 buffer in the channel left of
+the even field memory that fed ten leaf buffers in the two channels to its
+right. Its route went round the top of both memories, and the leaves read
+281 to 298 ps against 288 ps. The new buffer stands among the leaves, and
+the stage repairs no timing, since the third round reads the new
+extraction after it.
+
 16. RTL freeze
 ==============
 
