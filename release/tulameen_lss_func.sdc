@@ -42,8 +42,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 # Scan enable
 # ----------------------------------------------------------------------------
 
-# Sign-off holds scan_en low in this mode. The flow leaves it free so that
-# timing repair also sees the shift paths and fixes their hold.
+# Sign-off holds scan_en low in this mode, because its port-skew rule would
+# otherwise take every scan flip-flop as a port register. The shift mode
+# times scan_en. The flow leaves it free so that timing repair also sees the
+# shift paths and the scan-enable tree and fixes their hold.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
 }

@@ -39,14 +39,6 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # ----------------------------------------------------------------------------
-# Scan enable
-# ----------------------------------------------------------------------------
-
-# Shift mode by definition: every scan flop takes SI and every clock gate is
-# forced on through its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
-# ----------------------------------------------------------------------------
 # Design rules
 # ----------------------------------------------------------------------------
 
@@ -75,8 +67,10 @@ set_load  5 [get_ports {scan_out[*]}]
 # behind it and keeps 2 ns of the period outside the block.
 set core [at_mean_arrival clk]
 
+# scan_en is timed like the other inputs, so that its tree settles within
+# the tester's cycle at the switch to capture and holds at every flop.
 set inputs  [get_ports {target_tdata[*] target_tvalid target_tuser[*] target_tlast phase_tready amp_tready
-                        scan_in[*]}]
+                        scan_in[*] scan_en}]
 set outputs [get_ports {target_tready phase_tdata[*] phase_tvalid phase_tlast phase_tuser[*]
                         amp_tdata[*] amp_tvalid amp_tlast amp_tuser[*] scan_out[*]}]
 
