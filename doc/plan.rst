@@ -809,6 +809,15 @@ right. Its route went round the top of both memories, and the leaves read
 the stage repairs no timing, since the third round reads the new
 extraction after it.
 
+The last stage (``flow/eco_power.tcl``) gives every SLVT logic cell off
+the clock network with more than 40 ps of setup slack at SS its LVT twin,
+which has the same footprint, so nothing is routed again. An SLVT cell
+leaks about ten times as much as its LVT twin and takes 10 to 15% more
+internal energy a transition. Swaps on any path that then falls under the
+starting worst slack are put back. On p14b it kept 2,873 of 3,421 swaps
+and lowered the workload power from 90.22 to 90.16 mW, with setup and hold
+as before.
+
 16. RTL freeze
 ==============
 

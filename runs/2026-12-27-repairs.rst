@@ -327,3 +327,90 @@ crossings check then passed 6 of 6 items on the same database.
 Coverage, mutants, the goals, the faults and the views check did not run
 on p14b, and the database with the swapped drivers was not written, since
 the swap stage stopped.
+
+8. Clock split, swap stage and third round
+==========================================
+
+The three leaf-buffer inputs that the swap stage could not clear hang on
+``clknet_5_13_0_gclk_forward``. Its driver, a level-5 BUFx12 at (62.4,
+62.8) um in the channel left of the even field memory, fed ten leaf
+buffers in the channels at x = 84 to 89 um and 113 to 118 um, between and
+beside the two field memories, and one load beside itself. The memories
+block M1 to M4, so the route went round their tops at y = 110 um, about
+200 um of wire. The driver's output read 43 ps and the leaves 281 to 298
+ps, 95 ps of wire delay, so no driver could mend it.
+
+A stage after the second round, ``make eco-clock NUM_CORES=8
+ROUTE_CORES=12`` (``flow/eco_clock.tcl``, variant ``eco2c``), gives the
+loads of a clock net that read over 270 ps one clock buffer, placed at the
+load nearest the others. It ran from 08:24 to 09:20 UTC:
+
+::
+
+    eco_clock: 10 loads of clknet_5_13_0_gclk_forward moved to eco_clock_122749 on eco_clock_net_122748 at (87.08, 67.09) um
+    eco_clock: eco_clock_122749 legalised at (87.10, 67.23) um
+    eco_clock: 2 nets to route again
+    [INFO DRT-0199]   Number of violations = 0.
+
+The first attempt stopped after the split, because ``insert_buffer``
+appends a number to the net name that it is given. The stage now finds the
+new net from a moved load. The detailed route took 30 min 53 s at 12
+threads (38.4 GB peak).
+
+``make eco-swap eco3 NUM_CORES=8 ROUTE_CORES=12`` then ran the swap
+stage, the third round and its swap stage on that database. The swap stage
+swapped ``_185256_`` (AO21x1) and ``_219015_`` (NOR2x1) to SLVT, and no
+clock pin was over the limit. The third round found nothing to repair and
+kept its starting database, and so did its swap stage:
+
+::
+
+    eco_swap: 2 drivers swapped, worst hold 9.419 ps
+    eco: start setup 6.9 ps, hold 9.1 ps, 0 slew and 0 capacitance violations
+    eco: nothing to repair, the round keeps its starting database
+    eco_swap: nothing to swap, the stage keeps its starting database
+
+9. Power stage
+==============
+
+A partial sign-off run (``--only lock,design,gatesim,power``) on the
+database of the last swap stage (``eco5``) read 90.219 mW at the workload,
+0.18 mW over the release goal of 90.04 mW. A last stage, ``make
+eco-power`` (``flow/eco_power.tcl``, variant ``eco6``), swaps every SLVT
+logic cell off the clock network whose worst setup slack at SS is over 40
+ps to its LVT twin. It then puts back the swaps on every path that falls
+under the starting worst slack, fifty paths at a time, and the drivers of
+any new slew or capacitance miss. Nothing is routed again.
+
+::
+
+    eco_power: start setup 6.9 ps, hold 9.4 ps, 0 pins over a limit
+    eco_power: 3421 SLVT cells to LVT, 1030 kept on clock nets, 7586 kept at 40 ps of slack or less
+    eco_power: setup -70.4 ps, hold 9.4 ps after the swaps
+    eco_power: 548 swaps put back, 2873 kept; setup 6.9 ps, hold 9.4 ps, 0 pins over a limit
+
+The count of cells kept at low slack includes the SLVT fillers and decaps,
+which have no output. A first attempt found no swapped cell on the -70.4
+ps path (a forward model path of sixteen swapped cells into
+``u_field_ram_even``'s write data) because it looked the cells up through
+``sta::sta_to_db_pin``; the stage now takes the instance from the pin's
+name. Reading the SPEF again after the swaps did not change the slack, so
+the swaps keep the extracted parasitics. The power moved as follows, both
+from partial sign-off runs at TT.
+
+======================  ========  ========
+Figure (mW)             ``eco5``  ``eco6``
+======================  ========  ========
+Total                   90.219    90.159
+Combinational           6.416     6.355
+Leakage                 1.249     1.223
+Internal                40.618    40.587
+Sequential              11.151    11.151
+Clock                   8.630     8.630
+Macros                  64.023    64.023
+======================  ========  ========
+
+The goal is still missed by 0.12 mW, and ``signoff/pending`` lists it. The
+decaps and fillers have no Liberty model, so they add nothing to the
+figure, and every SLVT logic cell that remains had 40 ps of setup slack or
+less, or was put back.
