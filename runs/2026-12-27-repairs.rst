@@ -414,3 +414,70 @@ The goal is still missed by 0.12 mW, and ``signoff/pending`` lists it. The
 decaps and fillers have no Liberty model, so they add nothing to the
 figure, and every SLVT logic cell that remains had 40 ps of setup slack or
 less, or was put back.
+
+10. Complete sign-off of the final database
+===========================================
+
+The final database is the power stage's (variant ``eco6``). ``make
+views`` and ``make own-checks`` ran on it first, and then ``signoff run
+signoff/tulameen_lss.toml -D work=build/flow -D variant=eco6 --record -j 8
+--out build/signoff/full`` from 11:07 to about 12:20 UTC, with the lock
+compared and p14b's views committed in ``release/``. A first start
+without ``--record`` was stopped after a minute, since its record check
+would have compared the figures with release-f's. The run ended:
+
+::
+
+    PASS  rebuilt      5 of 5 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     4 of 4 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       9 of 9 items passed
+    OPEN  goals        5 of 6 items passed
+          fail power_mw: 90.159 (at most 90.04) [open: ...]
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tulameen_lss (not signed off): 29 passed; open: goals;
+          not applicable: frozen, antenna, levels, record
+
+The worst slack of each mode and corner is given in the following table in
+ps.
+
+=====  ======  =====  =====  =====
+Mode   Check   SS     TT     FF
+=====  ======  =====  =====  =====
+func   setup   +6.9   +142.3 +202.8
+func   hold    +30.6  +16.6  +9.4
+shift  setup   +2054  +2203  +2280
+shift  hold    +30.6  +16.6  +9.4
+=====  ======  =====  =====  =====
+
+The worst setup path at SS is inside lane 0's update pipeline
+(``stage[86]`` to ``diagonal_1x[16]``), and the worst hold path at FF a
+scan path in lane 1 (``above_line[108]`` to the scan input of
+``current_line[313]``). The port skew of ``clk`` is 43.6 ps at SS against
+47.05 ps, and 141.2 ps against 250 ps over the 15,020 port registers of
+the shift mode. The worst pin slew is 288.0 ps at SS (``_166801_/A1``)
+against 288 ps, and the worst output load 15.97 fF against 23.04 fF. The
+static drop is 0.69% on ``VDD`` and 0.80% on ``VSS``. Coverage is 100% of
+lines and 99.7% of branches. The mutant check caught 28 of 30 and 16 of
+20, with survivors 22, 25, 99, 104, 106 and 109.
+
+The own checks all passed on the same database: utilisation 66.3% with
+lane strips at 62.2% and 63.0%, 16 chains of 947 to 948 flip-flops flushed
+without a mismatch, SRAM clock pins within +43.8 ps of their registers at
+SS, ``axil_clk`` -15.3 ps from ``clk`` at SS, SLVT 2.59% of the logic cells
+by count and 2.23% by area, the reset X-check, and a drop of 0.69% and
+0.79% by ``make power-ir`` (cells 23.1 mW at the tile window, SRAM macros
+40 mW at the specification's figures, both estimates).
+
+The power goal of the release is still missed by 0.12 mW, and it is the
+only open item. The release build from a clean checkout did not run.

@@ -71,7 +71,8 @@ measured on run release-f, with its complete sign-off run.
 Version 1.0 stays buildable: `make signoff NUM_CORES=7 ROUTE_CORES=12` in a
 clean checkout of `3bce315` rebuilds it, and `signoff run
 signoff/tulameen_lss.toml --release` there judges it. The locked bench and
-vectors are the same files in that commit.
+vectors are the same files in that commit. Its text views are in
+`release/` at that commit; `release/` now holds release 1.1's.
 
 Version 1.0 has two defects that release 1.1 repairs. At the reset
 `RELAX_GAIN` its relaxation folds the mesh of high-contrast tiles, so that
@@ -82,27 +83,37 @@ first beat, until a later tile ends or a core reset. Its sign-off held
 signed off in that release, and the views check did not compare its
 Liberty arcs.
 
-### Release 1.1, in work
+### Release 1.1
 
 Release 1.1 makes the same block smaller and repairs the two defects
 above, with its rates and every target of version 1.0 unchanged, for a die
 of at most 40,000 um2 (goals in `signoff/tulameen_lss.toml`). Its
 sign-off also times `scan_en`, in the shift mode at the tester's budget
-(integration notes, section 5). It is not released: no build of it
-has been signed off, and the release build from a clean checkout has not
-run. The work is in `runs/2026-12-25-area.rst` and
-`runs/2026-12-25-grid-study.rst`. The following table gives its figures
-against version 1.0, each with the run that made it. Run nox623 was
+(integration notes, section 5). The work is in `runs/2026-12-25-area.rst`,
+`runs/2026-12-25-grid-study.rst` and `runs/2026-12-27-repairs.rst`.
+
+Its layout is run p14b: `make gds NUM_CORES=8 ROUTE_CORES=12` of the
+repaired RTL with the first placement target raised to 63% (commit
+`facbc3c` and the target), then the ECO stages of `make signoff` by name
+at the same thread counts (`eco`, `eco2`, `eco-clock`, `eco-swap`, `eco3`,
+`eco-power`). The complete `signoff run --record` on its final database
+(variant `eco6`), with the lock compared, ends SIGNOFF OPEN: 29 checks
+pass, four are not applicable, and the one item that fails is the
+release's own power goal, which `signoff/pending` lists (90.16 mW at the
+workload against version 1.0's 90.04 mW). Release 1.1 is therefore not
+signed off. `release/` holds p14b's text views, and `runs/signoff.csv` the
+figures of that run. The release build from a clean checkout has not run
+for release 1.1.
+
+The following table gives its figures against version 1.0, each with the
+run that made it. Run nox623 was
 built stage by stage at NUM_CORES=4 and ROUTE_CORES=12; its databases were
 lost with its machine. Run p13a is `make gds` of the flow with the clock
 and design-rule edits after global route (commit `7bdd471`), at the same
 thread counts on a new machine, followed by the first ECO round. Runs
-p13a and nox623 are of the RTL before the two repairs. Run p14b is `make
-gds NUM_CORES=8 ROUTE_CORES=12` of the repaired RTL, with the first
-placement target raised to 63% to keep the die (record
-`runs/2026-12-27-repairs.rst`).
+p13a and nox623 are of the RTL before the two repairs.
 
-| Figure | Release 1.0 (release-f) | Release 1.1 so far | Run |
+| Figure | Release 1.0 (release-f) | Release 1.1 | Run |
 |---|---|---|---|
 | Synthesised cell area | 14,434.7 um2 | 14,502.0 um2 | nox623 synthesis |
 | Flip-flops | 15,750 | 15,160 | nox623 synthesis |
@@ -136,12 +147,15 @@ placement target raised to 63% to keep the die (record
 | Repaired RTL: second ECO round and swap stage | repair, route, GDS, swaps | 8 hold buffers, 0 route violations; sign-off slack and clocks pass (setup +5.2 ps at SS, hold +9.4 ps at FF, port skew 42.6 ps against 47.05), 8 pins over 288 ps at SS and 5 at FF; the swap stage clears the signal pins but leaves three clock leaf inputs at 293 to 295 ps at FF and writes no database | p14b, partial sign-off run |
 | Repaired RTL: layout checks | pass | grid, macros, LVS, routing and DRC pass; power 90.24 mW (goal 90.04); static drop 0.69% VDD, 0.80% VSS | p14b second round, partial sign-off run |
 | Repaired RTL: logic checks | pass | bench (16), gatesim (24), equiv, rtl, size, structure pass; crossings passes once the reset crossing is also listed for the shift mode | p14b second round, partial sign-off runs |
-| Views, own checks, complete sign-off on the repaired RTL | as signed off | not run | |
+| Repaired RTL: clock split after the second round | none | ten leaf buffers of the forward model's gated clock, 281 to 298 ps on a net routed round both field memories, moved to one new buffer in their channel; 0 route violations; the swap stage then swaps two drivers, and the third round finds nothing to repair (setup +6.9 ps, hold +9.1 ps) | p14b |
+| Repaired RTL: power stage | none | 2,873 SLVT cells with over 40 ps of setup slack to LVT (548 more put back); 90.22 to 90.16 mW at the workload, setup and hold as before | p14b, partial sign-off runs |
+| Complete sign-off run, final database | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, four not applicable, goals open (power 90.159 mW against 90.04); setup +6.9 ps at SS, hold +9.4 ps at FF, port skew of `clk` 43.6 ps against 47.05, worst pin slew 288.0 ps against 288, drop 0.69% VDD and 0.80% VSS, utilisation 66.3%, bench 16, gatesim 24, coverage 100% and 99.7%, mutants 28 of 30 and 16 of 20, faults 9 of 9 | p14b, `eco6` |
+| Own checks, final database | pass | pass: 16 chains of 947 to 948 flip-flops flush; SRAM clock pins within +43.8 ps at SS; `axil_clk` -15.3 ps from `clk`; SLVT 2.23% of logic area; reset X-check; drop 0.69% VDD and 0.79% VSS by `make power-ir` | p14b, `make own-checks` |
 
 `doc/figures/nox623-routed.png` is nox623's final database before the ECO
 rounds, `doc/figures/p13a-routed.png` p13a's and
-`doc/figures/p14b-routed.png` p14b's, every cell coloured by
-its unit (`make picture`).
+`doc/figures/p14b-routed.png` p14b's final database (`eco6`), every cell
+coloured by its unit (`make picture`).
 
 The area saving comes from the floorplan: the first placement is raised
 from 54% to 62.3%, since global routing used only a quarter of the
@@ -256,14 +270,24 @@ Open, and known weaknesses:
   and about every 8 cycles through a tile, so a `BUSY` that fell a few
   cycles late, or a glitch of a few cycles, would pass. Only the two-lane
   vectors are streamed; `tests/cases_l4/highlight` is not used.
-- Run p14b, the layout of the repaired RTL, is not signed off. Three
-  leaf-buffer inputs of the forward model's gated clock stay at 293 to
-  295 ps at FF after the swap stage, on one clock net that runs 56 um to
-  the far part of the forward model, which the placer split in two. The
-  forward model's share paths had no margin in its placement (-27.6 ps
-  after the clock tree stage, met after the first ECO round). No complete
-  sign-off run, views or own checks have run on it (repairs record,
-  sections 5 and 6).
+- Release 1.1 misses its own power goal by 0.12 mW: p14b reads 90.16 mW
+  at the workload against version 1.0's 90.04 mW, after the power stage
+  (90.22 mW before it). The goal stays in the configuration and on the
+  pending list, so the complete run ends SIGNOFF OPEN. The share of the
+  repaired relaxation in the rise was not measured apart.
+- p14b's worst pin slew is 288.0 ps at SS against the limit of 288 ps
+  (`_166801_/A1`), with no margin. The forward model's share paths had no
+  margin in its placement either (-27.6 ps after the clock tree stage, met
+  after the first ECO round). The forward model is placed in the channels
+  between the field and target memories, so its clock tree crosses them:
+  one net needed the clock split stage after routing.
+- p14b was not built by one `make signoff` from a clean checkout. Its
+  stages to GDS ran by `make gds` in an earlier session, the ECO stages by
+  name, and the views, own checks, sign-off run (with `--record`, which
+  the `signoff-run` target does not pass) and views check after them. The
+  first clock split stopped on a script error and ran again, and the
+  power stage ran three times before its result (record, sections 8 and
+  9).
 
 ## Use
 
@@ -271,9 +295,9 @@ Open, and known weaknesses:
 |---|---|
 | `make ci` | the test command: model tests, the unit checks, bench, coverage and mutants through `signoff`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make unit-checks` | the divider's unit test with exact ties and saturation, and the divider, integrator and forward model proofs against version 1.0 (the forward model's with its stage registers taken out), each with damaged copies that must fail |
-| `make signoff` | the release build: from a clean checkout, the whole flow to GDS, the three ECO rounds and swap stages, the hand-off views, the own checks, the complete `signoff run` and the views check (hours; outside CI) |
+| `make signoff` | the release build: from a clean checkout, the whole flow to GDS, the ECO stages, the hand-off views, the own checks, the complete `signoff run` and the views check (hours; outside CI) |
 | `make place`, `cts`, `grt`, `route`, `gds` | the flow up to each stage under `build/flow` (`WORK=` another folder) |
-| `make eco`, `eco2`, `eco-swap`, `eco3` | setup, hold, slew and capacitance repair on the routed database (flow variants `eco` and `eco2`), the Vt swap of drivers still over a limit (`eco3`), and a third round with its swap (`eco4`, `eco5`) |
+| `make eco`, `eco2`, `eco-clock`, `eco-swap`, `eco3`, `eco-power` | setup, hold, slew and capacitance repair on the routed database (flow variants `eco` and `eco2`), the split of clock nets still over the slew limit (`eco2c`), the Vt swap of drivers still over a limit (`eco3`), a third round with its swap (`eco4`, `eco5`), and SLVT cells with setup slack back to LVT (`eco6`, the final database) |
 | `make own-checks` | utilisation and strip density, clock report, SLVT share, scan flush, reset X-check, power and IR |
 | `make views`, `views-check`, `release-views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in `build/views`, their check against the sign-off timing, and the copy of the text views into `release/` |
 | `make vectors`, `bench` | the bench vectors from the reference model, and the bench through `signoff` |
