@@ -479,5 +479,26 @@ by count and 2.23% by area, the reset X-check, and a drop of 0.69% and
 0.79% by ``make power-ir`` (cells 23.1 mW at the tile window, SRAM macros
 40 mW at the specification's figures, both estimates).
 
-The power goal of the release is still missed by 0.12 mW, and it is the
-only open item. The release build from a clean checkout did not run.
+``make views-check views-check-fault`` then ran on the views of the same
+database with the run's parasitics. The setup and hold arcs, ``scan_en``'s
+eight among them, equal the block's own timing (1,162 values a corner,
+worst difference 0.000 ps), but 18 clock-to-output values of five
+``scan_out`` ports read early beyond the tolerance of 5 ps, so the check
+fails:
+
+::
+
+    ss  clock to output  worst difference  -10.849 ps  (scan_out[4] from clk rise, data fall)
+    ff  clock to output  worst difference  -12.638 ps  (scan_out[4] from clk rise, data fall)
+    views-check: FAILED, 18 differences
+
+On release-f the same comparison read at most 4.4 ps on long ``scan_out``
+nets. The fault run of the check, which must reject exactly one edited
+arc, then fails as well, since it rejects the 18 values too. The
+integration notes (section 7.3) give the chip a 13 ps addition on
+``scan_out``'s clock-to-output; the tolerance was not changed, and the
+ports' wires were not traced in this session.
+
+The power goal of the release is missed by 0.12 mW and is the only open
+item of the sign-off run. The views check fails as above. The release
+build from a clean checkout did not run.

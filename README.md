@@ -150,6 +150,7 @@ p13a and nox623 are of the RTL before the two repairs.
 | Repaired RTL: clock split after the second round | none | ten leaf buffers of the forward model's gated clock, 281 to 298 ps on a net routed round both field memories, moved to one new buffer in their channel; 0 route violations; the swap stage then swaps two drivers, and the third round finds nothing to repair (setup +6.9 ps, hold +9.1 ps) | p14b |
 | Repaired RTL: power stage | none | 2,873 SLVT cells with over 40 ps of setup slack to LVT (548 more put back); 90.22 to 90.16 mW at the workload, setup and hold as before | p14b, partial sign-off runs |
 | Complete sign-off run, final database | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, four not applicable, goals open (power 90.159 mW against 90.04); setup +6.9 ps at SS, hold +9.4 ps at FF, port skew of `clk` 43.6 ps against 47.05, worst pin slew 288.0 ps against 288, drop 0.69% VDD and 0.80% VSS, utilisation 66.3%, bench 16, gatesim 24, coverage 100% and 99.7%, mutants 28 of 30 and 16 of 20, faults 9 of 9 | p14b, `eco6` |
+| Views check, final database | pass | fail: setup and hold arcs equal the block's timing (1,162 values a corner, `scan_en`'s compared), but the clock-to-output of five `scan_out` ports reads 5.2 to 12.6 ps early against the 5 ps tolerance (18 values); its fault run fails with it | p14b, `make views-check` |
 | Own checks, final database | pass | pass: 16 chains of 947 to 948 flip-flops flush; SRAM clock pins within +43.8 ps at SS; `axil_clk` -15.3 ps from `clk`; SLVT 2.23% of logic area; reset X-check; drop 0.69% VDD and 0.79% VSS by `make power-ir` | p14b, `make own-checks` |
 
 `doc/figures/nox623-routed.png` is nox623's final database before the ECO
@@ -281,6 +282,10 @@ Open, and known weaknesses:
   after the first ECO round). The forward model is placed in the channels
   between the field and target memories, so its clock tree crosses them:
   one net needed the clock split stage after routing.
+- The views check fails on p14b: the models' clock-to-output of five
+  `scan_out` ports reads up to 12.6 ps early (release-f: 4.4 ps), and the
+  integration notes (section 7.3) ask the chip to add 13 ps there. The
+  cause in the layout was not traced.
 - p14b was not built by one `make signoff` from a clean checkout. Its
   stages to GDS ran by `make gds` in an earlier session, the ECO stages by
   name, and the views, own checks, sign-off run (with `--record`, which
