@@ -496,8 +496,13 @@ On release-f the same comparison read at most 4.4 ps on long ``scan_out``
 nets. The fault run of the check, which must reject exactly one edited
 arc, then fails as well, since it rejects the 18 values too. The
 integration notes (section 7.3) give the chip a 13 ps addition on
-``scan_out``'s clock-to-output; the tolerance was not changed, and the
-ports' wires were not traced in this session.
+``scan_out``'s clock-to-output, and the tolerance was not changed. The
+output buffers of the ``scan_out`` ports stand beside the last flip-flops
+of their chains, not at the ports: read from the final database,
+``scan_out_buffer_0`` to ``_7`` (BUFx2) lie 100 to 155 um from their pins
+on the north edge, with 100 to 155 um of wire each (133 um for
+``scan_out[4]``). Placing those buffers at the ports would shorten the
+wire that the models lump; it was not done.
 
 The power goal of the release is missed by 0.12 mW and is the only open
 item of the sign-off run. The views check fails as above. The release

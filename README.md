@@ -285,7 +285,8 @@ Open, and known weaknesses:
 - The views check fails on p14b: the models' clock-to-output of five
   `scan_out` ports reads up to 12.6 ps early (release-f: 4.4 ps), and the
   integration notes (section 7.3) ask the chip to add 13 ps there. The
-  cause in the layout was not traced.
+  ports' output buffers stand beside the chains' last flip-flops, 100 to
+  155 um from their pins, and were not moved to the ports.
 - p14b was not built by one `make signoff` from a clean checkout. Its
   stages to GDS ran by `make gds` in an earlier session, the ECO stages by
   name, and the views, own checks, sign-off run (with `--record`, which
