@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route gds eco eco-run eco-route eco-keep eco-swap-finish eco2 eco-clock eco-clock-run eco-swap eco-swap-run eco3 eco-power eco-power-run ci-place check-floorplan check-placed loop-slack early clean-flow
+.PHONY: synth floorplan place cts grt route gds eco eco-run eco-route eco-keep eco-swap-finish eco2 eco-clock eco-clock-run eco-swap eco-swap-run eco3 eco-power eco-power-run eco-ports eco-ports-run ci-place check-floorplan check-placed loop-slack early clean-flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -298,6 +298,37 @@ eco-power-run:
 		ECO_SPEF=$(abspath $(POWER_START)/6_final.spef) LSS_POWER_SLACK_PS=$(POWER_SLACK) \
 		RUN_SCRIPT=flow/eco_power.tcl RUN_LOG_NAME_STEM=6_0_eco_power run
 	$(MAKE) --no-print-directory eco-swap-finish SWAP_VARIANT=$(POWER_VARIANT) WORK=$(WORK) NUM_CORES=$(NUM_CORES)
+
+# Output ports whose drivers lie far from their pins get a buffer at the pin
+# (flow/eco_ports.tcl). The stage is not part of make signoff: it was tried
+# on p14b's final database after that database's complete sign-off run.
+PORTS_VARIANT = eco7
+PORTS_RESULTS = $(WORK)/results/asap7/tulameen_lss/$(PORTS_VARIANT)
+PORT_WIRE_UM  = 40
+
+PORTS_INPUTS  = $(addprefix $(POWER_RESULTS)/6_final.,odb sdc) flow/eco_ports.tcl flow/eco_route.tcl flow/config.mk
+PORTS_VALUES  = DONT_USE="$(DONT_USE)" NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES) REACH=$(PORT_WIRE_UM)
+PORTS_OUTPUTS = $(addprefix $(PORTS_RESULTS)/6_final.,odb sdc spef gds) $(PORTS_RESULTS)/6_loop_slack.rpt
+
+eco-ports: $(POWER_RESULTS)/6_final.odb
+	@if $(STAMP) check $(PORTS_RESULTS)/stage.stamp --inputs $(PORTS_INPUTS) --values $(PORTS_VALUES) \
+			--outputs $(PORTS_OUTPUTS); then \
+		echo "eco-ports $(PORTS_VARIANT): up to date"; \
+	else \
+		$(MAKE) --no-print-directory eco-ports-run WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES) && \
+		$(STAMP) write $(PORTS_RESULTS)/stage.stamp --inputs $(PORTS_INPUTS) --values $(PORTS_VALUES) \
+			--outputs $(PORTS_OUTPUTS); \
+	fi
+
+eco-ports-run:
+	rm -f $(PORTS_RESULTS)/stage.stamp
+	mkdir -p $(PORTS_RESULTS)
+	cp $(POWER_RESULTS)/6_final.odb $(PORTS_RESULTS)/eco_start.odb
+	cp $(POWER_RESULTS)/6_final.sdc $(PORTS_RESULTS)/eco_start.sdc
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(PORTS_VARIANT) \
+		LSS_PORT_WIRE_UM=$(PORT_WIRE_UM) RUN_SCRIPT=flow/eco_ports.tcl RUN_LOG_NAME_STEM=6_0_eco_ports run
+	$(MAKE) --no-print-directory eco-route ECO_VARIANT=$(PORTS_VARIANT) WORK=$(WORK) \
+		NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES)
 
 # Loop slack of every lane at SS and FF on a routed database, as a stage of
 # the flow: the report lies beside the database, and a lane that misses

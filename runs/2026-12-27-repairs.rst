@@ -507,3 +507,33 @@ wire that the models lump; it was not done.
 The power goal of the release is missed by 0.12 mW and is the only open
 item of the sign-off run. The views check fails as above. The release
 build from a clean checkout did not run.
+
+11. Port buffers, tried after the sign-off run
+==============================================
+
+A stage outside ``make signoff``, ``make eco-ports NUM_CORES=8
+ROUTE_CORES=12`` (``flow/eco_ports.tcl``, variant ``eco7``), gives every
+output whose driver lies more than 40 um from its pin a BUFx4f at the pin,
+1.5 um inside the core. It ran on the final database from 12:02 to 12:53
+UTC. It found the eight ``scan_out`` ports of section 10 and
+``phase_tuser[0]``, routed 16 nets again with 0 violations (28 min 8 s of
+detailed route) and met loop slack.
+
+A partial sign-off run (``--only
+lock,design,parasitics,slack,clocks,electrical,routing,drc``) passed every
+check it ran: setup +7.1 ps at SS, hold +9.4 ps at FF, port skew of
+``clk`` 43.2 ps against 47.05, worst pin slew 287.5 ps against 288. The
+views of ``eco7``, built into ``build/views-eco7``, passed the views check
+against that run's parasitics, and its fault run rejected the edited arc
+and only that arc:
+
+::
+
+    ss  clock to output  worst difference   -2.992 ps  (amp_tuser[7] from clk rise, data rise)
+    ff  clock to output  worst difference   -2.811 ps  (amp_tuser[7] from clk rise, data rise)
+    views-check: port timing of both models matches the block
+    views_fault: the check rejected the edited arc, and only that arc
+
+The stage is not in ``make signoff``, and ``eco7`` has had no complete
+sign-off run, own checks or power figure, so the released views and the
+figures of section 10 remain those of ``eco6``.

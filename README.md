@@ -286,7 +286,11 @@ Open, and known weaknesses:
   `scan_out` ports reads up to 12.6 ps early (release-f: 4.4 ps), and the
   integration notes (section 7.3) ask the chip to add 13 ps there. The
   ports' output buffers stand beside the chains' last flip-flops, 100 to
-  155 um from their pins, and were not moved to the ports.
+  155 um from their pins. `make eco-ports` (variant `eco7`) gives such
+  outputs a buffer at the pin; on p14b's final database it passed the views
+  check (clock-to-output within 3.0 ps) and a partial sign-off run, but it
+  is not in `make signoff`, and `eco7` has had no complete sign-off run
+  (record, section 11).
 - p14b was not built by one `make signoff` from a clean checkout. Its
   stages to GDS ran by `make gds` in an earlier session, the ECO stages by
   name, and the views, own checks, sign-off run (with `--record`, which
