@@ -515,8 +515,8 @@ A stage outside ``make signoff``, ``make eco-ports NUM_CORES=8
 ROUTE_CORES=12`` (``flow/eco_ports.tcl``, variant ``eco7``), gives every
 output whose driver lies more than 40 um from its pin a BUFx4f at the pin,
 1.5 um inside the core. It ran on the final database from 12:02 to 12:53
-UTC. It found the eight ``scan_out`` ports of section 10 and
-``phase_tuser[0]``, routed 16 nets again with 0 violations (28 min 8 s of
+UTC. It found seven ``scan_out`` ports (0 to 5 and 7, the five of section
+10 among them) and ``phase_tuser[0]``, routed 16 nets again with 0 violations (28 min 8 s of
 detailed route) and met loop slack.
 
 A partial sign-off run (``--only
