@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route gds eco eco-run eco-route eco-keep eco-swap-finish eco2 eco-clock eco-clock-run eco-swap eco-swap-run eco3 eco-power eco-power-run eco-ports eco-ports-run ci-place check-floorplan check-placed loop-slack early clean-flow
+.PHONY: synth floorplan place cts grt route gds eco eco-run eco-route eco-keep eco-swap-finish eco2 eco-clock eco-clock-run eco-swap eco-swap-run eco3 eco-power eco-power-run eco-ports eco-ports-run eco-flops eco-flops-run ci-place check-floorplan check-placed loop-slack early clean-flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -255,10 +255,10 @@ eco-swap-finish:
 # A third round on the swap stage's database, with the SDC read after the
 # SPEF and the capacitance margin, then the swap stage again on its result
 # (release-d: nine port paths and one output capacitance that the first two
-# rounds read wrongly). Its last variant is the final database.
+# rounds read wrongly).
 ECO3_VARIANT = eco4
 FINAL_SWAP_VARIANT = eco5
-FINAL_ECO_VARIANT = eco6
+FINAL_ECO_VARIANT = eco8
 
 eco3:
 	$(MAKE) --no-print-directory eco ECO_START=$(SWAP_RESULTS) ECO_VARIANT=$(ECO3_VARIANT) \
@@ -266,9 +266,8 @@ eco3:
 	$(MAKE) --no-print-directory eco-swap SWAP_FROM=$(ECO3_VARIANT) SWAP_VARIANT=$(FINAL_SWAP_VARIANT) \
 		WORK=$(WORK) NUM_CORES=$(NUM_CORES)
 
-# The last stage gives SLVT cells with setup slack to spare their LVT
-# twins (flow/eco_power.tcl). Like the swap stage it routes nothing, and its
-# database is the final one.
+# The power stage gives SLVT cells with setup slack to spare their LVT
+# twins (flow/eco_power.tcl). Like the swap stage it routes nothing.
 POWER_FROM    = $(FINAL_SWAP_VARIANT)
 POWER_VARIANT = eco6
 POWER_START   = $(WORK)/results/asap7/tulameen_lss/$(POWER_FROM)
@@ -300,8 +299,8 @@ eco-power-run:
 	$(MAKE) --no-print-directory eco-swap-finish SWAP_VARIANT=$(POWER_VARIANT) WORK=$(WORK) NUM_CORES=$(NUM_CORES)
 
 # Output ports whose drivers lie far from their pins get a buffer at the pin
-# (flow/eco_ports.tcl). The stage is not part of make signoff: it was tried
-# on p14b's final database after that database's complete sign-off run.
+# (flow/eco_ports.tcl), so that the long wire to the pin lies inside the
+# block and its models.
 PORTS_VARIANT = eco7
 PORTS_RESULTS = $(WORK)/results/asap7/tulameen_lss/$(PORTS_VARIANT)
 PORT_WIRE_UM  = 40
@@ -329,6 +328,39 @@ eco-ports-run:
 		LSS_PORT_WIRE_UM=$(PORT_WIRE_UM) RUN_SCRIPT=flow/eco_ports.tcl RUN_LOG_NAME_STEM=6_0_eco_ports run
 	$(MAKE) --no-print-directory eco-route ECO_VARIANT=$(PORTS_VARIANT) WORK=$(WORK) \
 		NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES)
+
+# LVT scan flip-flops with setup slack to spare take their RVT twins
+# (flow/eco_flops.tcl). Like the power stage it routes nothing, and its
+# database is the final one.
+FLOPS_VARIANT = eco8
+FLOPS_RESULTS = $(WORK)/results/asap7/tulameen_lss/$(FLOPS_VARIANT)
+FLOPS_SLACK   = 40
+FLOPS_TOLERANCE = 0.5
+
+FLOPS_INPUTS  = $(addprefix $(PORTS_RESULTS)/6_final.,odb sdc spef) flow/eco_flops.tcl flow/config.mk
+FLOPS_VALUES  = DONT_USE="$(DONT_USE)" NUM_CORES=$(NUM_CORES) SLACK=$(FLOPS_SLACK) TOLERANCE=$(FLOPS_TOLERANCE)
+FLOPS_OUTPUTS = $(addprefix $(FLOPS_RESULTS)/6_final.,odb sdc spef gds) $(FLOPS_RESULTS)/6_loop_slack.rpt
+
+eco-flops: $(PORTS_RESULTS)/6_final.odb
+	@if $(STAMP) check $(FLOPS_RESULTS)/stage.stamp --inputs $(FLOPS_INPUTS) --values $(FLOPS_VALUES) \
+			--outputs $(FLOPS_OUTPUTS); then \
+		echo "eco-flops $(FLOPS_VARIANT): up to date"; \
+	else \
+		$(MAKE) --no-print-directory eco-flops-run WORK=$(WORK) NUM_CORES=$(NUM_CORES) && \
+		$(STAMP) write $(FLOPS_RESULTS)/stage.stamp --inputs $(FLOPS_INPUTS) --values $(FLOPS_VALUES) \
+			--outputs $(FLOPS_OUTPUTS); \
+	fi
+
+eco-flops-run:
+	rm -f $(FLOPS_RESULTS)/stage.stamp
+	mkdir -p $(FLOPS_RESULTS)
+	cp $(PORTS_RESULTS)/6_final.odb $(FLOPS_RESULTS)/eco_start.odb
+	cp $(PORTS_RESULTS)/6_final.sdc $(FLOPS_RESULTS)/eco_start.sdc
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(FLOPS_VARIANT) \
+		ECO_SPEF=$(abspath $(PORTS_RESULTS)/6_final.spef) LSS_FLOP_SLACK_PS=$(FLOPS_SLACK) \
+		LSS_FLOP_TOLERANCE_PS=$(FLOPS_TOLERANCE) \
+		RUN_SCRIPT=flow/eco_flops.tcl RUN_LOG_NAME_STEM=6_0_eco_flops run
+	$(MAKE) --no-print-directory eco-swap-finish SWAP_VARIANT=$(FLOPS_VARIANT) WORK=$(WORK) NUM_CORES=$(NUM_CORES)
 
 # Loop slack of every lane at SS and FF on a routed database, as a stage of
 # the flow: the report lies beside the database, and a lane that misses
@@ -432,16 +464,16 @@ picture:
 # fails.
 .PHONY: signoff signoff-run own-checks
 
-# make signoff judges the database of the power stage, which comes after the
-# third ECO round and its swap stage. ECO=0 judges the routed database of the
-# flow itself.
+# make signoff judges the database of the flip-flop stage, which comes after
+# the third ECO round, its swap stage, the power stage and the port-buffer
+# stage. ECO=0 judges the routed database of the flow itself.
 ECO           ?= 1
 FINAL_VARIANT  = $(if $(filter 1,$(ECO)),$(FINAL_ECO_VARIANT),base)
 FINAL          = $(WORK)/results/asap7/tulameen_lss/$(FINAL_VARIANT)
 SIGNOFF_OUT   ?= build/signoff/full
 
 signoff: gds
-	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory eco eco2 eco-clock eco-swap eco3 eco-power WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES))
+	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory eco eco2 eco-clock eco-swap eco3 eco-power eco-ports eco-flops WORK=$(WORK) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES))
 	$(MAKE) --no-print-directory views WORK=$(WORK) ECO=$(ECO)
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks WORK=$(WORK) ECO=$(ECO) || status=1; \
