@@ -809,7 +809,7 @@ right. Its route went round the top of both memories, and the leaves read
 the stage repairs no timing, since the third round reads the new
 extraction after it.
 
-The last stage (``flow/eco_power.tcl``) gives every SLVT logic cell off
+The power stage (``flow/eco_power.tcl``) gives every SLVT logic cell off
 the clock network with more than 40 ps of setup slack at SS its LVT twin,
 which has the same footprint, so nothing is routed again. An SLVT cell
 leaks about ten times as much as its LVT twin and takes 10 to 15% more
@@ -817,6 +817,34 @@ internal energy a transition. Swaps on any path that then falls under the
 starting worst slack are put back. On p14b it kept 2,873 of 3,421 swaps
 and lowered the workload power from 90.22 to 90.16 mW, with setup and hold
 as before.
+
+The scan stitch puts each ``scan_out`` buffer beside the last flip-flop of
+its chain, and the Liberty models lump the wire from there to the pin into
+the clock-to-output table at the macro's own load. The port-buffer stage
+(``flow/eco_ports.tcl``) therefore gives every output whose driver lies
+more than 40 um from its pin a BUFx4f at the pin, 1.5 um inside the core,
+and routes the new nets. On p14b it buffered seven ``scan_out`` ports
+(their drivers 100 to 155 um away) and ``phase_tuser[0]``, and the models'
+clock-to-output came within 3.0 ps of the block's timing, from up to
+12.6 ps.
+
+The flip-flops take about an eighth of the workload power, nearly all of it
+as internal energy at the clock pin on every edge. The last stage
+(``flow/eco_flops.tcl``) gives every LVT scan flip-flop its RVT twin, of the
+same footprint, where the worst setup slack at SS of each of its data, scan
+and enable inputs and of its output is over 40 ps. The RVT SDFHx1 takes
+about 3% less internal energy and clock-pin capacitance, but its
+clock-to-output is about 25 ps and its setup about 12 ps longer at SS, and
+its clock-to-output about 9 ps longer at FF, which only helps hold. Port
+registers, found by walking the netlist from the data ports through the
+logic cells, keep their flavour, so that the port timing and the models do
+not move. Swaps on a setup or hold path that then falls under its starting
+worst slack are put back, and a move of up to 0.5 ps on paths with no
+swapped cell, from the lighter clock leaves, is accepted. The cell list
+bars RVT cells for synthesis and repair; this stage takes RVT scan
+flip-flops on purpose and only by swapping. On p14b it kept 13,893 swaps of
+13,930 (37 put back): setup went from +7.1 to +6.8 ps at SS and hold from
++9.4 to +10.0 ps at FF in the stage's own timing.
 
 16. RTL freeze
 ==============
