@@ -537,3 +537,125 @@ and only that arc:
 The stage is not in ``make signoff``, and ``eco7`` has had no complete
 sign-off run, own checks or power figure, so the released views and the
 figures of section 10 remain those of ``eco6``.
+
+12. Flip-flop stage and the complete sign-off of its database
+=============================================================
+
+Of the 90.16 mW of section 10, the SRAM macros take 64.0 mW, the
+flip-flops 11.2 mW, the clock tree 8.6 mW and the logic 6.4 mW. Nearly all
+of the flip-flops' share is internal energy at the clock pin, spent on
+every edge. The kit's Liberty tables at their middle entries give the RVT
+SDFHx1 3% less clock-pin capacitance, 25 ps more clock-to-output and 12 ps
+more setup at SS than the LVT one, and 9 ps more clock-to-output at FF,
+with the same footprint. A ``report_power`` session on the port-buffer
+stage's database (``eco7``) with the sign-off's activity of section 10, a
+scratch script that is not kept, read 0.40 mW less for the standard cells
+with every LVT scan flip-flop swapped to RVT.
+
+A new last stage, ``make eco-flops NUM_CORES=8`` (``flow/eco_flops.tcl``,
+variant ``eco8``), runs on ``eco7``. It gives every LVT scan flip-flop
+whose worst setup slack at SS at each data, scan and enable input and at
+its output is over 40 ps its RVT twin, keeps the port registers, and puts
+back swaps on any setup or hold path that falls under its starting worst
+slack. Nothing is routed again. Three starts stopped on script errors: the
+session has no ``all_fanout``, so the port registers are now found by
+walking the netlist; the swapped cells were looked up by names without the
+escapes that the database keeps, so the stage found no swapped cell on the
+-15.6 ps path; and a path with no swapped cell read 6.84 ps against the
+starting 7.07 ps, from the lighter clock leaves, so a move of up to 0.5 ps
+there is now accepted. The fourth start ran from about 14:36 to 14:51 UTC:
+
+::
+
+    eco_flops: start setup 7.1 ps, hold 9.4 ps, 0 pins over a limit
+    eco_flops: 356 port registers keep their flavour
+    eco_flops: 13930 LVT scan flip-flops to RVT, 355 port registers kept, 713 kept at 40 ps of slack or less
+    eco_flops: setup -15.6 ps, hold 10.0 ps after the swaps
+    eco_flops: 37 swaps put back, 13893 kept; setup 6.8 ps, hold 10.0 ps, 0 pins over a limit
+
+A partial sign-off run (``--only
+lock,design,parasitics,slack,clocks,electrical,routing,drc``, into
+``build/signoff/eco8-part``) passed every check it ran, and the views of
+``eco8`` passed the views check against its parasitics, with its fault
+run. The views were then committed in ``release/`` (only the two Liberty
+models changed), and the power goal's row taken off ``signoff/pending``,
+since the estimate above put the figure 0.32 mW under the power stage's.
+
+``make own-checks`` passed on ``eco8``: utilisation 66.3%, 16 chains of
+947 to 948 flip-flops flushed without a mismatch, SRAM clock pins within
++43.8 ps of their registers at SS, ``axil_clk`` -15.3 ps from ``clk`` at
+SS, SLVT 2.59% of the logic cells by count and 2.23% by area (RVT 10.41%
+by count), the reset X-check, and a drop of 0.69% and 0.79% by ``make
+power-ir``.
+
+``signoff run signoff/tulameen_lss.toml -D work=build/flow -D variant=eco8
+--record -j 8 --out build/signoff/full`` then ran from 15:20 to 15:57 UTC,
+with the lock compared:
+
+::
+
+    PASS  rebuilt      5 of 5 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  faults       9 of 9 items passed
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tulameen_lss: 30 passed; not applicable: frozen, antenna, levels, record
+
+The worst slack of each mode and corner is given in the following table in
+ps.
+
+=====  ======  =====  =====  =====
+Mode   Check   SS     TT     FF
+=====  ======  =====  =====  =====
+func   setup   +6.8   +142.9 +204.2
+func   hold    +30.8  +18.6  +10.0
+shift  setup   +2043  +2197  +2272
+shift  hold    +30.8  +18.6  +10.0
+=====  ======  =====  =====  =====
+
+The worst setup path at SS is the one of section 10 (lane 0's
+``stage[86]`` to ``diagonal_1x[16]``), and the worst hold path at FF a
+scan path in the integrator (``phase_tdata[10]`` to the scan input of
+``phase_tdata[15]``). The port skew of ``clk`` is 43.4 ps at SS against
+47.05 ps, and 141.0 ps against 250 ps over the 15,020 port registers of
+the shift mode. The worst pin slew is 287.5 ps at SS (``_166801_/A1``)
+against 288 ps. The static drop is 0.69% on ``VDD`` and 0.80% on ``VSS``.
+Coverage, mutants and faults are as in section 10. The power moved as
+follows, both from complete sign-off runs at TT.
+
+======================  ========  ========
+Figure (mW)             ``eco6``  ``eco8``
+======================  ========  ========
+Total                   90.159    89.768
+Sequential              11.151    10.797
+Clock                   8.630     8.590
+Combinational           6.355     6.358
+Leakage                 1.223     1.188
+Internal                40.587    40.295
+Macros                  64.023    64.023
+======================  ========  ========
+
+``make views-check views-check-fault`` then ran on the committed views with
+this run's parasitics. The setup and hold arcs equal the block's own
+timing (1,162 values a corner), the clock-to-output values lie within
+3.0 ps, and the fault run rejected the edited arc and only that arc:
+
+::
+
+    ss  clock to output  worst difference   -2.992 ps  (amp_tuser[7] from clk rise, data rise)
+    ff  clock to output  worst difference   -2.811 ps  (amp_tuser[7] from clk rise, data rise)
+    views-check: port timing of both models matches the block
+    views_fault: the check rejected the edited arc, and only that arc
+
+The final database of release 1.1 is therefore ``eco8``, and its complete
+sign-off run ends SIGNOFF PASS with an empty pending list. Its stages ran
+by name on databases of earlier sessions, not as one ``make signoff`` from
+a clean checkout, which has not run for release 1.1.

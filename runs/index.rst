@@ -62,6 +62,8 @@ p14b         2      GDS            -19.9     -37.5     -4.0       0         not 
 p14b         2      ECO round 1    +1.8      0         +7.6       not read  not run  39,993 die
 p14b         2      ECO round 2    +5.2      0         +9.4       not read  0        39,993 die
 p14b         2      power stage    +6.9      0         +9.4       not read  0        39,993 die
+p14b         2      port buffers   +7.1      0         +9.4       not read  0        39,993 die
+p14b         2      flip-flops     +6.8      0         +10.0      not read  0        39,993 die
 p14c         2      clock tree     not read  not read  not read   not run   not run  39,993 die
 ===========  =====  =============  ========  ========  =========  ========  =======  ============
 
@@ -103,9 +105,11 @@ are runs of the RTL with the saturated force term and the loader's later
 error pulse (record ``2026-12-27-repairs.rst``). p14a's figure is after a
 repair on a placed copy, and p14c was stopped in its clock tree stage.
 p14b's figures come from partial sign-off runs like p13a's, except its
-power stage row, which is the final database (after the clock split, the
-swap stage, the third round and the power stage) with its complete
-sign-off run, which ends SIGNOFF OPEN on the release's power goal.
+power stage and flip-flop rows, which have complete sign-off runs. The
+power stage's database (after the clock split, the swap stage and the
+third round) ends SIGNOFF OPEN on the release's power goal; the
+flip-flop stage's (after the port-buffer stage) is the final database of
+release 1.1 and ends SIGNOFF PASS.
 The map runs are synthesis runs of the area recovery, whose area is the
 synthesised cell area without macros; the area and clock-a runs are
 placements and clock-tree stages of it, whose area is the core that the
