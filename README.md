@@ -8,18 +8,28 @@ blurred field that pattern produces, and sends min(1, target/field) to the
 amplitude modulator. It is one flat hard macro, `tulameen_lss`, on ASAP7 at
 1.0625 GHz, built here with two relaxation lanes and eight SRAM macros.
 
-![Routed block, run release-f](doc/figures/routed.png)
+![Routed block, run p14b](doc/figures/p14b-routed.png)
 
-The picture shows the cells of the final database of run release-f
-(241.9 x 185.8 um core), drawn by `make picture`. Registers carry their unit's name, and
+The picture shows the cells of the final database of run p14b, release
+1.1 (variant `eco8`, 225.7 x 173.3 um core), drawn by `make picture`.
+Registers carry their unit's name, and
 every other cell takes the unit that most of its nearest named neighbours on
 signal and clock nets have. Lane 0 is blue and
 lane 1 green, each in its strip with its mesh bank at the south end. The
 forward model is orange, the divider red, the integrator purple, the loader
-brown and the control yellow. Grey cells (18, 0.01%) have no unit, white is
+brown and the control yellow. Grey cells (0.01%) have no unit, white is
 fill, and the dark boxes are the SRAM macros.
 
 ## Status
+
+Release 1.1 is run p14b, whose final database is the flip-flop stage's
+(variant `eco8`). The complete `signoff run --record` on it, with the lock
+compared, ends SIGNOFF PASS: 30 checks pass, four are not applicable, and
+no item is pending (`runs/2026-12-27-repairs.rst`, section 12).
+The views check and every own check pass on the same database, and
+`release/` holds its text views. Its stages ran by name on databases of
+earlier sessions; the release build by one `make signoff` from a clean
+checkout has not run for release 1.1 (section Release 1.1 below).
 
 Version 1.0 is run release-f at commit `3bce315`
 (`runs/2026-12-24-release-f.rst`). Run release-f is `make signoff
@@ -40,31 +50,32 @@ input of any flow stage differs from `b60599d`.
   sections 5 and 8).
 
 The following table gives the targets of the specification against what was
-measured on run release-f, with its complete sign-off run.
+measured on release 1.1 (run p14b, `eco8`) and on version 1.0 (run
+release-f), each with its complete sign-off run.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock | 941 ps at SS, 5% OCV | setup +5.8 ps at SS (input `amp_tready`), +133.2 ps at TT, +187.9 ps at FF | signoff `slack` |
-| Hold | met at every corner, +6 ps kept for the chip | +18.4 ps at SS, +15.0 ps at TT, +9.3 ps at FF, both modes | signoff `slack` |
-| Lane loop, every lane | met, no exception | SS +153.5 and +147.9 ps, FF +500.2 and +502.4 ps | loop-slack stage |
-| Clock slew | 60 ps at TT | worst 38.3 ps | signoff `clocks` |
-| Clocks matched | `axil_clk` with `clk` | -4.7 ps apart at SS, +2.4 ps at FF (own limit 30) | `make clock-report` |
-| SRAM clocks | within 50 ps of their registers | worst +36.3 ps at SS | `make clock-report` |
-| Pin slew | 288 ps in both SDCs | worst 284.7 ps at SS | signoff `electrical` |
-| Pin capacitance | Liberty's limits | every pin within | signoff `electrical` |
-| Iteration length | at most 1024/N + 48 = 560 cycles | 556 cycles | signoff `bench` |
-| Vertex rate | one per lane per cycle | 0.992 per lane per cycle over relaxation | signoff `bench` |
-| Bit-exact outputs | against the Python model | all bench runs on RTL (16 items) and on both netlists (24 items) | signoff `bench`, `gatesim` |
-| RTL against netlist | registers matched | pass, six product bits on random runs | signoff `rtl` |
-| Coverage | 90% of lines and branches | 100% and 100%, one point excluded | signoff `coverage` |
-| Utilisation | at least 56%, routed | 57.1% | `make check-floorplan` |
-| Outline | 1.3 : 1, die at most 47,600 um2 | 241.9 x 185.8 um core (1.302), die 244.08 x 187.92 um (45,868 um2) | signoff `goals` |
-| SLVT share | at most 25% | 0.54% of logic cell area | `make vt-share` |
-| Scan | 16 chains within 10% | 16 chains of 984 to 985 flip-flops, all flush | `make scan-flush` |
-| Static IR drop | 3% a rail | 1.14% VDD, 1.58% VSS by sign-off; 1.08% VDD, 1.54% VSS by `make power-ir` (estimates) | signoff `ir`, `make power-ir` |
-| Power | at the workload | 90.0 mW by sign-off, which adds the SRAM figures to the SRAM Liberty share; 62.8 mW by `make power-ir`, of which 40 mW SRAMs (estimates) | signoff `power`, `make power-ir` |
-| LVS, routing, DRC | kit deck | pass, pass, pass (0 DRC violations) | signoff |
-| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC | built; committed views equal the build (5 of 5); views check: Liberty setup and hold within 0.000 ps of the block's own timing at SS and FF (1,154 values a corner), clock-to-output within 4.42 ps; fault run's edited arc rejected | `make views`, `make views-check`, signoff `rebuilt` |
+| Target | Specification | Release 1.1, p14b | Version 1.0, release-f | Source |
+|---|---|---|---|---|
+| Core clock | 941 ps at SS, 5% OCV | setup +6.8 ps at SS (lane 0's update pipeline), +142.9 ps at TT, +204.2 ps at FF | +5.8 ps at SS (input `amp_tready`), +133.2 ps at TT, +187.9 ps at FF | signoff `slack` |
+| Hold | met at every corner, +6 ps kept for the chip | +30.8 ps at SS, +18.6 ps at TT, +10.0 ps at FF, both modes | +18.4, +15.0 and +9.3 ps | signoff `slack` |
+| Lane loop, every lane | met, no exception | SS +110.1 and +93.6 ps, FF +466.1 and +465.2 ps | SS +153.5 and +147.9 ps, FF +500.2 and +502.4 ps | loop-slack stage |
+| Clock slew | 60 ps at TT | worst 41.0 ps | worst 38.3 ps | signoff `clocks` |
+| Clocks matched | `axil_clk` with `clk` | -15.3 ps apart at SS, -7.1 ps at FF (own limit 30) | -4.7 and +2.4 ps | `make clock-report` |
+| SRAM clocks | within 50 ps of their registers | worst +43.8 ps at SS | worst +36.3 ps at SS | `make clock-report` |
+| Pin slew | 288 ps in both SDCs | worst 287.5 ps at SS | worst 284.7 ps at SS | signoff `electrical` |
+| Pin capacitance | Liberty's limits | every pin within | every pin within | signoff `electrical` |
+| Iteration length | at most 1024/N + 48 = 560 cycles | 556 cycles | 556 cycles | signoff `bench` |
+| Vertex rate | one per lane per cycle | 0.992 per lane per cycle over relaxation | 0.992 | signoff `bench` |
+| Bit-exact outputs | against the Python model | all bench runs on RTL (16 items) and on both netlists (24 items) | the same | signoff `bench`, `gatesim` |
+| RTL against netlist | registers matched | pass; 15,703 of 15,713 next states proved, 0 differences in 64 random runs | pass, six product bits on random runs | signoff `rtl` |
+| Coverage | 90% of lines and branches | 100% and 99.7% (628 of 630), one point excluded | 100% and 100% | signoff `coverage` |
+| Utilisation | at least 56%, routed | 66.3% | 57.1% | `make check-floorplan` |
+| Outline | 1.3 : 1, die at most 47,600 um2 | 225.7 x 173.3 um core (1.302), die 227.88 x 175.50 um (39,993 um2) | 241.9 x 185.8 um core, die 45,868 um2 | signoff `goals` |
+| SLVT share | at most 25% | 2.23% of logic cell area | 0.54% | `make vt-share` |
+| Scan | 16 chains within 10% | 16 chains of 947 to 948 flip-flops, all flush | 984 to 985, all flush | `make scan-flush` |
+| Static IR drop | 3% a rail | 0.69% VDD, 0.80% VSS by sign-off; 0.69% and 0.79% by `make power-ir` (estimates) | 1.14% and 1.58% by sign-off | signoff `ir`, `make power-ir` |
+| Power | at the workload | 89.77 mW by sign-off, which adds the SRAM figures to the SRAM Liberty share; 62.8 mW by `make power-ir`, of which 40 mW SRAMs (estimates) | 90.0 mW by sign-off | signoff `power`, `make power-ir` |
+| LVS, routing, DRC | kit deck | pass, pass, pass | pass, pass, pass | signoff |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC | built; committed views equal the build (5 of 5); views check: setup and hold within 0.000 ps of the block's own timing at SS and FF (1,162 values a corner), clock-to-output within 3.0 ps; fault run's edited arc rejected | the same check, 1,154 values, clock-to-output within 4.42 ps | `make views`, `make views-check`, signoff `rebuilt` |
 
 ### Release 1.0 from its commit
 
@@ -96,14 +107,13 @@ Its layout is run p14b: `make gds NUM_CORES=8 ROUTE_CORES=12` of the
 repaired RTL with the first placement target raised to 63% (commit
 `facbc3c` and the target), then the ECO stages of `make signoff` by name
 at the same thread counts (`eco`, `eco2`, `eco-clock`, `eco-swap`, `eco3`,
-`eco-power`). The complete `signoff run --record` on its final database
-(variant `eco6`), with the lock compared, ends SIGNOFF OPEN: 29 checks
-pass, four are not applicable, and the one item that fails is the
-release's own power goal, which `signoff/pending` lists (90.16 mW at the
-workload against version 1.0's 90.04 mW). Release 1.1 is therefore not
-signed off. `release/` holds p14b's text views, and `runs/signoff.csv` the
-figures of that run. The release build from a clean checkout has not run
-for release 1.1.
+`eco-power`, `eco-ports`, `eco-flops`). The complete `signoff run
+--record` on its final database (variant `eco8`), with the lock compared,
+ends SIGNOFF PASS: 30 checks pass and four are not applicable, with the
+release's goals met (die 39,993 um2 against 40,000; 89.77 mW at the
+workload against version 1.0's 90.04 mW). `release/` holds p14b's text
+views, and `runs/signoff.csv` the figures of that run. The release build
+from a clean checkout has not run for release 1.1.
 
 The following table gives its figures against version 1.0, each with the
 run that made it. Run nox623 was
@@ -149,13 +159,16 @@ p13a and nox623 are of the RTL before the two repairs.
 | Repaired RTL: logic checks | pass | bench (16), gatesim (24), equiv, rtl, size, structure pass; crossings passes once the reset crossing is also listed for the shift mode | p14b second round, partial sign-off runs |
 | Repaired RTL: clock split after the second round | none | ten leaf buffers of the forward model's gated clock, 281 to 298 ps on a net routed round both field memories, moved to one new buffer in their channel; 0 route violations; the swap stage then swaps two drivers, and the third round finds nothing to repair (setup +6.9 ps, hold +9.1 ps) | p14b |
 | Repaired RTL: power stage | none | 2,873 SLVT cells with over 40 ps of setup slack to LVT (548 more put back); 90.22 to 90.16 mW at the workload, setup and hold as before | p14b, partial sign-off runs |
-| Complete sign-off run, final database | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, four not applicable, goals open (power 90.159 mW against 90.04); setup +6.9 ps at SS, hold +9.4 ps at FF, port skew of `clk` 43.6 ps against 47.05, worst pin slew 288.0 ps against 288, drop 0.69% VDD and 0.80% VSS, utilisation 66.3%, bench 16, gatesim 24, coverage 100% and 99.7%, mutants 28 of 30 and 16 of 20, faults 9 of 9 | p14b, `eco6` |
-| Views check, final database | pass | fail: setup and hold arcs equal the block's timing (1,162 values a corner, `scan_en`'s compared), but the clock-to-output of five `scan_out` ports reads 5.2 to 12.6 ps early against the 5 ps tolerance (18 values); its fault run fails with it | p14b, `make views-check` |
-| Own checks, final database | pass | pass: 16 chains of 947 to 948 flip-flops flush; SRAM clock pins within +43.8 ps at SS; `axil_clk` -15.3 ps from `clk`; SLVT 2.23% of logic area; reset X-check; drop 0.69% VDD and 0.79% VSS by `make power-ir` | p14b, `make own-checks` |
+| Complete sign-off run, power stage's database | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, four not applicable, goals open (power 90.159 mW against 90.04); views check fails on five `scan_out` clock-to-output values, 5.2 to 12.6 ps early against 5 ps | p14b, `eco6` |
+| Repaired RTL: port-buffer stage | none | a BUFx4f at the pin of seven `scan_out` ports and `phase_tuser[0]`, whose drivers lay over 40 um away; 16 nets routed again, 0 violations; models' clock-to-output within 3.0 ps | p14b, `eco7`, partial sign-off run |
+| Repaired RTL: flip-flop stage | none | 13,893 LVT scan flip-flops with over 40 ps of setup slack to RVT (37 more put back), port registers kept; setup +6.8 ps, hold +10.0 ps | p14b, `eco8` |
+| Complete sign-off run, final database | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, four not applicable; setup +6.8 ps at SS, hold +10.0 ps at FF, port skew of `clk` 43.4 ps against 47.05, worst pin slew 287.5 ps against 288, power 89.77 mW (goal 90.04), drop 0.69% VDD and 0.80% VSS, utilisation 66.3%, bench 16, gatesim 24, coverage 100% and 99.7%, mutants 28 of 30 and 16 of 20, faults 9 of 9 | p14b, `eco8` |
+| Views check, final database | pass | pass: setup and hold arcs equal the block's timing (1,162 values a corner, `scan_en`'s compared), clock-to-output within 3.0 ps; its fault run rejects the edited arc only | p14b, `make views-check` |
+| Own checks, final database | pass | pass: 16 chains of 947 to 948 flip-flops flush; SRAM clock pins within +43.8 ps at SS; `axil_clk` -15.3 ps from `clk`; SLVT 2.23% and RVT 29.3% of logic area; reset X-check; drop 0.69% VDD and 0.79% VSS by `make power-ir` | p14b, `make own-checks` |
 
 `doc/figures/nox623-routed.png` is nox623's final database before the ECO
 rounds, `doc/figures/p13a-routed.png` p13a's and
-`doc/figures/p14b-routed.png` p14b's final database (`eco6`), every cell
+`doc/figures/p14b-routed.png` p14b's final database (`eco8`), every cell
 coloured by its unit (`make picture`).
 
 The area saving comes from the floorplan: the first placement is raised
@@ -184,7 +197,9 @@ the ECO stages and GDS of the full block, sign-off (SIGNOFF PASS with the
 lock compared, `runs/signoff.csv` recorded from it), the hand-off hold
 margin of +6 ps and slew limit of 288 ps, every own check on the final
 database, the hand-off views with their check, the integration notes
-(`doc/integration.rst`) and the release build from a clean checkout.
+(`doc/integration.rst`) and the release build from a clean checkout. For
+release 1.1 all of these are closed on run p14b except the release build
+from a clean checkout.
 
 Open, and known weaknesses:
 - The release build was not one uninterrupted `make signoff`. The end of a
@@ -233,7 +248,8 @@ Open, and known weaknesses:
 - Version 1.0's final database holds 1,463 RVT hold buffers and 23 other
   cells that its own cell list bars, because the ECO rounds did not bar the
   list (area record, section 3). Sign-off does not restrict RVT and passed;
-  the ECO scripts now bar the list.
+  the ECO rounds now bar the list, and only release 1.1's flip-flop stage
+  takes RVT cells, its scan flip-flops, on purpose.
 - Release 1.1: the fractional-strength cells, which were to give most of
   the area, are barred again in synthesis because every netlist mapped with
   them missed setup once placed (area record, sections 10 and 11); the die
@@ -271,33 +287,29 @@ Open, and known weaknesses:
   and about every 8 cycles through a tile, so a `BUSY` that fell a few
   cycles late, or a glitch of a few cycles, would pass. Only the two-lane
   vectors are streamed; `tests/cases_l4/highlight` is not used.
-- Release 1.1 misses its own power goal by 0.12 mW: p14b reads 90.16 mW
-  at the workload against version 1.0's 90.04 mW, after the power stage
-  (90.22 mW before it). The goal stays in the configuration and on the
-  pending list, so the complete run ends SIGNOFF OPEN. The share of the
-  repaired relaxation in the rise was not measured apart.
-- p14b's worst pin slew is 288.0 ps at SS against the limit of 288 ps
-  (`_166801_/A1`), with no margin. The forward model's share paths had no
+- Release 1.1 meets its own power goal by 0.27 mW (89.77 against
+  90.04 mW) only after the flip-flop stage: before the power and
+  flip-flop stages p14b read 90.22 mW. The share of the repaired
+  relaxation in the rise was not measured apart. The flip-flop stage
+  leaves 13,893 RVT scan flip-flops, which the cell list otherwise bars,
+  with their paths down to the design's worst slack.
+- p14b's worst pin slew is 287.5 ps at SS against the limit of 288 ps
+  (`_166801_/A1`), with 0.5 ps of margin. The forward model's share paths had no
   margin in its placement either (-27.6 ps after the clock tree stage, met
   after the first ECO round). The forward model is placed in the channels
   between the field and target memories, so its clock tree crosses them:
   one net needed the clock split stage after routing.
-- The views check fails on p14b: the models' clock-to-output of five
-  `scan_out` ports reads up to 12.6 ps early (release-f: 4.4 ps), and the
-  integration notes (section 7.3) ask the chip to add 13 ps there. The
-  ports' output buffers stand beside the chains' last flip-flops, 100 to
-  155 um from their pins. `make eco-ports` (variant `eco7`) gives such
-  outputs a buffer at the pin; on p14b's final database it passed the views
-  check (clock-to-output within 3.0 ps) and a partial sign-off run, but it
-  is not in `make signoff`, and `eco7` has had no complete sign-off run
-  (record, section 11).
+- The scan stitch still puts the `scan_out` buffers beside the chains'
+  last flip-flops, 100 to 155 um from their pins; the port-buffer stage
+  adds a buffer at each such pin after routing, so the chains' last wires
+  carry two buffers.
 - p14b was not built by one `make signoff` from a clean checkout. Its
   stages to GDS ran by `make gds` in an earlier session, the ECO stages by
   name, and the views, own checks, sign-off run (with `--record`, which
   the `signoff-run` target does not pass) and views check after them. The
-  first clock split stopped on a script error and ran again, and the
-  power stage ran three times before its result (record, sections 8 and
-  9).
+  first clock split stopped on a script error and ran again, the power
+  stage ran three times and the flip-flop stage four times before their
+  results (record, sections 8, 9 and 12).
 
 ## Use
 
@@ -307,7 +319,7 @@ Open, and known weaknesses:
 | `make unit-checks` | the divider's unit test with exact ties and saturation, and the divider, integrator and forward model proofs against version 1.0 (the forward model's with its stage registers taken out), each with damaged copies that must fail |
 | `make signoff` | the release build: from a clean checkout, the whole flow to GDS, the ECO stages, the hand-off views, the own checks, the complete `signoff run` and the views check (hours; outside CI) |
 | `make place`, `cts`, `grt`, `route`, `gds` | the flow up to each stage under `build/flow` (`WORK=` another folder) |
-| `make eco`, `eco2`, `eco-clock`, `eco-swap`, `eco3`, `eco-power` | setup, hold, slew and capacitance repair on the routed database (flow variants `eco` and `eco2`), the split of clock nets still over the slew limit (`eco2c`), the Vt swap of drivers still over a limit (`eco3`), a third round with its swap (`eco4`, `eco5`), and SLVT cells with setup slack back to LVT (`eco6`, the final database) |
+| `make eco`, `eco2`, `eco-clock`, `eco-swap`, `eco3`, `eco-power`, `eco-ports`, `eco-flops` | setup, hold, slew and capacitance repair on the routed database (flow variants `eco` and `eco2`), the split of clock nets still over the slew limit (`eco2c`), the Vt swap of drivers still over a limit (`eco3`), a third round with its swap (`eco4`, `eco5`), SLVT cells with setup slack back to LVT (`eco6`), a buffer at the pin of outputs with far drivers (`eco7`), and LVT scan flip-flops with setup slack to RVT (`eco8`, the final database) |
 | `make own-checks` | utilisation and strip density, clock report, SLVT share, scan flush, reset X-check, power and IR |
 | `make views`, `views-check`, `release-views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in `build/views`, their check against the sign-off timing, and the copy of the text views into `release/` |
 | `make vectors`, `bench` | the bench vectors from the reference model, and the bench through `signoff` |
