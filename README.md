@@ -299,6 +299,10 @@ Open, and known weaknesses:
   after the first ECO round). The forward model is placed in the channels
   between the field and target memories, so its clock tree crosses them:
   one net needed the clock split stage after routing.
+- The ECO scripts repeat one another's session set-up and put-back loops
+  (`eco_power.tcl`, `eco_swap.tcl` and `eco_flops.tcl`; `eco_clock.tcl`
+  and `eco.tcl`). Sharing them would change every stage's stamp after the
+  release database was built from them, so it is left for a rebuild.
 - The scan stitch still puts the `scan_out` buffers beside the chains'
   last flip-flops, 100 to 155 um from their pins; the port-buffer stage
   adds a buffer at each such pin after routing, so the chains' last wires
