@@ -66,7 +66,7 @@ release-f), each with its complete sign-off run.
 | Iteration length | at most 1024/N + 48 = 560 cycles | 556 cycles | 556 cycles | signoff `bench` |
 | Vertex rate | one per lane per cycle | 0.992 per lane per cycle over relaxation | 0.992 | signoff `bench` |
 | Bit-exact outputs | against the Python model | all bench runs on RTL (16 items) and on both netlists (24 items) | the same | signoff `bench`, `gatesim` |
-| RTL against netlist | registers matched | pass; 15,703 of 15,713 next states proved, 0 differences in 64 random runs | pass, six product bits on random runs | signoff `rtl` |
+| RTL against netlist | registers matched | pass; 15,703 of 15,713 next states proved, ten product registers on 64 random runs only, 0 differences | pass, six product bits on random runs | signoff `rtl` |
 | Coverage | 90% of lines and branches | 100% and 99.7% (628 of 630), one point excluded | 100% and 100% | signoff `coverage` |
 | Utilisation | at least 56%, routed | 66.3% | 57.1% | `make check-floorplan` |
 | Outline | 1.3 : 1, die at most 47,600 um2 | 225.7 x 173.3 um core (1.302), die 227.88 x 175.50 um (39,993 um2) | 241.9 x 185.8 um core, die 45,868 um2 | signoff `goals` |
@@ -231,8 +231,11 @@ Open, and known weaknesses:
   scope). `make views` builds the netlist from a checkout, and the run
   record of release-f (section 5) lists it by size and SHA-256 with the
   GDS and both SPEFs.
-- The rtl check leaves six bits of the forward model's products on its
-  random runs (closure record, section 3).
+- The rtl check leaves ten of the forward model's product registers
+  (`u_forward.part[123]`, `[154]`, `[185]` and seven more) to its random
+  runs on release 1.1's final database, and six product bits on version
+  1.0's (closure record, section 3); they are compared over 64 runs of
+  20,000 cycles, not proved.
 - The design is 2.6 times the 50,000-cell estimate. The divider and the
   forward model run four pixels a cycle and are far over their estimates.
 - Seven mutants survive (2 of 30 of the whole design, 5 of 20 of the
