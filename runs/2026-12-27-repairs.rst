@@ -659,3 +659,15 @@ The final database of release 1.1 is therefore ``eco8``, and its complete
 sign-off run ends SIGNOFF PASS with an empty pending list. Its stages ran
 by name on databases of earlier sessions, not as one ``make signoff`` from
 a clean checkout, which has not run for release 1.1.
+
+``signoff run signoff/tulameen_lss.toml -D work=build/flow -D
+variant=eco8 --release -j 8 --out build/signoff/release`` then ran on the
+same database from 16:05 to 16:38 UTC, in the main checkout at commit
+``2b296da`` (the commits made during it changed only the README). It
+compared the figures with the ``runs/signoff.csv`` of the run above and
+ended:
+
+::
+
+    PASS  record       25 of 25 items passed
+    SIGNOFF PASS tulameen_lss: 31 passed; not applicable: frozen, antenna, levels

@@ -25,8 +25,10 @@ fill, and the dark boxes are the SRAM macros.
 Release 1.1 is run p14b, whose final database is the flip-flop stage's
 (variant `eco8`). The complete `signoff run --record` on it, with the lock
 compared, ends SIGNOFF PASS: 30 checks pass, four are not applicable, and
-no item is pending (`runs/2026-12-27-repairs.rst`, section 12).
-The views check and every own check pass on the same database, and
+no item is pending (`runs/2026-12-27-repairs.rst`, section 12). `signoff
+run --release` on the same database, with the figures compared with
+`runs/signoff.csv`, ends SIGNOFF PASS: 31 checks pass, three are not
+applicable. The views check and every own check pass on the same database, and
 `release/` holds its text views. Its stages ran by name on databases of
 earlier sessions; the release build by one `make signoff` from a clean
 checkout has not run for release 1.1 (section Release 1.1 below).
