@@ -662,7 +662,7 @@ a clean checkout, which has not run for release 1.1.
 
 ``signoff run signoff/tulameen_lss.toml -D work=build/flow -D
 variant=eco8 --release -j 8 --out build/signoff/release`` then ran on the
-same database from 16:05 to 16:38 UTC, in the main checkout at commit
+same database from 16:03 to 16:32 UTC, in the main checkout at commit
 ``2b296da`` (the commits made during it changed only the README). It
 compared the figures with the ``runs/signoff.csv`` of the run above and
 ended:
