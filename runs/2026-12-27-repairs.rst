@@ -671,3 +671,50 @@ ended:
 
     PASS  record       25 of 25 items passed
     SIGNOFF PASS tulameen_lss: 31 passed; not applicable: frozen, antenna, levels
+
+13. Rebuild of p14b's flow from a clean checkout
+================================================
+
+A clean checkout of ``45806cd`` (a worktree of its own, its ``build`` a
+link to an empty folder under ``/var/cache``) ran ``make grt NUM_CORES=8
+ROUTE_CORES=12`` from 16:39 to 18:01 UTC, with nothing else running. Its
+databases were compared by SHA-256 with p14b's of the same name:
+
+==============================  ==========================================
+Database                        Against p14b's
+==============================  ==========================================
+``1_2_yosys.v``, ``1_synth``    equal
+floorplan, ``3_1`` to ``3_5``   equal
+``4_1_cts``, ``4_cts``          equal
+``5_1_grt_pre_hook``            files differ
+``5_1_grt``                     files differ; its DEF and route guides
+                                (``write_def``, ``write_guides``) equal
+                                p14b's byte for byte
+==============================  ==========================================
+
+The global route stage's log equals p14b's except for the run times. What
+differs in the two database files, when their DEF and guides are the same,
+was not found.
+
+``make gds NUM_CORES=8 ROUTE_CORES=12`` then ran on in the same checkout
+from 18:08 to 19:04 UTC. Detailed route passed through the same violation
+counts as p14b's (28,749, 3,321, 1,938, 42, 11, 8, 8, 0) and ended with 0
+violations in about 35 minutes (p14b: 72 minutes, with other runs beside
+it). Against p14b's base variant:
+
+==============================  ==========================================
+Result                          Against p14b's
+==============================  ==========================================
+``6_final.def``, ``6_final.v``  equal
+``6_final.spef``                equal but for its ``*DATE`` line
+``6_final.gds``                 equal with the dates of its library and
+                                structure records set to zero
+``6_loop_slack.rpt``            equal
+``5_2_route`` to ``6_final``    files differ, as for ``5_1_grt``
+database files
+==============================  ==========================================
+
+So the committed flow rebuilds p14b's routed layout from a clean checkout
+at these thread counts. The ECO stages, views and sign-off of that rebuild
+were not run, so release 1.1 has still not been built by one ``make
+signoff`` from a clean checkout.

@@ -312,7 +312,11 @@ Open, and known weaknesses:
   last flip-flops, 100 to 155 um from their pins; the port-buffer stage
   adds a buffer at each such pin after routing, so the chains' last wires
   carry two buffers.
-- p14b was not built by one `make signoff` from a clean checkout. Its
+- p14b was not built by one `make signoff` from a clean checkout. A clean
+  checkout of `45806cd` rebuilt its flow to GDS (`make gds NUM_CORES=8
+  ROUTE_CORES=12`) with the same DEF, netlist, SPEF and GDS but for their
+  dates; its ECO stages, views and sign-off were not run (record, section
+  13). Its
   stages to GDS ran by `make gds` in an earlier session, the ECO stages by
   name, and the views, own checks, sign-off run (with `--record`, which
   the `signoff-run` target does not pass) and views check after them. The
