@@ -699,8 +699,8 @@ was not found.
 ``make gds NUM_CORES=8 ROUTE_CORES=12`` then ran on in the same checkout
 from 18:08 to 19:04 UTC. Detailed route passed through the same violation
 counts as p14b's (28,749, 3,321, 1,938, 42, 11, 8, 8, 0) and ended with 0
-violations in about 35 minutes (p14b: 72 minutes, with other runs beside
-it). Against p14b's base variant:
+violations in about 35 minutes (p14b's took 72 minutes; the cause of
+the difference was not looked into). Against p14b's base variant:
 
 ==============================  ==========================================
 Result                          Against p14b's
