@@ -192,16 +192,16 @@ repairs it by its estimated wire, so it left it in every round.
 
 The worst paths at SS (setup) and FF (hold) of each mode:
 
-=====  ======  =======  ===============================================  ==========
-Mode   Corner  Check    Path                                             Slack (ps)
-=====  ======  =======  ===============================================  ==========
-func   SS      setup    ``amp_tready`` to ``u_divider.amp_tdata[4]/D``   -11.8
-func   FF      hold     ``g_lane[0].u_lane.current_line[368]/QN`` to    +9.5
+=====  ======  =======  =================================================  ==========
+Mode   Corner  Check    Path                                               Slack (ps)
+=====  ======  =======  =================================================  ==========
+func   SS      setup    ``amp_tready`` to ``u_divider.amp_tdata[4]/D``     -11.8
+func   FF      hold     ``g_lane[0].u_lane.current_line[368]/QN`` to       +9.5
                         ``g_lane[0].u_lane.current_line[907]/SI``
-shift  SS      setup    ``scan_lockup_5_0/Q`` to                         +2077.5
+shift  SS      setup    ``scan_lockup_5_0/Q`` to                           +2077.5
                         ``g_lane[0].u_lane.error_line[255]/SI``
-shift  FF      hold     as func                                          +9.5
-=====  ======  =======  ===============================================  ==========
+shift  FF      hold     as func                                            +9.5
+=====  ======  =======  =================================================  ==========
 
 .. code-block:: text
 

@@ -209,14 +209,14 @@ the shift mode, read:
 The worst slack of each mode and corner, read from its path reports, is
 given in the following table in ps.
 
-=====  ======  =====  =====  =====
-Mode   Check   SS     TT     FF
-=====  ======  =====  =====  =====
-func   setup   +1.8   +127.1 +173.9
-func   hold    +28.3  +15.8  +7.6
-shift  setup   +2054  +2204  +2280
-shift  hold    +28.3  +15.8  +7.6
-=====  ======  =====  =====  =====
+=====  ======  ======  ======  ======
+Mode   Check   SS      TT      FF
+=====  ======  ======  ======  ======
+func   setup   +1.8    +127.1  +173.9
+func   hold    +28.3   +15.8   +7.6
+shift  setup   +2054   +2204   +2280
+shift  hold    +28.3   +15.8   +7.6
+=====  ======  ======  ======  ======
 
 Setup and hold therefore pass in both modes, with the hand-off's +6 ps of
 hold kept at FF. The slew misses are two signal pins at SS (``_185257_/C``
@@ -294,14 +294,14 @@ power of 90.24 mW is 0.2 mW over the release goal of 90.04 mW. The worst
 slack of each mode and corner, from the path reports, is given in the
 following table in ps.
 
-=====  ======  =====  =====  =====
-Mode   Check   SS     TT     FF
-=====  ======  =====  =====  =====
-func   setup   +5.2   +126.1 +173.9
-func   hold    +30.6  +16.6  +9.4
-shift  setup   +2054  +2204  +2280
-shift  hold    +30.6  +16.6  +9.4
-=====  ======  =====  =====  =====
+=====  ======  ======  ======  ======
+Mode   Check   SS      TT      FF
+=====  ======  ======  ======  ======
+func   setup   +5.2    +126.1  +173.9
+func   hold    +30.6   +16.6   +9.4
+shift  setup   +2054   +2204   +2280
+shift  hold    +30.6   +16.6   +9.4
+=====  ======  ======  ======  ======
 
 A third partial run (``--only
 lock,design,bench,gatesim,size,equiv,rtl,structure,crossings``) on the same
@@ -451,14 +451,14 @@ would have compared the figures with release-f's. The run ended:
 The worst slack of each mode and corner is given in the following table in
 ps.
 
-=====  ======  =====  =====  =====
-Mode   Check   SS     TT     FF
-=====  ======  =====  =====  =====
-func   setup   +6.9   +142.3 +202.8
-func   hold    +30.6  +16.6  +9.4
-shift  setup   +2054  +2203  +2280
-shift  hold    +30.6  +16.6  +9.4
-=====  ======  =====  =====  =====
+=====  ======  ======  ======  ======
+Mode   Check   SS      TT      FF
+=====  ======  ======  ======  ======
+func   setup   +6.9    +142.3  +202.8
+func   hold    +30.6   +16.6   +9.4
+shift  setup   +2054   +2203   +2280
+shift  hold    +30.6   +16.6   +9.4
+=====  ======  ======  ======  ======
 
 The worst setup path at SS is inside lane 0's update pipeline
 (``stage[86]`` to ``diagonal_1x[16]``), and the worst hold path at FF a
@@ -612,14 +612,14 @@ with the lock compared:
 The worst slack of each mode and corner is given in the following table in
 ps.
 
-=====  ======  =====  =====  =====
-Mode   Check   SS     TT     FF
-=====  ======  =====  =====  =====
-func   setup   +6.8   +142.9 +204.2
-func   hold    +30.8  +18.6  +10.0
-shift  setup   +2043  +2197  +2272
-shift  hold    +30.8  +18.6  +10.0
-=====  ======  =====  =====  =====
+=====  ======  ======  ======  ======
+Mode   Check   SS      TT      FF
+=====  ======  ======  ======  ======
+func   setup   +6.8    +142.9  +204.2
+func   hold    +30.8   +18.6   +10.0
+shift  setup   +2043   +2197   +2272
+shift  hold    +30.8   +18.6   +10.0
+=====  ======  ======  ======  ======
 
 The worst setup path at SS is the one of section 10 (lane 0's
 ``stage[86]`` to ``diagonal_1x[16]``), and the worst hold path at FF a

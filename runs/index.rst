@@ -6,66 +6,66 @@ Each row is one run of the flow on the full RTL. Timing is at the SS corner
 with 5% derates and the specification's uncertainties. A run record in this
 folder gives the cause and the fix behind each row.
 
-===========  =====  =============  ========  ========  =========  ========  =======  ============
-Run          LANES  Stage reached  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)
-===========  =====  =============  ========  ========  =========  ========  =======  ============
-synth-lanes  4      synthesis      not run   not run   not run    not run   none     26,292
-synth-lanes  2      synthesis      not run   not run   not run    not run   none     21,130
-place-a      2      global place   -828      -385,428  not run    not run   none     24,134
-place-b      2      placement      +0.19     0         not run    not run   none     24,992
-pilot-cts-a  2      clock tree     -9.0      -19.3     +9.6       not run   none     not measured
-pilot-cts-b  2      clock tree     -9.0      -19.3     +9.6       not run   none     not measured
-route-a      2      GDS            -17.4     -26.1     -3.2       0         0        25,840
-eco-a        2      ECO, killed    not run   not run   not run    not read  not run  not measured
-eco-b        2      ECO, killed    not run   not run   not run    not read  not run  not measured
-eco-c        2      ECO, DRT-1231  not run   not run   not run    not read  not run  not measured
-eco-d        2      GDS            +3.9      0         +2.0       not read  0        25,897
-eco-e        2      GDS            +3.9      0         +2.4       not read  not run  25,897
-rebuild-a    2      GDS, own       +3.9      0         +2.4       0         0        25,897
-trial-a      2      clock tree     not read  not read  -53        not run   not run  not measured
-ecotest-a    2      ECO            -6.6      not read  -2.5       not read  not run  not measured
-ecotest-b    2      ECO, 2nd       +1.6      0         +13.1      not read  not run  not measured
-release-a    2      global route   +0.05     not read  +10.0      0         not run  not measured
-release-b    2      global route   +0.05     not read  +10.0      0         not run  not measured
-release-c    2      GDS, ECO, own  -1.2      -1.2      -4.5       0         0        45,868 die
-release-d    2      GDS, ECO, own  -11.8     -72.4     +9.5       not read  0        45,868 die
-release-e    2      GDS, ECO, own  +4.2      0         +9.5       not read  0        45,868 die
-release-f    2      GDS, ECO, own  +5.8      0         +9.3       not read  0        45,868 die
-release-g    2      ECO, 1st       not read  not read  not read   not read  not run  45,868 die
-map-a        2      synthesis      not run   not run   not run    not run   none     13,165.8
-map-b        2      synthesis      not run   not run   not run    not run   none     14,693.4
-map-c        2      synthesis      not run   not run   not run    not run   none     12,300.7
-map-d        2      synthesis      not run   not run   not run    not run   none     11,533.0
-area-a       2      clock tree     -91.9     -901.3    +9.9       not run   not run  41,061 core
-area-b       2      placement      -123.56   -1,409.3  not run    not run   not run  39,559 core
-area-c       2      global place   not read  not read  not run    not run   not run  41,061 core
-area-d       2      DPL-0036       not run   not run   not run    not run   not run  41,061 core
-clock-a      2      clock tree     -65.0     -742.1    +8.3       not run   not run  41,061 core
-area-e       2      clock tree     -878.8    not read  not run    not run   not run  39,126 core
-map-e        2      synthesis      not run   not run   not run    not run   none     11,341.2
-area-f       2      placement      -809.2    not read  not run    not run   not run  39,126 core
-map-f        2      synthesis      not run   not run   not run    not run   none     12,251.9
-map-g        2      synthesis      not run   not run   not run    not run   none     12,221.6
-area-i       2      clock tree     -51.7     -1,147.6  +9.5       not run   not run  40,745 core
-area-j       2      placement      -41.36    -84.8     not run    not run   not run  39,126 core
-lane-a       2      placement      -160.87   -20,025   not run    not run   not run  39,126 core
-lane-b       2      placement      -128.25   -1,492.8  not run    not run   not run  39,126 core
-lane-c       2      placement      -15.65    -32.4     not run    not run   not run  41,378 core
-nox          2      clock tree     -33.5     -110.7    -10.1      not run   not run  43,042 core
-nox62        2      clock tree     -3.8      -15.7     -0.3       not run   not run  39,248 core
-nox623       2      GDS            -14.4     -107.4    -6.1       0         not run  39,993 die
-nox623       2      ECO, DRT-1231  not run   not run   not run    not read  not run  39,993 die
-p13a         2      GDS            -26.3     -129      -3.5       0         not run  39,993 die
-p13a         2      ECO round 1    -8.8      -9.9      +5.4       not read  not run  39,993 die
-p14a         2      placement      -277.2    -23,254.8 not run    not run   not run  38,939 die
-p14b         2      GDS            -19.9     -37.5     -4.0       0         not run  39,993 die
-p14b         2      ECO round 1    +1.8      0         +7.6       not read  not run  39,993 die
-p14b         2      ECO round 2    +5.2      0         +9.4       not read  0        39,993 die
-p14b         2      power stage    +6.9      0         +9.4       not read  0        39,993 die
-p14b         2      port buffers   +7.1      0         +9.4       not read  0        39,993 die
-p14b         2      flip-flops     +6.8      0         +10.0      not read  0        39,993 die
-p14c         2      clock tree     not read  not read  not read   not run   not run  39,993 die
-===========  =====  =============  ========  ========  =========  ========  =======  ============
+===========  =====  =============  ========  =========  =========  ========  =======  ============
+Run          LANES  Stage reached  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC      Area (um2)
+===========  =====  =============  ========  =========  =========  ========  =======  ============
+synth-lanes  4      synthesis      not run   not run    not run    not run   none     26,292
+synth-lanes  2      synthesis      not run   not run    not run    not run   none     21,130
+place-a      2      global place   -828      -385,428   not run    not run   none     24,134
+place-b      2      placement      +0.19     0          not run    not run   none     24,992
+pilot-cts-a  2      clock tree     -9.0      -19.3      +9.6       not run   none     not measured
+pilot-cts-b  2      clock tree     -9.0      -19.3      +9.6       not run   none     not measured
+route-a      2      GDS            -17.4     -26.1      -3.2       0         0        25,840
+eco-a        2      ECO, killed    not run   not run    not run    not read  not run  not measured
+eco-b        2      ECO, killed    not run   not run    not run    not read  not run  not measured
+eco-c        2      ECO, DRT-1231  not run   not run    not run    not read  not run  not measured
+eco-d        2      GDS            +3.9      0          +2.0       not read  0        25,897
+eco-e        2      GDS            +3.9      0          +2.4       not read  not run  25,897
+rebuild-a    2      GDS, own       +3.9      0          +2.4       0         0        25,897
+trial-a      2      clock tree     not read  not read   -53        not run   not run  not measured
+ecotest-a    2      ECO            -6.6      not read   -2.5       not read  not run  not measured
+ecotest-b    2      ECO, 2nd       +1.6      0          +13.1      not read  not run  not measured
+release-a    2      global route   +0.05     not read   +10.0      0         not run  not measured
+release-b    2      global route   +0.05     not read   +10.0      0         not run  not measured
+release-c    2      GDS, ECO, own  -1.2      -1.2       -4.5       0         0        45,868 die
+release-d    2      GDS, ECO, own  -11.8     -72.4      +9.5       not read  0        45,868 die
+release-e    2      GDS, ECO, own  +4.2      0          +9.5       not read  0        45,868 die
+release-f    2      GDS, ECO, own  +5.8      0          +9.3       not read  0        45,868 die
+release-g    2      ECO, 1st       not read  not read   not read   not read  not run  45,868 die
+map-a        2      synthesis      not run   not run    not run    not run   none     13,165.8
+map-b        2      synthesis      not run   not run    not run    not run   none     14,693.4
+map-c        2      synthesis      not run   not run    not run    not run   none     12,300.7
+map-d        2      synthesis      not run   not run    not run    not run   none     11,533.0
+area-a       2      clock tree     -91.9     -901.3     +9.9       not run   not run  41,061 core
+area-b       2      placement      -123.56   -1,409.3   not run    not run   not run  39,559 core
+area-c       2      global place   not read  not read   not run    not run   not run  41,061 core
+area-d       2      DPL-0036       not run   not run    not run    not run   not run  41,061 core
+clock-a      2      clock tree     -65.0     -742.1     +8.3       not run   not run  41,061 core
+area-e       2      clock tree     -878.8    not read   not run    not run   not run  39,126 core
+map-e        2      synthesis      not run   not run    not run    not run   none     11,341.2
+area-f       2      placement      -809.2    not read   not run    not run   not run  39,126 core
+map-f        2      synthesis      not run   not run    not run    not run   none     12,251.9
+map-g        2      synthesis      not run   not run    not run    not run   none     12,221.6
+area-i       2      clock tree     -51.7     -1,147.6   +9.5       not run   not run  40,745 core
+area-j       2      placement      -41.36    -84.8      not run    not run   not run  39,126 core
+lane-a       2      placement      -160.87   -20,025    not run    not run   not run  39,126 core
+lane-b       2      placement      -128.25   -1,492.8   not run    not run   not run  39,126 core
+lane-c       2      placement      -15.65    -32.4      not run    not run   not run  41,378 core
+nox          2      clock tree     -33.5     -110.7     -10.1      not run   not run  43,042 core
+nox62        2      clock tree     -3.8      -15.7      -0.3       not run   not run  39,248 core
+nox623       2      GDS            -14.4     -107.4     -6.1       0         not run  39,993 die
+nox623       2      ECO, DRT-1231  not run   not run    not run    not read  not run  39,993 die
+p13a         2      GDS            -26.3     -129       -3.5       0         not run  39,993 die
+p13a         2      ECO round 1    -8.8      -9.9       +5.4       not read  not run  39,993 die
+p14a         2      placement      -277.2    -23,254.8  not run    not run   not run  38,939 die
+p14b         2      GDS            -19.9     -37.5      -4.0       0         not run  39,993 die
+p14b         2      ECO round 1    +1.8      0          +7.6       not read  not run  39,993 die
+p14b         2      ECO round 2    +5.2      0          +9.4       not read  0        39,993 die
+p14b         2      power stage    +6.9      0          +9.4       not read  0        39,993 die
+p14b         2      port buffers   +7.1      0          +9.4       not read  0        39,993 die
+p14b         2      flip-flops     +6.8      0          +10.0      not read  0        39,993 die
+p14c         2      clock tree     not read  not read   not read   not run   not run  39,993 die
+===========  =====  =============  ========  =========  =========  ========  =======  ============
 
 Area includes the macros. place-b's slack is after a repair pass on the
 placed database, and the other figures before route-a are before repair.
